@@ -1,0 +1,8 @@
+package mds_pkg;
+
+  localparam int TAPS = 8;
+
+  // cycles from the input register to the registered detector results
+  localparam int DETECT_LATENCY = 9;
+
+endpackage

@@ -1,0 +1,36 @@
+module mds_sram (
+  input  logic        clock,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic [63:0] bist_write_data
+);
+
+  // A_DLY high as the datasheet asks; whole-word writes only
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clock),
+    .A_MEN       (enable),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clock),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_memory_enable & bist_write),
+    .A_BIST_REN  (bist_memory_enable & ~bist_write),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+endmodule
