@@ -219,7 +219,7 @@ Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bi
      - 0 ``START``
      - W
      - 0
-     - Starts BIST of L0 and L1. Ignored unless the merge is idle and the record queue empty
+     - Starts BIST of L0 and L1. Ignored unless the merge is idle and the record queue empty. List reads wait while it runs. ``LIST_COUNT`` is kept, so firmware clears the list afterwards
    * - 0x038
      - ``BIST_STATUS``
      - 0 ``DONE``, 1 ``FAIL``, 2 ``BUSY``, 31:16 ``CYCLES``
@@ -372,7 +372,7 @@ Macro Hm is read at 0x8000 + 0x1000m + 8w (bits 31:0) and + 4 (bits 63:32), with
 Interrupt
 ---------
 
-``irq`` is a level. Status bits are set by these events.
+``irq`` is a registered level, one cycle after the status bit. Status bits are set by these events.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +418,12 @@ Requests that meet
      - Applies at once
    * - A wedge strobe during DRAIN
      - Ignored
+   * - A list read or clear waiting when a pass is ready to start
+     - The bus access goes first, then the pass starts
+   * - A status event and a write-1-to-clear of the same ``IRQ_STATUS`` bit in one cycle
+     - The event wins and the bit stays set
+   * - A write to ``LIST_OVERFLOW`` in the cycle a pass adds to it
+     - The write wins
    * - A region when the region buffer is full, or the 65th region of a wedge
      - Dropped and counted in ``REGION_DROPS``
    * - A wedge end when the wedge-record queue is full
@@ -432,13 +438,13 @@ A fabric reset alone returns every always-on register to its reset value, emptie
 
 A sample reset alone returns every sample-side register to its reset value, returns the scanner to IDLE, and empties the region buffer and the wedge-record queue. Regions of wedges whose passes had not started are lost, and a pass in progress is abandoned without swapping banks (``PASS_ABORT``). The list, its count and the histograms are kept. A waiting sample-side access ends with ERROR. The sample domain leaves reset only after the always-on side has seen the ready level low, so a short sample reset is never missed by the fabric side.
 
-The ready level rises about 6 sample cycles plus 3 fabric cycles after the last of ``sample_rst_n`` release, ``HOLD`` clear and the fabric side's ready seen low. Firmware waits for ``PWR_STATUS.READY`` before clearing ``CLAMP``.
+The sample domain is also held in reset while the clamps are on, so clamping and unclamping with the rail up can never leave the two halves of a crossing out of step. The ready level rises about 6 sample cycles plus 3 fabric cycles after the last of ``sample_rst_n`` release, ``HOLD`` clear, ``CLAMP`` clear and the fabric side's ready seen low. Because ready reaches the fabric side through a clamp, ``PWR_STATUS.READY`` reads 0 while the clamps are on.
 
 Power sequences
 ---------------
 
 Power-down. Write ``SCAN_CTRL.STOP`` and wait for ``STATE`` = IDLE, write ``PWR_CTRL.CLAMP`` = 1 and wait for ``PWR_STATUS.ISOLATED`` (or its interrupt), then write ``HOLD`` = 1 and let the power IC cut VDD_SW. The clamp request waits on its own for the sample domain to drain, the record queue to empty and the merge to go idle, so every region of the last wedge is in the list before the clamps close. The list stays readable with the rail off.
 
-Power-up. Raise VDD_SW with ``CLAMP`` and ``HOLD`` set, write ``HOLD`` = 0, wait for ``PWR_STATUS.READY``, then write ``CLAMP`` = 0. Sample-side registers are then at their reset values. A ``HIST_CLEAR`` is needed before histograms are meaningful, because macro contents are lost with the rail.
+Power-up. Raise VDD_SW with ``CLAMP`` and ``HOLD`` set, write ``HOLD`` = 0, write ``CLAMP`` = 0, then wait for ``PWR_STATUS.READY``. A sample-side access before READY answers ERROR. Sample-side registers are then at their reset values. A ``HIST_CLEAR`` is needed before histograms are meaningful, because macro contents are lost with the rail.
 
 In test mode the clamps and the hold bit are forced off and each domain's reset comes straight from its port.

@@ -1,6 +1,6 @@
 package mds_pkg;
 
-  localparam int TAPS = 8;
+  localparam int TAPS = 6;
 
   // cycles from the input register to the registered detector results
   localparam int DETECT_LATENCY = 9;

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below has its failing case, its severity, the fix taken into the specification, and the bench run or script that covers it. Bench runs are named by their ``+test`` argument (see the Verification chapter). A second set of cases (S1 to S6) came from a later reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 64 regions a wedge against a full list keep a 64-entry buffer full for most of a pass, so the next wedge's regions are dropped
+     - serious
+     - 128-entry region buffer and a four-deep wedge-record queue
+     - ``workload``: consecutive 64-region wedges against a full list, ``REGION_DROPS`` 0, ``merge_cycles`` at most 600
+   * - R2
+     - A datapath gate open for as long as the scan is armed leaves idle power near 40% of full rate
+     - serious
+     - ``u_cg_dp`` opens on a captured word or strobe and closes after a 32-cycle drain count. Input capture stays on the free branch
+     - ``idle`` (first word after a long idle stretch is processed) and the idle power script
+   * - R3
+     - A histogram read accepted while the sample domain is held in reset never completes
+     - serious
+     - Histogram space and sample-side registers answer ERROR unless ready, clamps off and hold clear. A waiting transfer ends with ERROR when ready falls
+     - ``resets`` and ``errors``
+   * - R4
+     - A short sample reset leaves the fabric half of a crossing with stale pointers or toggles
+     - serious
+     - The fabric half is held in reset while ready is low, and the sample domain leaves reset only after the fabric side has seen ready low
+     - ``resets``: sample reset at each cycle of a histogram read and a buffer transfer
+   * - R5
+     - In shift mode the clamp flop and hold bit reset to on and block the switched chains
+     - serious
+     - ``test_mode`` forces clamps and hold off, and resets bypass the synchronizers
+     - Scan shift simulation through every chain
+   * - R6
+     - Clamps set before the last wedge's regions leave the buffer lose them and can hang a pass
+     - serious
+     - A clamp request waits for drained, an empty record queue and an idle merge, then sets ``ISOLATED``
+     - ``power``, and the clamp four-state simulation after the same sequence
+   * - R7
+     - A low-word read, a bank swap and a high-word read assemble a defect that does not exist
+     - serious
+     - The low-word read latches the high word, and ``LIST_GENERATION`` counts swaps
+     - ``race``
+   * - R8
+     - The outline did not fit two bank columns, the corridor and a list macro
+     - serious
+     - Cell estimate with the two-wedge buffer, the fit rule and the R90 fallback for L0 and L1
+     - Floorplan check script and a global route with no overflow
+   * - R9
+     - 512 old and 64 new entries had no truncation rule
+     - serious
+     - Truncate at 512 in key order, sticky ``LIST_OVERFLOW`` count and interrupt
+     - ``overflow``
+   * - R10
+     - 12-bit counters and lengths wrap on long wedges and long dropouts
+     - serious
+     - 13-bit counters, wedges up to 8,191 words, regions close at 4,095 words, no coalescing past 4,095
+     - ``long_wedges``
+   * - R11
+     - The strobe reaches the histogram before the wedge's last words
+     - minor
+     - Strobe delayed by ``DETECT_LATENCY`` to each consumer
+     - Model comparison at wedge edges in every run, ``long_wedges``
+   * - R12
+     - TopMetal2 taps of different nets 10 um apart break TM2.bR
+     - minor
+     - Taps placed by region, at least 130 um apart
+     - TopMetal2 spacing script and sign-off DRC
+   * - R13
+     - ``scan_sw_out`` on the west edge gave long unbuffered clamp outputs
+     - minor
+     - ``scan_sw`` pins on the south edge at the domain boundary
+     - Floorplan check script (pin sides) and the sign-off slew check
+   * - R14
+     - Parallel BIST draws about twice the scan's macro current at the banks
+     - minor
+     - Static drop during BIST is computed and recorded, and the Metal5 straps over the banks are sized with it in view
+     - Static IR run in mode ``mbist``, recorded in runs/
+   * - S1
+     - A strobe in a gap longer than the drain count arrives with ``u_cg_dp`` closed and is lost, so two wedges merge
+     - serious
+     - A captured strobe opens ``u_cg_dp`` and restarts the drain count, which covers the strobe delay and the region close
+     - ``long_wedges``: strobes at gaps around the drain count
+   * - S2
+     - A sample reset during a pass leaves the merge waiting for regions for ever, and held list reads hang the bus
+     - serious
+     - A fall of ready abandons the pass without a swap and releases held reads. The interrupted wedge's regions are lost
+     - ``race``: sample reset during a pass
+   * - S3
+     - A scan stopped inside a wedge never writes its record, so a clamp request waits for ever or loses regions
+     - serious
+     - ``STOP`` ends the wedge as a strobe does, after draining with the clock on. Clamps apply only after drained, empty queue and idle merge
+     - ``power``: stop inside a wedge with an open region
+   * - S4
+     - Nothing defined the wedge number or track start, so revolutions could land in the wrong rows
+     - serious
+     - ``TRACK``, ``WEDGE_START`` and ``WEDGES_PER_TRACK`` registers. ``START`` applies them at the next strobe and takes the drift snapshot there
+     - ``numbering``
+   * - S5
+     - Antenna diodes powered from VDD_SW on nets driven from VDD feed the switched rail while it is off
+     - serious
+     - No antenna cell on VDD_SW for a net driven from VDD or an input port. Such nets are repaired with layer jumpers
+     - Not yet covered: the netlist check belongs to the routing stage, which has not run
+   * - S6
+     - A transfer in the first cycle after HRESETn release is lost behind the reset synchronizer
+     - serious
+     - HRESETn released synchronously. The address phase is reset straight from the port and a captured transfer waits until the rest leaves reset
+     - ``resets``: a transfer in the first cycle after each fabric reset

@@ -1,0 +1,123 @@
+Verification
+============
+
+The top-level testbench ``mds_tb`` drives Zhytomyr-MDS through its ports only and checks every result that the Interface chapter and the Datapath section of the specification define against a reference model. It is written from those two documents, independently of the RTL. Verilator builds it with ``--binary --timing``, and each run is selected by a ``+test=`` plusarg. A run prints ``BENCH PASS`` as its last line only when every check in it has passed. Otherwise it prints ``BENCH FAIL``, and every failed check prints a line that starts with ``ERROR`` and gives the time, the run, what was compared, the expected value and the value read.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/mds_model.sv``
+     - Package ``mds_model_pkg``. The reference model of the datapath, the sample-side registers, the histograms, the region builder and the merge
+   * - ``tb/mds_stimulus.sv``
+     - Package ``mds_stimulus_pkg``. Word patterns and the bench's own random number generator
+   * - ``tb/mds_bench.sv``
+     - Interface ``mds_bench_if`` and package ``mds_bench_pkg``, with the class ``mds_bench`` that holds the AHB-Lite master, the read-channel driver, the checks and the runs
+   * - ``tb/mds_tb.sv``
+     - Module ``mds_tb``. The instance ``dut``, both clocks, the watchdog and the start of the selected run
+
+The bench's tasks are methods of a class, because Verilator inlines module tasks at every call, and a bench of this size then takes longer to compile than to run.
+
+Stimulus and clocks
+-------------------
+
+``sample_clk`` runs at ``+period_ns`` (8.333 ns) and ``fabric_clk`` at 10 ns. The sample clock starts 3.1 ns after the fabric clock, so the two clocks keep moving against each other. ``test_mode``, ``scan_en`` and the scan inputs are held at 0.
+
+The read-channel driver takes one entry per sample cycle from a queue (valid, strobe, word) and presents it 0.5 ns after the clock edge. An empty queue gives an idle cycle, in which ``rc_data`` carries random values so that data without ``rc_valid`` is seen to be ignored. The idle run holds ``rc_data`` still instead. Every word and strobe is handed to the model in the same cycle, stamped with the cycle number, so the model sees exactly the timing that the DUT sees. Stimulus comes from a fixed-seed linear congruential generator in ``mds_stimulus_pkg`` and does not depend on the simulator's own seeding. ``+seed=`` changes it.
+
+The AHB-Lite master performs one transfer at a time. It drives the address phase 1 ns after a fabric clock edge, samples the slave's outputs 1.5 ns after each edge, counts wait states and checks the shape of every ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). ``ahb_hready`` is tied to ``ahb_hreadyout``, as for a single slave. A transfer waits at most 50,000 cycles before the run reports a bus hang. A fabric reset abandons the transfer in flight, as it would the master's.
+
+Every run has a watchdog between 200 us and 1.5 ms of simulated time that ends it with ``BENCH FAIL``.
+
+Reference model
+---------------
+
+The model follows the Datapath section of the specification bit for bit.
+
+- The equalizer keeps the 20-bit accumulators. Each word's sign-data update is queued with the cycle in which the word was captured and reaches the accumulators before any word captured seven or more cycles later is equalized. This gives the eight-stage loop rule exactly, also across idle cycles.
+- The energy window, the envelope with its decay, the dropout run and the drift distance are computed per word. The drift snapshot is taken at the first strobe after ``START`` from the coefficients that would equalize a word captured in the strobe's cycle.
+- Histogram counters, the flush of row w at each strobe and at ``STOP``, 13-bit counter and 16-bit bin saturation.
+- The region builder with the gap limit, the 4,095-word split, the close at a strobe or ``STOP`` and the 64-region limit per wedge.
+- The merge of each wedge record into the list in key order, with old entries first on equal keys, joining of overlapping entries up to 4,095 words, truncation at 512 entries and the overflow count. Every list is kept by its generation number, so a read can be checked against the list that was active when it was served.
+
+The model reads the number of taps from ``CONFIG``. The bench compares the value with ``mds_pkg::TAPS``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Power-up, histogram clear and a scan of twelve wedges of 1,000 words with a valid word in every cycle. Each wedge holds 64 regions, densest at its start. Energy, dropout, asperity and drift flags fire in every wedge, and every tap excursion returns exactly to its start value. The first eight wedges fill the list to 512 entries, and each later pass merges 64 regions against the full list while the next wedge fills the buffer. Checks ``REGION_DROPS`` = 0, ``WORDS``, the whole list, ``LIST_OVERFLOW``, the generation, 96 histogram rows, the taps and the interrupt. Prints ``words_per_cycle`` from the histogram totals and ``merge_cycles`` from ``MERGE_MAX``, which must not exceed 600
+     - R1, throughput, activity for power
+   * - ``idle``
+     - Armed in WAIT with clocks running and no word, strobe or bus transfer for 3,000 sample cycles (``idle_start_ns`` to ``idle_end_ns``). The first word after the stretch comes with the strobe and must open a region at offset 0. A gap of 300 idle cycles inside a wedge is followed by flagged words. Checks the list, histograms and counters
+     - R2
+   * - ``mbist``
+     - ``BIST_CTRL.START`` and ``SCAN_CTRL.BIST_START`` together. Checks done and fail flags, the ``BIST_DONE`` interrupt, and both cycle counts at 7,168 or more and below 10,000. Prints ``mbist_cycles``, the larger count. Then clears the list and histograms and runs a scan to show that all ten macros work normally
+     - BIST limit
+   * - ``resets``
+     - Power-on with both resets at their minimum of four cycles and a transfer in the first cycle after release. Fabric reset alone, sample reset alone and both together, each in the middle of a scan, with reset values, list, histograms and the power-up sequence checked after each. A histogram read during each step of power-up, with the clamps released before the hold bit, and during a held sample reset, must answer ERROR without a hang. A sample-side access in the first cycle after a sample reset answers ERROR and the first one after ``READY`` succeeds. A sample reset swept over 16 cycles of a histogram read and a fabric reset over 12, each followed by a read that must return the right row. A sample reset swept over 32 cycles after a wedge strobe, across the region buffer and record transfer, after which the list must match the model at the generation read back, and a final scan must add no stale region
+     - R3, R4, reset rules
+   * - ``power``
+     - A scan whose last wedge ends inside an open region, ``STOP`` and the clamp request written at once. The request must wait until every pass is done. With the clamps on and ``HOLD`` set, the whole list is read and compared, histogram and sample-side accesses answer ERROR, and toggling read-channel inputs change nothing. Power-up, reset values, histogram clear and a further scan follow
+     - R6, power sequences
+   * - ``errors``
+     - Reset values of every register. ERROR for unmapped always-on, sample-side and tap addresses, sizes other than a word, misaligned addresses, writes to list and histogram space, and sample-side or histogram accesses while the domain is held. IDLE and BUSY transfers get a zero-wait OKAY. Register widths, read-only and W1C behaviour, commands in the wrong state, ``START`` with ``STOP``, configuration and tap writes outside IDLE, counter clears, list clear, a list read past ``LIST_COUNT`` and the interrupt pin
+     - Bus rules
+   * - ``overflow``
+     - A full list of 512 entries, then 70 regions into an early wedge, so that some join existing entries, some are inserted and six are dropped at the 64-region limit. The pass truncates in key order. Checks the kept entries, ``REGION_DROPS``, ``LIST_OVERFLOW``, the interrupt, a further pass that leaves the count unchanged, and the clears
+     - R9
+   * - ``long_wedges``
+     - Two wedges of 8,191 words, one with a dropout of 5,000 words that must split at 4,095, one with flagged words at offset 8,190. Flagged words in a strobe's cycle and in the cycle before it, a strobe in an idle cycle, a dropout running across a strobe, and a strobe alone in a gap of 200 idle cycles. A second pass over the first wedge adds a region that may join one neighbour but not the other, because the join would pass 4,095 words
+     - R10, R11, strobe in a long gap
+   * - ``race``
+     - List reads while passes run, each checked against the list of the generation it was served from. A low-word read, a pass that moves the entry, and the high-word read that must return the latched word. A sample reset 30 cycles into a pass against a full list, with a list read held by the pass, which must complete from the unchanged bank with ``PASS_ABORT`` set. A list clear written during a pass
+     - R7, pass abort
+   * - ``numbering``
+     - ``TRACK``, ``WEDGE_START`` = 3 and ``WEDGES_PER_TRACK`` = 5 over seven wedges, so wedges wrap and rows accumulate. Adaptation on noisy words in WAIT moves the taps before the snapshot, and words arrive with random idle cycles. Checks the adapted taps read over the bus, the list and the histograms against the model, then a second scan with a new snapshot
+     - LMS loop timing, numbering, drift snapshot
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``words_per_cycle``
+     - ``workload``
+     - Words in the energy histogram rows of the scan divided by the valid words offered in SCAN
+   * - ``merge_cycles``
+     - ``workload``
+     - ``MERGE_MAX`` after the run, the longest pass in fabric cycles
+   * - ``mbist_cycles``
+     - ``mbist``
+     - The larger of ``BIST_STATUS.CYCLES`` and ``BIST_CYCLES``
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - ``workload``
+     - Window of the sustained scan, for power
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - ``idle``
+     - Window of the armed idle state, for power
+
+Interpretations
+---------------
+
+The bench relies on these readings of the specification.
+
+- The detectors run on words in WAIT, but flag and count nothing there. The stimulus ends WAIT with at least 19 words whose error is zero and starts SCAN with a word whose envelope is above the dropout level, so the results are the same if the detectors were instead held until the first strobe.
+- ``STOP`` is written only after the last word has left the pipeline, so no word is near the command.
+- Resets and strobes are kept apart except where a run sweeps a reset across a strobe. There the model marks the flushed histogram row as unknown and takes the completed passes from ``LIST_GENERATION``.
+- A region buffer that fills or a record queue that fills is not modelled. The runs keep both from filling, and ``REGION_DROPS`` then counts only regions past the 64th of a wedge.
