@@ -309,3 +309,26 @@ A clamp is the AND of the signal with the inverted clamp enable, so a clamped si
 An access is a request toggle with its fields held stable. The sample side synchronizes the toggle, performs the register access or histogram read, places the data on ``access_read_data`` (a register read in bits 31:0, a histogram read as the whole 64-bit row) and toggles ``access_acknowledge``. A request with an address at or above 0x8000 is a histogram read with ``access_address[14:0]`` as in the histogram map. Any other address is a sample-side register offset. The fabric side decodes the register map itself and sends only listed registers across, so the sample side never answers an error. The fabric side picks the word of a histogram row by address bit 2.
 
 The number of taps is the constant ``TAPS`` of the package ``mds_pkg``, shared by the equalizer and the register decode. Its value is set from trial synthesis within 6 to 10.
+
+Size
+----
+
+The planned size was about 31,000 instances with 8 taps. Trial synthesis of the full RTL (Yosys with ABC on the typical library, logic cells without buffers and ties, macros aside, run ``trial-synthesis`` in runs/) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Cells
+     - Cell area (um2)
+   * - 6
+     - 47,496
+     - 881,600
+   * - 8
+     - 52,640
+     - 946,000
+   * - 10
+     - 57,024
+     - 996,700
+
+No setting comes near 31,000. TAPS is set to 6, the nearest, which is still 53% above the estimate. The excess is in storage that the review added or that the formats fix. The region buffer alone holds 128 entries of 35 bits and four wedge records in flops (about 4,600 flops) with a 128-way read multiplexer of 35 bits (about 4,500 multiplexer cells). Every flop of the kit carries a reset, and about 9,600 of the cells are flops. The equalizer at 6 taps is about 12,000 cells. The cell area of 0.88 mm2 at TAPS 6 agrees with the plan's area estimate of 0.9 mm2, so the outline is unaffected. The size limit of the specification (1.5 times 62,000 cells) leaves room.
