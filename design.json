@@ -34,7 +34,7 @@
   "more_resets": [{"port": "sample_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mds_tb",
-    "files": ["tb/mds_model.sv", "tb/mds_tb.sv"],
+    "files": ["tb/mds_model.sv", "tb/mds_stimulus.sv", "tb/mds_bench.sv", "tb/mds_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -118,7 +118,7 @@ The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word a
 
 An access answers ERROR when it is a write to list or histogram space, has a size other than a word, is misaligned, or falls on an address that no table below lists. A read of an always-on register or of the list never answers ERROR.
 
-The sample domain is available when the synchronized ready level is high, the clamps are off (``PWR_STATUS.ISOLATED`` = 0) and the hold bit is clear. A sample-side register access or a histogram read waits for the sample domain with wait states (typically 8 to 12 fabric cycles, more while a histogram flush or clear pass is running). If ready falls while the transfer waits, it ends with ERROR.
+The sample domain is available when the synchronized ready level is high, the clamps are off (``PWR_STATUS.ISOLATED`` = 0) and the hold bit is clear. A sample-side register access or a histogram read waits for the sample domain with wait states (typically 8 to 13 fabric cycles, more while a histogram flush or clear pass is running). If ready falls while the transfer waits, it ends with ERROR.
 
 Defect-list reads wait with wait states while a merge pass or a list clear is running and complete after it. A list read of an index at or above ``LIST_COUNT`` returns 0.
 
@@ -195,7 +195,7 @@ Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bi
      - 0 ``CLEAR``
      - W
      - 0
-     - Writing 1 empties the list (count 0, generation incremented) once any pass in progress has ended
+     - Writing 1 empties the list (count 0, generation incremented) once any pass in progress has ended. The write completes with wait states once the list is empty
    * - 0x028
      - ``MERGE_LAST``
      - 15:0

@@ -306,7 +306,7 @@ Domain boundary
 
 A clamp is the AND of the signal with the inverted clamp enable, so a clamped signal reads 0. ``sample_drained`` is high while the scan state is IDLE and no histogram flush, clear pass or region write is pending.
 
-An access is a request toggle with its fields held stable. The sample side synchronizes the toggle, performs the register access or histogram read, places the data on ``access_read_data`` (a register read in bits 31:0, a histogram read as the whole 64-bit row) and toggles ``access_acknowledge``. A request with an address at or above 0x8000 is a histogram read with ``access_address[14:0]`` as in the histogram map. Any other address is a sample-side register offset. The fabric side decodes the register map itself and sends only listed registers across, so the sample side never answers an error. The fabric side picks the word of a histogram row by address bit 2.
+An access is a request toggle with its fields held stable. The sample side synchronizes the toggle, performs the register access or histogram read, places the data on ``access_read_data`` (a register read in bits 31:0, a histogram read as the whole 64-bit row) and toggles ``access_acknowledge``. The fabric side captures the read data in the cycle after the synchronized acknowledge arrives and ends the transfer two cycles later, with OKAY only if ready is still high. A sample reset clears the read data at once but reaches the synchronized ready level up to two cycles later, so data that a reset has cleared always ends with ERROR. A request with an address at or above 0x8000 is a histogram read with ``access_address[14:0]`` as in the histogram map. Any other address is a sample-side register offset. The fabric side decodes the register map itself and sends only listed registers across, so the sample side never answers an error. The fabric side picks the word of a histogram row by address bit 2.
 
 The number of taps is the constant ``TAPS`` of the package ``mds_pkg``, shared by the equalizer and the register decode. Its value is set from trial synthesis within 6 to 10.
 

@@ -18,14 +18,18 @@ Files
    * - ``tb/mds_bench.sv``
      - Interface ``mds_bench_if`` and package ``mds_bench_pkg``, with the class ``mds_bench`` that holds the AHB-Lite master, the read-channel driver, the checks and the runs
    * - ``tb/mds_tb.sv``
-     - Module ``mds_tb``. The instance ``dut``, both clocks, the watchdog and the start of the selected run
+     - Module ``mds_tb``. The instance ``dut`` and its pins, both clocks, the start-up reset, the watchdog and the start of the selected run
 
 The bench's tasks are methods of a class, because Verilator inlines module tasks at every call, and a bench of this size then takes longer to compile than to run.
 
 Stimulus and clocks
 -------------------
 
-``sample_clk`` runs at ``+period_ns`` (8.333 ns) and ``fabric_clk`` at 10 ns. The sample clock starts 3.1 ns after the fabric clock, so the two clocks keep moving against each other. ``test_mode``, ``scan_en`` and the scan inputs are held at 0.
+``sample_clk`` runs at ``+period_ns`` (8.333 ns) and ``fabric_clk`` at 10 ns. The sample clock starts 3.1 ns after the fabric clock, so the two clocks keep moving against each other. ``scan_en`` and the scan inputs are held at 0.
+
+The simulation starts with ``test_mode`` high for 50 ns, during which both resets fall. Test mode takes the resets straight from the ports and opens every clock gate, so every flop is reset from any start state, including zeros, ones and random values. A two-state simulator would otherwise see no falling edge on a reset synchronizer that starts asserted, and a flop behind a closed clock gate would keep its start value. ``test_mode`` is then held at 0 and the selected run begins with its own power-on reset.
+
+The class drives the design's inputs through functions of the interface, which store the value and signal an event. On that event a process in ``mds_tb`` copies every input to the pins of ``dut``. Verilator (5.046) does not re-evaluate combinational logic whose inputs only class code writes through a virtual interface, so the pins are written by module code alone.
 
 The read-channel driver takes one entry per sample cycle from a queue (valid, strobe, word) and presents it 0.5 ns after the clock edge. An empty queue gives an idle cycle, in which ``rc_data`` carries random values so that data without ``rc_valid`` is seen to be ignored. The idle run holds ``rc_data`` still instead. Every word and strobe is handed to the model in the same cycle, stamped with the cycle number, so the model sees exactly the timing that the DUT sees. Stimulus comes from a fixed-seed linear congruential generator in ``mds_stimulus_pkg`` and does not depend on the simulator's own seeding. ``+seed=`` changes it.
 
@@ -60,7 +64,7 @@ Runs
      - Power-up, histogram clear and a scan of twelve wedges of 1,000 words with a valid word in every cycle. Each wedge holds 64 regions, densest at its start. Energy, dropout, asperity and drift flags fire in every wedge, and every tap excursion returns exactly to its start value. The first eight wedges fill the list to 512 entries, and each later pass merges 64 regions against the full list while the next wedge fills the buffer. Checks ``REGION_DROPS`` = 0, ``WORDS``, the whole list, ``LIST_OVERFLOW``, the generation, 96 histogram rows, the taps and the interrupt. Prints ``words_per_cycle`` from the histogram totals and ``merge_cycles`` from ``MERGE_MAX``, which must not exceed 600
      - R1, throughput, activity for power
    * - ``idle``
-     - Armed in WAIT with clocks running and no word, strobe or bus transfer for 3,000 sample cycles (``idle_start_ns`` to ``idle_end_ns``). The first word after the stretch comes with the strobe and must open a region at offset 0. A gap of 300 idle cycles inside a wedge is followed by flagged words. Checks the list, histograms and counters
+     - Armed in WAIT with clocks running and no word, strobe or bus transfer for 3,000 sample cycles (``idle_start_ns`` to ``idle_end_ns``). The first word after the stretch comes with the strobe and must open a region at offset 0. A gap of 300 idle cycles inside a wedge is followed by flagged words, and a dropout has two idle cycles after each of its words, so its run must count words and not cycles. Checks the list, histograms and counters
      - R2
    * - ``mbist``
      - ``BIST_CTRL.START`` and ``SCAN_CTRL.BIST_START`` together. Checks done and fail flags, the ``BIST_DONE`` interrupt, and both cycle counts at 7,168 or more and below 10,000. Prints ``mbist_cycles``, the larger count. Then clears the list and histograms and runs a scan to show that all ten macros work normally
@@ -81,7 +85,7 @@ Runs
      - Two wedges of 8,191 words, one with a dropout of 5,000 words that must split at 4,095, one with flagged words at offset 8,190. Flagged words in a strobe's cycle and in the cycle before it, a strobe in an idle cycle, a dropout running across a strobe, and a strobe alone in a gap of 200 idle cycles. A second pass over the first wedge adds a region that may join one neighbour but not the other, because the join would pass 4,095 words
      - R10, R11, strobe in a long gap
    * - ``race``
-     - List reads while passes run, each checked against the list of the generation it was served from. A low-word read, a pass that moves the entry, and the high-word read that must return the latched word. A sample reset 30 cycles into a pass against a full list, with a list read held by the pass, which must complete from the unchanged bank with ``PASS_ABORT`` set. A list clear written during a pass
+     - List reads while passes run, each checked against the list of the generation it was served from. A low-word read, a pass that moves the entry, and the high-word read that must return the latched word. A sample reset 30 cycles into a pass against a full list, with a list read held by the pass, which must complete from the unchanged bank with ``PASS_ABORT`` set. A list clear written during a pass, after whose write the list must be empty and both the pass and the clear counted
      - R7, pass abort
    * - ``numbering``
      - ``TRACK``, ``WEDGE_START`` = 3 and ``WEDGES_PER_TRACK`` = 5 over seven wedges, so wedges wrap and rows accumulate. Adaptation on noisy words in WAIT moves the taps before the snapshot, and words arrive with random idle cycles. Checks the adapted taps read over the bus, the list and the histograms against the model, then a second scan with a new snapshot

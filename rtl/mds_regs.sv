@@ -79,6 +79,8 @@ module mds_regs (
   logic        operation_active;
   logic        access_acknowledge_sync;
   logic        access_acknowledge_delayed;
+  logic        access_acknowledge_late;
+  logic [31:0] access_word;
   logic [8:0]  entry_index;
   logic        high_word;
   logic        latch_valid;
@@ -128,7 +130,7 @@ module mds_regs (
   assign available = ready & !isolated & !hold;
   assign latch_hit = high_word & latch_valid & (latch_index == entry_index);
 
-  // acknowledge synchronizer, one stage behind the ready synchronizer so a sample reset is seen as ready low first
+  // acknowledge synchronizer and read data capture
   mds_sync u_acknowledge_sync (
     .clock    (clock),
     .reset_n  (reset_n),
@@ -136,11 +138,21 @@ module mds_regs (
     .data_out (access_acknowledge_sync)
   );
 
+  // A sample reset clears the read data at once but reaches the ready
+  // synchronizer's output up to two cycles later. The data is captured in the
+  // cycle after the acknowledge arrives, and the response waits two more
+  // cycles, so data cleared before the capture always ends with ERROR.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       access_acknowledge_delayed <= 1'b0;
+      access_acknowledge_late <= 1'b0;
+      access_word <= '0;
     end else begin
       access_acknowledge_delayed <= access_acknowledge_sync;
+      access_acknowledge_late <= access_acknowledge_delayed;
+      if (access_acknowledge_sync != access_acknowledge_delayed) begin
+        access_word <= (request_space == SPACE_HISTOGRAM) && high_word ? access_read_data[63:32] : access_read_data[31:0];
+      end
     end
   end
 
@@ -149,7 +161,7 @@ module mds_regs (
   assign clear_done = request_valid & clear_write & operation_active & (list_clear_acknowledge == list_clear_request);
   assign access_refused = request_valid & access_space & !operation_active & !available;
   assign access_failed = request_valid & access_space & operation_active & !ready;
-  assign access_done = request_valid & access_space & operation_active & ready & (access_acknowledge_delayed == access_request);
+  assign access_done = request_valid & access_space & operation_active & ready & (access_acknowledge_late == access_request);
   assign list_latched = request_valid & list_space & !operation_active & latch_hit;
   assign list_done = request_valid & list_space & operation_active & (list_read_acknowledge == list_read_request);
 
@@ -162,10 +174,8 @@ module mds_regs (
 
   always_comb begin
     response_read_data = register_read_data;
-    if (request_space == SPACE_SAMPLE) begin
-      response_read_data = access_read_data[31:0];
-    end else if (request_space == SPACE_HISTOGRAM) begin
-      response_read_data = high_word ? access_read_data[63:32] : access_read_data[31:0];
+    if (access_space) begin
+      response_read_data = access_word;
     end else if (request_space == SPACE_LIST) begin
       if (list_latched) begin
         response_read_data = latch_data;
