@@ -151,7 +151,7 @@ Adaptation runs when ``EQ_CTRL.ADAPT`` is 1, on every valid word outside IDLE. F
 
 A tap write sets a_i to the written value times 256.
 
-The loop is pipelined in eight stages. Counting the cycle in which the word is in the input register as cycle 0, the products are formed in cycle 1, the adder tree and rounding take cycles 2 and 3, the slicer and error cycle 4, the per-tap sums s_i cycle 5, the accumulator update cycle 6, and the registered tap copies (one set per lane pair) cycle 7. So the coefficients that equalize a word captured in cycle j include the updates of every word captured in cycle j-7 or earlier, and of no later word. A model that keeps updates in a queue stamped with their capture cycle reproduces this exactly, including gaps of invalid cycles.
+The loop is pipelined in eight stages. Counting the cycle in which the word is in the input register as cycle 0, the products are formed in cycle 1, the adder tree and rounding take cycles 2 and 3, the slicer and error cycle 4 (where each lane pair's sign-data terms are also formed), the per-tap sums s_i and their scaling cycle 5, the accumulator update cycle 6, and the registered tap copies (one set per lane pair) cycle 7. So the coefficients that equalize a word captured in cycle j include the updates of every word captured in cycle j-7 or earlier, and of no later word. A model that keeps updates in a queue stamped with their capture cycle reproduces this exactly, including gaps of invalid cycles.
 
 Energy detector
 ~~~~~~~~~~~~~~~

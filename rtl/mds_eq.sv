@@ -74,12 +74,17 @@ module mds_eq #(
   logic [WINDOW-1:0]                           sign_equalized;
   logic [3:0][8:0]                             difference;
   logic [3:0][7:0]                             error_next;
+  logic [9:0]                                  first_term;
+  logic [9:0]                                  second_term;
+  logic [1:0][3:0][9:0]                        pair_term;
+  logic [TAPS-1:0][1:0][9:0]                   tap_pair_next;
 
-  logic [WINDOW-1:0]                           sign_error;
+  logic [TAPS-1:0][1:0][9:0]                   tap_pair;
   logic [TAPS-1:0][10:0]                       tap_sum;
   logic [TAPS-1:0][18:0]                       delta_next;
 
   logic                                        update;
+  logic [3:0]                                  step_shift;
   logic [TAPS-1:0][18:0]                       delta;
   logic [TAPS-1:0][20:0]                       accumulator_next;
 
@@ -252,39 +257,51 @@ module mds_eq #(
     end
   end
 
+  // sign-data terms of each lane pair for every tap, so stage 5 only adds and shifts
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        first_term = j[1] ? -10'($signed(error_next[2*p])) : 10'($signed(error_next[2*p]));
+        second_term = j[0] ? -10'($signed(error_next[2*p+1])) : 10'($signed(error_next[2*p+1]));
+        pair_term[p][j] = first_term + second_term;
+      end
+    end
+    for (int i = 0; i < TAPS; i++) begin
+      tap_pair_next[i][0] = pair_term[0][{sign_equalized[3+i], sign_equalized[2+i]}];
+      tap_pair_next[i][1] = pair_term[1][{sign_equalized[1+i], sign_equalized[i]}];
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       error_valid <= 1'b0;
       error <= '0;
-      sign_error <= '0;
+      tap_pair <= '0;
     end else begin
       error_valid <= valid_equalized;
       error <= error_next;
-      sign_error <= sign_equalized;
+      tap_pair <= tap_pair_next;
     end
   end
 
   // stage 5: sign-data sums, scaled by the step size
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
-      tap_sum[i] = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (sign_error[3-k+i]) begin
-          tap_sum[i] = tap_sum[i] - 11'($signed(error[8*k+:8]));
-        end else begin
-          tap_sum[i] = tap_sum[i] + 11'($signed(error[8*k+:8]));
-        end
-      end
-      delta_next[i] = $signed({tap_sum[i], 8'b0}) >>> mu_shift;
+      tap_sum[i] = 11'($signed(tap_pair[i][0])) + 11'($signed(tap_pair[i][1]));
+      delta_next[i] = $signed({tap_sum[i], 8'b0}) >>> step_shift;
     end
   end
 
+  // the shift reads a local copy of MU_SHIFT to keep the control register off this path, which is
+  // safe because MU_SHIFT takes writes only in IDLE, when no word is in the pipeline
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       update <= 1'b0;
+      step_shift <= 4'd8;
       delta <= '0;
     end else begin
       update <= error_valid && adapt;
+      step_shift <= mu_shift;
       delta <= delta_next;
     end
   end
