@@ -10,6 +10,10 @@ if {[info exists ::env(MDS_DAMAGE)]} {
 }
 
 set block [ord::get_db_block]
+
+# a globally placed database has its cells not yet legal, so only a legalized one is held to the halos
+# and the fence cell by cell
+set legal [expr {![info exists ::env(MDS_GLOBAL)] || !$::env(MDS_GLOBAL)}]
 set passed 0
 set failed 0
 proc result {name problems} {
@@ -135,8 +139,11 @@ set gap_x0 [mds_dbu $::mds(sw_x1)]
 set gap_x1 [mds_dbu $::mds(aon_x0)]
 set problems {}
 set placed 0
+if {!$legal} {
+  puts "NOTE keep-outs: cells are globally placed, so halos and the strip are judged on the legalized database"
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {!$legal || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   incr placed
   set box [$inst getBBox]
   if {[$box xMin] < $gap_x1 && [$box xMax] > $gap_x0} {
@@ -150,7 +157,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result "keep-outs ($placed placed cells)" $problems
+if {$legal} {
+  result "keep-outs ($placed placed cells)" $problems
+}
 
 # domains and supplies
 set problems {}
@@ -159,14 +168,16 @@ set fence [lindex [[$block findRegion sw_region] getBoundaries] 0]
 set vdd [$block findNet VDD]
 set vdd_sw [$block findNet VDD_SW]
 set members 0
+set clamps 0
 foreach inst [$block getInsts] {
+  incr clamps [mds_is_clamp $inst]
   set member [expr {[$inst getGroup] ne "NULL"}]
   set named_sw [expr {[mds_domain_of_name [$inst getName]] eq "sw"}]
   if {$named_sw && !$member && ![[$inst getMaster] isBlock]} {
     lappend problems "[$inst getName] of u_sw is not in the switched group"
   }
   incr members $member
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+  if {$legal && [$inst isPlaced] && ![[$inst getMaster] isBlock]} {
     set inside [expr {[[$inst getBBox] xMax] <= [$fence xMax]}]
     if {$member && !$inside} {
       lappend problems "[$inst getName] of the switched group is outside its fence"
@@ -184,7 +195,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {[mds_domain_of_name [$inst getName]] eq "iso" && [$inst isPlaced]} {
+  if {[mds_is_clamp $inst] && [$inst isPlaced]} {
     set box [$inst getBBox]
     if {[$box xMin] < $gap_x1 || [$box xMax] > $gap_x1 + [mds_dbu $::mds(clamp_strip)]} {
       lappend problems "clamp [$inst getName] is not at the always-on side of the boundary"
@@ -194,7 +205,10 @@ foreach inst [$block getInsts] {
 if {$vdd eq "NULL" || $vdd_sw eq "NULL"} {
   lappend problems "no VDD or VDD_SW net"
 }
-result "domains, clamps and supplies ($members cells in the switched group)" $problems
+if {$clamps == 0} {
+  lappend problems "no clamps in u_iso"
+}
+result "domains, clamps and supplies ($members cells in the switched group, $clamps clamps)" $problems
 
 # pin sides
 set problems {}
@@ -328,7 +342,7 @@ if {$scan_cells == 0} {
       continue
     }
     # the switched chains leave through a clamp
-    if {[mds_domain_of_name [$driver getName]] eq "iso"} {
+    if {[mds_is_clamp $driver]} {
       foreach iterm [$driver getITerms] {
         if {[[$iterm getMTerm] getName] eq "B_N"} {
           foreach source [[$iterm getNet] getITerms] {

@@ -1,0 +1,210 @@
+Physical implementation
+=======================
+
+The block is implemented flat with OpenROAD-flow-scripts on the IHP SG13G2 platform. The top-level Makefile drives the flow from the repository root and writes everything under ``build/mds/``. The flow's settings are in ``flow/config.mk`` and its own steps are Tcl files in ``flow/``, each hooked into the stock stage that it belongs to. This chapter derives the floorplan, the pin order, the power grid and the clock and constraint structure.
+
+Synthesis
+---------
+
+Yosys reads the SystemVerilog through its slang front end. The modules of ``u_sw``, ``u_aon`` and ``u_iso`` keep their hierarchy through synthesis (``flow/synth_keep.tcl``), and everything below them is flattened. After linking, every cell name therefore starts with its domain instance (``u_sw/``, ``u_aon/`` or ``u_iso/``), and the floorplan scripts find a cell's domain by that prefix. ABC runs the flow's area script, which also maps for delay, and the buffers that ABC inserts are removed at the floorplan. The region buffer's 4,480 bits of storage are flops, so the memory limit of synthesis is raised to 8,192 bits.
+
+The SRAM's Liberty states the output capacitance limit of ``A_DOUT`` as 6.4e-14 in a file whose unit is the picofarad. No buffer can meet that limit, so the placement and timing steps read a copy (``make views``) in which the value is taken as farads, 0.064 pF. Synthesis reads the kit's file unchanged.
+
+Outline
+-------
+
+``flow/outline.tcl`` sizes the core from the synthesized netlist before the floorplan is initialized. The cell area counts every cell except the synthesis buffers, with each flop counted at the area of its scan twin, because the scan step replaces it. The core area is this cell area plus the macro area, divided by the 53% utilization target, with a width of 1.5 times the height. Width and height are rounded up to whole sites (0.48 um) and rows (3.78 um). The die adds 9.6 um on the west and east and 30.24 um on the north and south, where the supply bars run.
+
+.. list-table:: Outline from the first synthesis of the full RTL
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area (scan flops included)
+     - 1.062 mm2, of which 0.905 mm2 in ``u_sw``
+   * - Flops
+     - 9,652 (their scan twins add 0.140 mm2)
+   * - Macro area (ten macros)
+     - 1.501 mm2
+   * - Core
+     - 2,693.3 x 1,799.3 um
+   * - Die
+     - 2,712.5 x 1,859.8 um
+   * - Switched region
+     - 1,769.3 um wide, full height
+   * - Always-on region
+     - 919.2 um wide, full height
+   * - List macros
+     - two rows (R0 and MX) across the merge channel
+
+Regions
+-------
+
+The switched region holds two columns of histogram macros (2 x 784.48 um), a 20 um gap between the columns and a 180 um corridor that carries the bank buses from the banks to the region buffer at the boundary, which makes 1,769 um. ``flow/outline.tcl`` widens the region if the switched cells, at a density of 62%, do not fit in the area that the macros and their halos leave. The always-on region takes the remaining width less a 4.8 um strip that separates the two domains. No row and no cell lies in the strip, so the Metal1 rails of VDD and VDD_SW end apart.
+
+The switched region is an exclusive fence (``sw_region``) with the group ``sw_domain``. ``flow/floorplan.tcl`` puts every cell of ``u_sw`` into the group. A cell that the flow adds later (tie cells, port buffers, repair and clock buffers) joins the group when every load that it drives is a switched cell or the data input of a clamp, so a VDD net is never buffered inside the switched region and a switched output is never buffered on VDD before its clamp. ``flow/domains.tcl`` applies this rule before every detailed placement and moves a cell that lies on the wrong side of the fence to the nearest legal side.
+
+The 149 clamps of ``u_iso`` are fixed by ``flow/clamps.tcl`` in a 40 um strip on the always-on side of the boundary, in rows centred on the datapath band, next to the merge channel.
+
+Macros
+------
+
+``flow/macros.tcl`` places the macros by name order within their domain (``u_sw/u_hist.u_h0`` to ``u_h7`` are H0 to H7, ``u_aon/u_l0`` and ``u_l1`` are L0 and L1) and fixes them. Each bank has two rows of two macros whose pins face a common 100 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Position
+   * - H0, H1
+     - R0 (pins south)
+     - north core edge, west edge and 20 um east of H0
+   * - H2, H3
+     - MX (pins north)
+     - below H0 and H1, across the 100 um pin channel
+   * - H4, H5
+     - MX (pins north)
+     - south core edge, below H2 and H3's columns
+   * - H6, H7
+     - R0 (pins south)
+     - above H4 and H5, across the 100 um pin channel
+   * - L0
+     - R0 (pins south)
+     - east core edge, above the merge channel
+   * - L1
+     - MX (pins north)
+     - east core edge, below the merge channel
+
+The merge channel is 200 um high and centred on the datapath band. It holds the merge unit and the interface of both list macros, whose wiring can only leave the channel at its ends or on Metal5, and at 100 um the first global route overflowed there. The row arrangement of L0 and L1 needs an always-on region of at least 834 um (one macro, a halo and the clamp strip). A narrower region turns L0 to R90 and L1 to R270 on either side of a vertical merge channel instead, and the core is widened if even that does not fit. Every macro has a 10 um halo in which no row is kept.
+
+Pin order
+---------
+
+``flow/pin_order.tcl`` places every signal pin. Read-channel pins are on Metal3 at the west edge, centred on the datapath band at a pitch of 15.12 um, from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Pins
+   * - 1 to 3
+     - ``sample_rst_n``, ``rc_wedge``, ``rc_valid``
+   * - 4 to 15
+     - ``rc_data[0]`` to ``rc_data[11]``
+   * - 16
+     - ``sample_clk``
+   * - 17 to 28
+     - ``rc_data[12]`` to ``rc_data[23]``
+
+All other pins are on Metal2 at the south edge, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Place
+   * - switched chains
+     - ``scan_sw_in[7]`` to ``scan_sw_in[0]``
+     - from 10 um west of the boundary westward, 4.8 um pitch
+   * - clamped chain outputs
+     - ``scan_sw_out[0]`` to ``scan_sw_out[7]``
+     - from 10 um east of the boundary strip eastward, 4.8 um pitch
+   * - test and always-on chains
+     - ``test_mode``, ``scan_en``, ``scan_aon_in[0]``, ``scan_aon_out[0]``, ``scan_aon_in[1]``, ``scan_aon_out[1]``
+     - 20 um further east, then at the bus pitch
+   * - bus control
+     - ``fabric_rst_n``, ``fabric_clk``, ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[0]`` to ``ahb_haddr[15]``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - in order, at most 6 um pitch
+   * - bus data
+     - ``ahb_hwdata[i]``, ``ahb_hrdata[i]`` for i from 0 to 31
+     - interleaved bit by bit, at the same pitch
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds a grid for each domain. Metal1 rails follow the rows. TopMetal1 straps 6 um wide run north to south at a 60 um pitch, VDD and VSS in the always-on region and VDD_SW and VSS in the switched region, and reach both die edges. Metal5 straps 3 um wide at a 12 um pitch cross each macro and meet its Metal4 pins (VDD! and VDDARRAY! on VDD_SW for H0 to H7 and on VDD for L0 and L1, VSS! on VSS), and vias join them to the TopMetal1 straps above. The macro straps are built in a pass of their own, because pdngen builds no macro grid inside a region domain.
+
+``flow/taps.tcl`` adds 8 um Metal5 bars in the north and south margins: VSS outermost across the whole width, which joins the ground of both grids in metal, and inside it VDD_SW over the switched region and VDD over the always-on region. Each supply enters at four TopMetal2 taps, two on each of the north and south edges, 40 um along the edge and 12 um deep, each over a TopMetal1 strap of its own net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Tap positions
+   * - VDD_SW
+     - the straps nearest a quarter and three quarters of the switched region's width
+   * - VDD
+     - the straps nearest a quarter and three quarters of the always-on region's width
+   * - VSS
+     - the straps nearest the middle of each region
+
+Taps of different nets are at least 130 um apart, and TopMetal2 carries nothing else. ``flow/supplies.tcl`` connects the supply pin of every cell of the switched group, and of every fill or decap cell inside the fence, to VDD_SW and all others to VDD, and prints the counts. It runs before the grid is built and again before every detailed placement, because a region rule of ``add_global_connection`` leaves cells on the first rule's net without a message.
+
+Clocks
+------
+
+The clock tree is built per clock with clusters of at most eight sinks, since the kit's fanout limit of eight binds clock nets too, and with buffers at most 100 um apart on the trunk. The root clock gates are in the RTL. After the tree, ``flow/cts.tcl`` sets ``clock_tree_built``, reads the SDC again so that the port budgets refer to the mean arrival of the built tree, repairs setup and hold at the slow and fast corners and legalizes. ``flow/pre_cts.tcl`` makes every detailed placement from the tree on sort new buffers into their domain first.
+
+Constraints
+-----------
+
+The SDC is arranged by clock and interface. ``constraints/mds_clocks.sdc`` holds the clocks, uncertainties, derates and fanout limit, and ``constraints/mds_ports.sdc`` the drivers and loads, port budgets, resets and crossings. Each mode file sets the periods, reads the clocks, sets its case analysis and then reads the ports, since the port budgets count from the clock arrival that the case analysis decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Clocks
+     - Case analysis
+   * - ``mds_func.sdc``
+     - functional
+     - 8.333 and 10 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST memory enables 0
+   * - ``mds_sw_off.sdc``
+     - VDD_SW off
+     - 8.333 and 10 ns
+     - as ``func``, and every clamp enable pin 1
+   * - ``mds_shift.sdc``
+     - scan shift
+     - 50 ns both
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``mds_mbist.sdc``
+     - memory BIST
+     - 8.333 and 10 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``mds_flow.sdc``
+     - implementation
+     - 8.333 and 10 ns
+     - none
+
+Outside the shift mode, ``constraints/mds_scan_ports.sdc`` gives the scan ports 40% of each functional period, the share that the 20 ns scan budget takes of the 50 ns shift period, so that no port is left unconstrained in any mode. The implementation SDC leaves ``test_mode`` and ``scan_en`` free, so that the flow also repairs the shift paths, and gives them the same share. The clock crossings are bounded to 8.333 ns (50 ns in shift) without clock latency and have no hold check. Each reset is bounded to one period of its own clock and has no hold or removal check.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``, ``make floorplan``, ``make place``
+     - the stock stages with the hooks above, through detailed placement
+   * - ``make ci-flow``
+     - synthesis through global placement, then ``check-flow`` on that database; the floorplan check judges halos, the boundary strip and the fence cell by cell only on a legalized database, so these wait for ``make place check-floorplan``
+   * - ``make check-flow``
+     - each mode's SDC read on the database: ``check_setup`` must be clean and no name may match nothing; macros fixed, inside the core, on the 5 nm grid and apart; every supply pin on a net and every supply net fed by pins and connected; then the floorplan check
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl``: outline and utilization, macro orientation and edges, halos and the boundary strip, domain membership and supplies, clamp positions, pin sides, TopMetal2 taps, signal layers and scan chains
+   * - ``make test-check-floorplan``
+     - the floorplan check on a copy damaged by ``tests/cases/floorplan_bad.tcl``, which must fail
+   * - ``make timing``
+     - timing of every mode on the placed database at both corners
+   * - ``make congestion``
+     - a global route of the placed database and its congestion report
+   * - ``make image``
+     - a picture of the placed layout
+   * - ``make cts``, ``make route``, ``make gds``
+     - not part of the flow yet: they stop with an error

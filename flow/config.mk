@@ -1,0 +1,72 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = mds
+export DESIGN_NICKNAME = mds
+
+# sources
+export VERILOG_FILES = $(MDS_RTL_FILES)
+export SDC_FILE = constraints/mds_flow.sdc
+export MDS_SDC = constraints/mds_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# memories
+MDS_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+MDS_SRAM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export ADDITIONAL_LEFS = $(MDS_SRAM_DIR)/lef/$(MDS_SRAM).lef
+export ADDITIONAL_GDS = $(MDS_SRAM_DIR)/gds/$(MDS_SRAM).gds
+export ADDITIONAL_LIBS = $(MDS_SRAM_DIR)/lib/$(MDS_SRAM)_slow_1p08V_125C.lib
+
+# corners; the timing steps read a copy of the SRAM's Liberty (make views) whose A_DOUT limit of
+# 6.4e-14 is taken as farads, since the kit's file states it in pF and no buffer could meet it
+MDS_VIEWS = $(WORK_HOME)/views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(MDS_VIEWS)/$(MDS_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(MDS_VIEWS)/$(MDS_SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(MDS_VIEWS)/$(MDS_SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(MDS_SRAM_DIR)/lib/$(MDS_SRAM)_slow_1p08V_125C.lib
+
+# synthesis
+export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl
+# the region buffer (128 entries of 35 bits) is built from flops
+export SYNTH_MEMORY_MAX_BITS = 8192
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# floorplan
+export MDS_UTILIZATION = 53
+export MDS_ASPECT = 1.5
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FOOTPRINT_TCL = flow/pin_order.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/clamps.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export MAKE_TRACKS = flow/make_tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/taps.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_DETAIL_PLACE_TCL = flow/domains.tcl
+export PRE_RESIZE_TCL = flow/domains.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl

@@ -1,0 +1,5 @@
+# metal2 carries the cell pins and the macro pins, so it keeps the most room
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,2 @@
+read_db $::env(MDS_DB)
+write_def $::env(MDS_DEF)

@@ -1,0 +1,26 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+cut_rows -halo_width_x $::mds(halo) -halo_width_y $::mds(halo)
+
+# split every row at the strip between the domains
+set gap_x0 [mds_dbu $::mds(sw_x1)]
+set gap_x1 [mds_dbu $::mds(aon_x0)]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  odb::dbRow_destroy $row
+  if {$x0 < $gap_x0} {
+    odb::dbRow_create $block ${name}_sw $site $x0 $y $orient HORIZONTAL [expr {($gap_x0 - $x0) / $site_width}] $site_width
+  }
+  if {$x1 > $gap_x1} {
+    odb::dbRow_create $block ${name}_aon $site $gap_x1 $y $orient HORIZONTAL [expr {($x1 - $gap_x1) / $site_width}] $site_width
+  }
+}

@@ -1,0 +1,49 @@
+include = "signoff/mds.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mds/results/ihp-sg13g2/mds/base/1_2_yosys.v"
+odb = "build/mds/results/ihp-sg13g2/mds/base/6_final.odb"
+gds = "build/mds/results/ihp-sg13g2/mds/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mds_func.sdc"]
+
+[[mode]]
+name = "sw_off"
+sdc = ["constraints/mds_sw_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mds_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mds_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_sw_out*", "scan_aon_out*", "scan_sw_in*", "scan_aon_in*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# functional ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "rc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
