@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A strobe in a gap longer than the drain count arrives with ``u_cg_dp`` closed and is lost, so two wedges merge
      - serious
      - A captured strobe opens ``u_cg_dp`` and restarts the drain count, which covers the strobe delay and the region close
-     - ``long_wedges``: strobes at gaps around the drain count
+     - ``idle``: strobes alone after gaps of 28 to 38 idle cycles, on both sides of the 32-cycle drain count, and ``long_wedges``: a strobe alone after 200 idle cycles
    * - S2
      - A sample reset during a pass leaves the merge waiting for regions for ever, and held list reads hang the bus
      - serious
@@ -106,7 +106,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Antenna diodes powered from VDD_SW on nets driven from VDD feed the switched rail while it is off
      - serious
      - No antenna cell on VDD_SW for a net driven from VDD or an input port. Such nets are repaired with layer jumpers
-     - Not yet covered: the netlist check belongs to the routing stage, which has not run
+     - Not yet covered. The rule is in the Antenna repair section of the physical chapter, and its netlist check belongs to the routing stage, which has not run
    * - S6
      - A transfer in the first cycle after HRESETn release is lost behind the reset synchronizer
      - serious

@@ -182,6 +182,11 @@ The SDC is arranged by clock and interface. ``constraints/mds_clocks.sdc`` holds
 
 Outside the shift mode, ``constraints/mds_scan_ports.sdc`` gives the scan ports 40% of each functional period, the share that the 20 ns scan budget takes of the 50 ns shift period, so that no port is left unconstrained in any mode. The implementation SDC leaves ``test_mode`` and ``scan_en`` free, so that the flow also repairs the shift paths, and gives them the same share. The clock crossings are bounded to 8.333 ns (50 ns in shift) without clock latency and have no hold check. Each reset is bounded to one period of its own clock and has no hold or removal check.
 
+Antenna repair
+--------------
+
+The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net and mend it with a layer jumper instead. The routing stage will check the final netlist for any antenna cell in the switched group whose net has a driver outside it. That stage has not run yet.
+
 Make targets
 ------------
 

@@ -331,4 +331,4 @@ The planned size was about 31,000 instances with 8 taps. Trial synthesis of the 
      - 57,024
      - 996,700
 
-No setting comes near 31,000. TAPS is set to 6, the nearest, which is still 53% above the estimate. The excess is in storage that the review added or that the formats fix. The region buffer alone holds 128 entries of 35 bits and four wedge records in flops (about 4,600 flops) with a 128-way read multiplexer of 35 bits (about 4,500 multiplexer cells). Every flop of the kit carries a reset, and about 9,600 of the cells are flops. The equalizer at 6 taps is about 12,000 cells. The cell area of 0.88 mm2 at TAPS 6 agrees with the plan's area estimate of 0.9 mm2, so the outline is unaffected. The size limit of the specification (1.5 times 62,000 cells) leaves room.
+No setting comes near 31,000. TAPS is set to 6, the nearest, which is still 53% above the estimate. The excess is in storage that the review added or that the formats fix. The region buffer alone holds 128 entries of 35 bits and four wedge records in flops (about 4,600 flops) with a 128-way read multiplexer of 35 bits (about 4,500 multiplexer cells). Every flop of the kit carries a reset, and about 9,600 of the cells are flops. The equalizer at 6 taps is about 12,000 cells. The cell area of 0.88 mm2 at TAPS 6 agrees with the plan's area estimate of 0.9 mm2, so the outline is unaffected. The flow's synthesis, which maps for delay, gives about 70,400 cells at TAPS 6, within the size limit of the specification (1.5 times 62,000 cells).

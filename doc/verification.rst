@@ -64,8 +64,8 @@ Runs
      - Power-up, histogram clear and a scan of twelve wedges of 1,000 words with a valid word in every cycle. Each wedge holds 64 regions, densest at its start. Energy, dropout, asperity and drift flags fire in every wedge, and every tap excursion returns exactly to its start value. The first eight wedges fill the list to 512 entries, and each later pass merges 64 regions against the full list while the next wedge fills the buffer. Checks ``REGION_DROPS`` = 0, ``WORDS``, the whole list, ``LIST_OVERFLOW``, the generation, 96 histogram rows, the taps and the interrupt. Prints ``words_per_cycle`` from the histogram totals and ``merge_cycles`` from ``MERGE_MAX``, which must not exceed 600
      - R1, throughput, activity for power
    * - ``idle``
-     - Armed in WAIT with clocks running and no word, strobe or bus transfer for 3,000 sample cycles (``idle_start_ns`` to ``idle_end_ns``). The first word after the stretch comes with the strobe and must open a region at offset 0. A gap of 300 idle cycles inside a wedge is followed by flagged words, and a dropout has two idle cycles after each of its words, so its run must count words and not cycles. Checks the list, histograms and counters
-     - R2
+     - Armed in WAIT with clocks running and no word, strobe or bus transfer for 3,000 sample cycles (``idle_start_ns`` to ``idle_end_ns``). The first word after the stretch comes with the strobe and must open a region at offset 0. A gap of 300 idle cycles inside a wedge is followed by flagged words. Eleven wedges then start with a strobe alone in an idle stretch, after gaps of 28 to 38 cycles on both sides of the 32-cycle drain count, so a strobe that finds the datapath clock closed must still start its wedge, and a dropout has two idle cycles after each of its words, so its run must count words and not cycles. Checks the list, histograms and counters
+     - R2, strobe in a gap around the drain count
    * - ``mbist``
      - ``BIST_CTRL.START`` and ``SCAN_CTRL.BIST_START`` together. Checks done and fail flags, the ``BIST_DONE`` interrupt, and both cycle counts at 7,168 or more and below 10,000. Prints ``mbist_cycles``, the larger count. Then clears the list and histograms and runs a scan to show that all ten macros work normally
      - BIST limit

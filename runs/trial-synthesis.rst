@@ -30,3 +30,5 @@ The tool's own lines at TAPS 8::
    Chip area for module '\mds': 945971.573400
 
 No setting reaches the planned 31,000. TAPS 6 is the nearest and was chosen. The reasons are given in the Size section of the specification.
+
+The flow's own synthesis (``make synth``, ABC's area script of the flow with its buffers removed) maps the same RTL at TAPS 6 to about 70,400 cells, because that script maps for delay and splits wide gates into more, smaller cells. That count is within the specification's size limit (1.5 times 62,000), but it is the flow's count, not the trial count above, that the sign-off size check will read.

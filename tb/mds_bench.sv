@@ -817,6 +817,14 @@ package mds_bench_pkg;
       queue_idle(200, 0);
       queue_slot_wedge(20, 400, 1);
 
+      // strobes alone in gaps on both sides of the 32-cycle drain count
+      for (int gap = 28; gap <= 38; gap++) begin
+        queue_idle(gap, 0);
+        queue_idle(1, 1);
+        queue_idle(gap, 0);
+        queue_slot_wedge(2, 60, 0);
+      end
+
       // a dropout whose words are spread over idle cycles: its run counts words
       for (int n = 0; n < 14; n++) begin
         words.delete();
@@ -835,7 +843,7 @@ package mds_bench_pkg;
       check_list("idle");
       check_counters("idle");
       check_value(words_offered, model.words, "words offered equal words the model bins");
-      for (int w = 100; w < 103; w++)
+      for (int w = 100; w < 114; w++)
         rows.push_back(w);
       check_histograms(rows, "idle", binned);
       check_value(binned, words_offered, "every word after the idle stretch is binned");

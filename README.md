@@ -6,21 +6,26 @@ Zhytomyr-MDS is the media defect scanner of a disk-drive SoC, implemented as one
 
 The picture shows the placed block (run `place-1` in runs/): the histogram banks H0 to H7 in the switched region on the west, the list banks L0 and L1 on the east, and the datapath band between the banks.
 
-**Status: not signed off.** The design is at the trial-netlist stage. The RTL and the testbench are complete and pass. The flow ends at detailed placement, so clock trees, routing, GDS and the sign-off run in all four modes have not been done yet.
+**Status: not signed off.** The design is at the trial-netlist stage. The RTL and the testbench are complete and pass. The flow ends at detailed placement, without scan chains, so clock trees, routing, GDS and the sign-off run in all four modes have not been done yet, and the project's own scripts for idle power, the clamp four-state simulation, TopMetal2 spacing and IR maps do not exist yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock | 8.333 ns | see placed timing below | `place-1` |
-| Fabric clock | 10.0 ns | see placed timing below | `place-1` |
+| Sample clock, setup at placement, slow corner | 8.333 ns, 250 ps uncertainty, 5% derates | met, worst slack +0.88 ns (ideal clocks, no scan) | `place-1` |
+| Fabric clock, setup at placement, slow corner | 10.0 ns, 300 ps uncertainty, 5% derates | met, worst slack +0.63 ns (ideal clocks, no scan) | `place-1` |
+| Setup in modes func, sw_off, mbist, shift | met | met in all four | `place-1` |
+| Hold, slow and fast corners | met | -0.60 ns before the clock tree and hold repair, not judged yet | `place-1` |
 | Throughput | 1 word per cycle, no stall | 1.0000 words binned per word offered | bench `workload` |
 | Merge pass, 512 + 64 entries | at most 600 fabric cycles | 583 | bench `workload` |
 | Memory BIST, all ten macros | under 10,000 cycles | 7,175 | bench `mbist` |
-| Cells (logic, without buffers and ties) | about 31,000 | 47,496 at TAPS 6 | `trial-synthesis` |
-| Utilization | 53% | see runs/ | `place-1` |
-| Setup at placement, slow corner | within about 5% of each period | see runs/ | `place-1` |
-| IR drop, idle power, isolation, BIST on the final netlist, DRC, LVS | as the specification states | not run | |
+| Cells (logic, without buffers and ties) | about 31,000 | 47,496 at TAPS 6 (trial), about 70,400 (flow synthesis) | `trial-synthesis` |
+| Outline and utilization | 1.5:1 at 53% | core 2,695.2 x 1,799.3 um, 52% placed | `place-1` |
+| Global-route overflow at placement | none | 0 | `place-1` |
+| Testbench and mutants | all runs pass, bars of the specification | ten runs pass, mutants pass | `signoff --only lock,design,bench,mutants` |
+| IR drop, idle power, clamp four-state simulation, BIST and scan on the final netlist, DRC, LVS, sign-off timing | as the specification states | not run: the flow ends at placement | |
+
+The figures come from commit 92adfd1 and its predecessors as named in runs/.
 
 ## Using the repository
 
@@ -30,7 +35,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint, macro and supply checks and the floorplan check (`scripts/check_floorplan.tcl`, which is also shown to fail on the damaged case in `tests/cases/`), and `signoff run --early` on the globally placed database. It takes about 25 minutes on the 15-core machine.
 
 | Target | What it does |
 |---|---|
