@@ -15,7 +15,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: ci views synth floorplan place cts route gds ci-flow check-flow check-floorplan test-check-floorplan timing congestion image clean-flow
+.PHONY: ci views synth floorplan place cts route gds ci-flow check-flow check-floorplan test-check-floorplan timing congestion image clean-flow \
+        scan-shift test-scan-shift
 
 # run-time copies of the SRAM's Liberty with its output capacitance limit in the file's unit
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -69,6 +70,22 @@ test-check-floorplan:
 	else \
 	  grep FAIL $(REPORTS)/check_floorplan_bad.log || { echo "check_floorplan stopped without a FAIL line" >&2; exit 1; }; \
 	  echo "check_floorplan rejected the damaged floorplan as expected"; \
+	fi
+
+# shift through every chain of the placed netlist
+scan-shift:
+	MDS_DB=$(RESULTS)/$(STAGE).odb MDS_WORK=$(WORK)/scan_shift scripts/scan_shift.sh
+
+# the shift simulation must fail on a netlist with one chain miswired
+test-scan-shift:
+	@mkdir -p $(REPORTS)
+	@if MDS_DB=$(RESULTS)/$(STAGE).odb MDS_WORK=$(WORK)/scan_shift_bad MDS_DAMAGE=tests/cases/scan_broken.tcl \
+	    scripts/scan_shift.sh > $(REPORTS)/scan_shift_bad.log 2>&1; then \
+	  echo "scan shift passed a miswired chain" >&2; exit 1; \
+	elif grep -q "^FAIL scan shift" $(REPORTS)/scan_shift_bad.log; then \
+	  grep -E "^(damage|FAIL)|bits out" $(REPORTS)/scan_shift_bad.log; echo "scan shift rejected the miswired chain as expected"; \
+	else \
+	  tail -5 $(REPORTS)/scan_shift_bad.log; echo "scan shift did not run on the miswired chain" >&2; exit 1; \
 	fi
 
 timing:

@@ -42,7 +42,7 @@ export MDS_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/pin_order.tcl
 export LOAD_ADDITIONAL_FILES = 0
-export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/clamps.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
@@ -54,6 +54,7 @@ export POST_PDN_TCL = flow/taps.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_DETAIL_PLACE_TCL = flow/domains.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = flow/domains.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0

@@ -1,0 +1,33 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# flops are swapped for their scan twins by odb before the grid is built, because scan_replace crashes on
+# IHP once the grid exists. The scan inputs are stitched after global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^sg13g2_(df\w+)$} [$master getName] -> flop]} continue
+  set scan_master [$db findMaster sg13g2_s$flop]
+  if {$scan_master eq "NULL"} {
+    error "scan: no scan twin for [$master getName]"
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SCE] connect $scan_enable
+  incr swapped
+}
+puts "scan: $swapped flops replaced by scan flops"
+
+source flow/floorplan.tcl
