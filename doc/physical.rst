@@ -182,6 +182,11 @@ The SDC is arranged by clock and interface. ``constraints/mds_clocks.sdc`` holds
 
 Outside the shift mode, ``constraints/mds_scan_ports.sdc`` gives the scan ports 40% of each functional period, the share that the 20 ns scan budget takes of the 50 ns shift period, so that no port is left unconstrained in any mode. The implementation SDC leaves ``test_mode`` and ``scan_en`` free, so that the flow also repairs the shift paths, and gives them the same share. The clock crossings are bounded to 8.333 ns (50 ns in shift) without clock latency and have no hold check. Each reset is bounded to one period of its own clock and has no hold or removal check.
 
+Scan
+----
+
+Every flop is swapped for its scan twin at the floorplan, before the power grid, because scan_replace fails on this kit once the grid exists (``flow/scan_replace.tcl``). The scan enable of every flop is the port ``scan_en``, and the clock gates are opened by ``test_mode``. After global placement ``flow/scan_stitch.tcl`` stitches eight chains on the switched domain's flops and two on the always-on domain's, each domain's flops cut into stripes of equal count from west to east. A chain runs north through the west half of its stripe and back south through the east half, so both ends lie near the scan pins on the south edge. No chain ends on a synchronizer's first stage. The last flop of a switched chain drives its clamp in ``u_iso``, so ``scan_sw_out`` leaves through the clamps as every other switched signal does. ``make scan-shift`` shifts a pattern through every chain of the placed netlist, and ``make test-scan-shift`` shows the same script failing on a broken chain.
+
 Antenna repair
 --------------
 

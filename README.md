@@ -4,28 +4,28 @@ Zhytomyr-MDS is the media defect scanner of a disk-drive SoC, implemented as one
 
 ![Placed layout](runs/placed.png)
 
-The picture shows the placed block (run `place-1` in runs/): the histogram banks H0 to H7 in the switched region on the west, the list banks L0 and L1 on the east, and the datapath band between the banks.
+The picture shows the placed block (run `place-2` in runs/): the histogram banks H0 to H7 in the switched region on the west, the list banks L0 and L1 on the east, and the datapath band between the banks.
 
-**Status: not signed off.** The design is at the trial-netlist stage. The RTL and the testbench are complete and pass. The flow ends at detailed placement, without scan chains, so clock trees, routing, GDS and the sign-off run in all four modes have not been done yet, and the project's own scripts for idle power, the clamp four-state simulation, TopMetal2 spacing and IR maps do not exist yet.
+**Status: not signed off.** The design is at the trial-netlist stage. The RTL and the testbench are complete and pass. The flow ends at detailed placement with scan chains stitched, so clock trees, routing, GDS and the sign-off run in all four modes have not been done yet, and the project's own scripts for idle power, the clamp four-state simulation, TopMetal2 spacing and IR maps do not exist yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at placement, slow corner | 8.333 ns, 250 ps uncertainty, 5% derates | met, worst slack +0.88 ns (ideal clocks, no scan) | `place-1` |
-| Fabric clock, setup at placement, slow corner | 10.0 ns, 300 ps uncertainty, 5% derates | met, worst slack +0.63 ns (ideal clocks, no scan) | `place-1` |
-| Setup in modes func, sw_off, mbist, shift | met | met in all four | `place-1` |
-| Hold, slow and fast corners | met | -0.60 ns before the clock tree and hold repair, not judged yet | `place-1` |
+| Setup at placement, slow corner, both clocks | 8.333 ns (250 ps uncertainty) and 10.0 ns (300 ps), 5% derates | met in func, sw_off and mbist, worst slack +0.446 ns, with scan flops and clock gates, ideal clocks | `place-2` |
+| Setup in shift mode | 50 ns | met, +25.55 ns | `place-2` |
+| Hold, slow and fast corners | met | -0.49 ns before the clock tree and hold repair, not judged yet | `place-2` |
+| Scan shift through every chain | passes | 8 switched and 2 always-on chains, 96 bits each, pass on the placed netlist | `place-2` |
 | Throughput | 1 word per cycle, no stall | 1.0000 words binned per word offered | bench `workload` |
 | Merge pass, 512 + 64 entries | at most 600 fabric cycles | 583 | bench `workload` |
 | Memory BIST, all ten macros | under 10,000 cycles | 7,175 | bench `mbist` |
 | Cells (logic, without buffers and ties) | about 31,000 | 47,496 at TAPS 6 (trial), about 70,400 (flow synthesis) | `trial-synthesis` |
-| Outline and utilization | 1.5:1 at 53% | core 2,695.2 x 1,799.3 um, 52% placed | `place-1` |
-| Global-route overflow at placement | none | 0 | `place-1` |
+| Outline and utilization | 1.5:1 at 53% | core 2,695.2 x 1,799.3 um, 55% placed with scan and repair buffers | `place-2` |
+| Global-route overflow at placement | none | 0 without scan (`place-1`); with scan the estimate stopped on GRT-0229, open | `place-2` |
 | Testbench and mutants | all runs pass, bars of the specification | ten runs pass, mutants pass | `signoff --only lock,design,bench,mutants` |
 | IR drop, idle power, clamp four-state simulation, BIST and scan on the final netlist, DRC, LVS, sign-off timing | as the specification states | not run: the flow ends at placement | |
 
-The figures come from commit 92adfd1 and its predecessors as named in runs/.
+The figures come from commit a3081fa and its predecessors, as named in runs/.
 
 ## Using the repository
 
@@ -41,7 +41,8 @@ It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants`, the flo
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages, each from the stage before |
 | `make timing` | timing of the placed database in every mode at the slow and fast corners |
-| `make check-floorplan` | holds the placed design to the floorplan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan-shift` | shifts a pattern through every scan chain of the placed netlist |
 
 ## Documents
 
