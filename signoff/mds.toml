@@ -47,3 +47,16 @@ output_ns = [0.0, 5.0]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# outside shift the scan ports keep the 40% share of each period that the 20 ns budget is of 50 ns
+[[timing.port]]
+name = "scan_sw_*"
+modes = ["func", "sw_off", "mbist"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = "scan_aon_*"
+modes = ["func", "sw_off", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

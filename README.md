@@ -35,7 +35,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint, macro and supply checks and the floorplan check (`scripts/check_floorplan.tcl`, which is also shown to fail on the damaged case in `tests/cases/`), and `signoff run --early` on the globally placed database. It takes about 25 minutes on the 15-core machine.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint, macro and supply checks and the floorplan check (`scripts/check_floorplan.tcl`, which is also shown to fail on the damaged case in `tests/cases/`), and `signoff run --early` on the globally placed database. It takes about 20 minutes on the 15-core machine.
 
 | Target | What it does |
 |---|---|
