@@ -10,7 +10,7 @@ proc mds_place {inst x y orient} {
 set width $::mds(sram_width)
 set height $::mds(sram_height)
 set x0 $::mds(core_x0)
-set x1 [expr {$x0 + $width + $::mds(column_gap)}]
+set x1 [mds_east_column_x $x0 $width]
 set top [expr {$::mds(core_y1) - $height}]
 set bottom $::mds(core_y0)
 set pitch [expr {$height + $::mds(pin_channel)}]

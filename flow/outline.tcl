@@ -48,7 +48,7 @@ set core_width [mds_snap [expr {$aspect * ($core_height + 2 * $::mds(margin_y)) 
 set sram [$db findMaster $::mds(sram)]
 set sram_width [mds_um [$sram getWidth]]
 set sram_height [mds_um [$sram getHeight]]
-set bank_width [expr {2 * $sram_width + $::mds(column_gap) + $::mds(corridor)}]
+set bank_width [expr {[mds_east_column_x $::mds(margin_x) $sram_width] - $::mds(margin_x) + $sram_width + $::mds(corridor)}]
 set sw_macros [llength [mds_macros sw]]
 set sw_blocked [expr {$sw_macros * ($sram_width + $::mds(halo)) * ($sram_height + 2 * $::mds(halo))}]
 set sw_needed [expr {($sw_cell_area / $::mds(region_density) + $sw_blocked) / $core_height}]

@@ -5,8 +5,10 @@ set ::mds(row_height) 3.78
 set ::mds(margin_x) 9.60
 set ::mds(margin_y) 30.24
 set ::mds(halo) 10.0
-set ::mds(pin_channel) 100.0
+set ::mds(pin_channel) 120.0
 set ::mds(column_gap) 20.0
+# global-route cell of 15 Metal2 tracks; the east bank column starts on its grid
+set ::mds(gcell) 7.2
 set ::mds(corridor) 180.0
 set ::mds(boundary_gap) 4.80
 set ::mds(clamp_strip) 40.0
@@ -16,7 +18,10 @@ set ::mds(region_density) 0.62
 # supply taps and bars
 set ::mds(tap_length) 40.0
 set ::mds(tap_depth) 12.0
-set ::mds(bar_width) 8.0
+# the supply bars carry a domain's current along the edge from its taps, so they take most of the margin;
+# 3 + 12 + 3 + 10 um leaves 2.24 um of the 30.24 um margin at the die edge
+set ::mds(bar_width) 12.0
+set ::mds(ground_bar_width) 10.0
 set ::mds(bar_spacing) 3.0
 set ::mds(strap_width) 6.0
 set ::mds(strap_pitch) 60.0
@@ -55,6 +60,12 @@ proc mds_dbu {value} {
 
 proc mds_snap {value pitch} {
   return [expr {round(ceil($value / $pitch - 1e-6)) * $pitch}]
+}
+
+# west edge of the east bank column: at least the column gap from the west column, on a global-route cell
+# edge, so that no cell of the router straddles that macro's west side
+proc mds_east_column_x {x0 sram_width} {
+  return [mds_snap [expr {$x0 + $sram_width + $::mds(column_gap)}] $::mds(gcell)]
 }
 
 # macros of one domain in name order, with numbers compared as numbers

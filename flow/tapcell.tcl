@@ -3,6 +3,14 @@ set block [ord::get_db_block]
 
 cut_rows -halo_width_x $::mds(halo) -halo_width_y $::mds(halo)
 
+# the gap between the two bank columns is a routing channel; the short rows left in it between the halos
+# would get no top strap
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < [mds_dbu [expr {2 * $::mds(halo)}]]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # split every row at the strip between the domains
 set gap_x0 [mds_dbu $::mds(sw_x1)]
 set gap_x1 [mds_dbu $::mds(aon_x0)]

@@ -77,6 +77,7 @@ set core_x1 [mds_dbu $::mds(core_x1)]
 set sw_x1 [mds_dbu $::mds(sw_x1)]
 set aon_x0 [mds_dbu $::mds(aon_x0)]
 set width [mds_dbu $::mds(bar_width)]
+set ground_width [mds_dbu $::mds(ground_bar_width)]
 set spacing [mds_dbu $::mds(bar_spacing)]
 set core_y0 [mds_dbu $::mds(core_y0)]
 set core_y1 [mds_dbu $::mds(core_y1)]
@@ -87,9 +88,9 @@ foreach side {north south} {
     set outer [expr {$inner + $width + $spacing}]
   } else {
     set inner [expr {$core_y0 - $spacing - $width}]
-    set outer [expr {$inner - $spacing - $width}]
+    set outer [expr {$inner - $spacing - $ground_width}]
   }
-  lappend bars [list VSS $core_x0 $outer $core_x1 [expr {$outer + $width}]]
+  lappend bars [list VSS $core_x0 $outer $core_x1 [expr {$outer + $ground_width}]]
   lappend bars [list VDD_SW $core_x0 $inner $sw_x1 [expr {$inner + $width}]]
   lappend bars [list VDD $aon_x0 $inner $core_x1 [expr {$inner + $width}]]
 }

@@ -11,14 +11,14 @@ work=${MDS_WORK_DIR:-build/mds}
 stamps=$work/stamps/${MDS_VARIANT:-base}
 mkdir -p "$stamps"
 
-stages="synth floorplan place cts grt route finish"
+stages="synth floorplan place cts grt route finish eco"
 case $stage in
   synth)
     files="rtl/*.sv constraints/mds_flow.sdc constraints/mds_clocks.sdc constraints/mds_ports.sdc constraints/mds_scan_ports.sdc
            flow/synth.tcl flow/synth_keep.tcl"
     sections="synthesis" ;;
   floorplan)
-    files="flow/setup.tcl flow/outline.tcl flow/pin_order.tcl flow/floorplan.tcl flow/scan_replace.tcl
+    files="flow/setup.tcl flow/outline.tcl flow/pin_order.tcl flow/pin_plan.tcl flow/floorplan.tcl flow/scan_replace.tcl
            flow/macros.tcl flow/clamps.tcl flow/tapcell.tcl flow/make_tracks.tcl flow/pdn.tcl flow/taps.tcl
            flow/supplies.tcl"
     sections="floorplan" ;;
@@ -36,6 +36,9 @@ case $stage in
     sections="routing" ;;
   finish)
     files="flow/finish_*.tcl"
+    sections="finishing" ;;
+  eco)
+    files="flow/eco.tcl flow/eco_edits.tcl flow/domains.tcl flow/supplies.tcl"
     sections="finishing" ;;
   *)
     echo "stage_key: unknown stage $stage" >&2

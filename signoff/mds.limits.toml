@@ -89,3 +89,14 @@ max = 600
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 9999
+
+# outline at RTL freeze: cells and macros of the frozen netlist at 53% of the core, die at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 4840000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
