@@ -22,16 +22,29 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -max 4.0 [get_ports irq]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports irq]
 
-# sample_rst_n asserts asynchronously and is released through a two-flop synchronizer, so only its wire to
-# the synchronizer and to the test-mode bypass is bounded, to one sample period
-set_max_delay -ignore_clock_latency -from [get_ports sample_rst_n] $sample_period
-# no hold or removal check on an asynchronous reset; the synchronizer orders its release
-set_false_path -hold -from [get_ports sample_rst_n]
+# fabric_rst_n is the bus's HRESETn, asserted at any time and released synchronously to fabric_clk, so it
+# takes the bus budget and its release is timed at every flop that it resets directly (recovery and removal)
+set fabric_reset [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_outside -max 5.0 $fabric_reset
+set_input_delay {*}$fabric_outside -min 0.0 $fabric_reset
 
-# fabric_rst_n is handled like sample_rst_n, bounded to one fabric period
-set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_period
-# no hold or removal check on an asynchronous reset; the synchronizer orders its release
-set_false_path -hold -from [get_ports fabric_rst_n]
+# sample_rst_n comes with the read channel and is timed like its data; in test mode it resets every sample
+# flop directly, and outside test mode only the reset and ready synchronizers and the sticky request
+set sample_reset [get_ports sample_rst_n]
+set_input_delay {*}$sample_outside -max 3.75 $sample_reset
+set_input_delay {*}$sample_outside -min 0.0 $sample_reset
+
+# the first stage of each reset synchronizer takes a release at any time and settles it before the second
+# stage samples it, so its reset pin keeps only a bound of one period, with no removal check
+set fabric_first_stage [get_pins -hierarchical *u_reset_sync.first_stage*/RESET_B -filter "full_name =~ u_aon*"]
+set_max_delay -ignore_clock_latency -from $fabric_reset -to $fabric_first_stage $fabric_period
+set_false_path -hold -from $fabric_reset -to $fabric_first_stage
+
+# sample_rst_n may be released at any time outside test mode; the same holds for the first stages of the
+# sample side's reset and ready synchronizers
+set sample_first_stage [get_pins -hierarchical {*u_ctrl.u_reset_sync.first_stage*/RESET_B *u_ctrl.u_fabric_ready_sync.first_stage*/RESET_B}]
+set_max_delay -ignore_clock_latency -from $sample_reset -to $sample_first_stage $sample_period
+set_false_path -hold -from $sample_reset -to $sample_first_stage
 
 # the clocks are asynchronous; every crossing is a gray pointer, a synchronized level or a word held stable
 # across a synchronized handshake, so each path is bounded to the shorter period to keep gray codes one step apart

@@ -104,7 +104,7 @@ reason = "fabric reset synchronizer"
 scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_aon.u_ahb.*"]
-reason = "the bus slave's address phase takes HRESETn straight from the port, since AHB-Lite releases it synchronously to HCLK; its release is timed to one fabric period"
+reason = "the bus slave's address phase takes HRESETn straight from the port, since AHB-Lite releases it synchronously to HCLK; its release is timed against fabric_clk with recovery and removal checks"
 
 [[crossing]]
 scheme = "other"
