@@ -57,10 +57,11 @@ export PLACE_DENSITY = 0.62
 export PRE_DETAIL_PLACE_TCL = flow/domains.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = flow/domains.tcl
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
 
-# clock tree
+# clock tree; hold is repaired with a margin for the routed wires and the extraction, since a margin of
+# 0.03 ns left 32 hold misses after routing
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200

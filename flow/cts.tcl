@@ -33,11 +33,215 @@ if {[llength $early] > 0} {
 }
 puts "cts: [llength $early] delay buffers removed from macro clock branches"
 
+# the tree builder leaves some registers on a gate's own output or on an inner net of the tree, beside the
+# buffers that it drives, where the slew limit is missed (356 ps at the typical corner); each cluster of up
+# to eight such registers gets a buffer of its own
+proc ::mds_clusters {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs] >
+                   [::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted {}
+  foreach iterm $iterms {
+    lappend sorted [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set sorted [lsort -integer -index $index $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  set low {}
+  set high {}
+  foreach entry [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend low [lindex $entry 0]
+  }
+  foreach entry [lrange $sorted $half end] {
+    lappend high [lindex $entry 0]
+  }
+  return [concat [::mds_clusters $low] [::mds_clusters $high]]
+}
+
+# a cell of the clock network that feeds more of the tree (not a dummy load)
+proc ::mds_tree_load {inst} {
+  if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gate_buffers 0
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *lgcp* $master]} {
+    set output GCLK
+  } elseif {[string match clkbuf_* [$inst getName]]} {
+    set output X
+  } else {
+    continue
+  }
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[::mds_tree_load [$iterm getInst]]} {
+      incr tree_loads
+    } elseif {![regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+
+  # registers on a gate's own output, or beside the buffers of an inner net of the tree
+  if {[llength $sinks] == 0} continue
+  if {$output eq "X" && $tree_loads == 0} continue
+  if {$output eq "GCLK" && [llength $sinks] + $tree_loads < 2} continue
+  incr gates
+  set clusters [::mds_clusters $sinks]
+  if {[llength $clusters] + $tree_loads > 8} {
+    utl::warn FLW 910 "clock net [$net getName] would drive [expr {[llength $clusters] + $tree_loads}] loads"
+  }
+  foreach cluster $clusters {
+    set pins {}
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {$x / [llength $cluster] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {$y / [llength $cluster] / double([$block getDbUnitsPerMicron])}]
+    incr gate_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name gate_clock_buffer_$gate_buffers -net_name gate_clock_$gate_buffers
+  }
+}
+puts "cts: $gate_buffers buffers for registers on $gates gate outputs and inner tree nets"
+
 # port budgets follow the built tree: the SDC is read again with the tree in place, then setup and hold
 # are repaired at both corners
 set ::clock_tree_built 1
 read_sdc $::env(MDS_SDC)
 estimate_parasitics -placement
+
+# port registers are held within 0.12 ns of their clock's mean arrival at this stage: sign-off allows 0.5 ns
+# with macros, but compares early-derated arrivals with the late-derated mean (0.26 ns of a 2.6 ns tree),
+# and routing moved a register 0.15 ns further from the mean than placement estimated: an early one gets a buffer ahead of its clock pin, a late one moves to the
+# net above its leaf buffer
+# registers behind the data ports of the read channel and the bus, found through the netlist; the resets
+# reach every register through the test-mode bypass, which is off in the functional modes
+proc ::mds_is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+set port_cells [dict create]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![regexp {^(rc_|ahb_|irq)} $name] || [$term getNet] eq "NULL"} continue
+  set queue [list [$term getNet]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {[$term getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[::mds_is_register $inst]} {
+          dict set port_cells [$inst getName] 1
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              lappend queue [$other getNet]
+            }
+          }
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[::mds_is_register $inst]} {
+        dict set port_cells [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+foreach cell [dict keys $port_cells] {
+  dict set port_cells $cell [get_pins -of_objects [get_cells $cell] -filter "name == CLK"]
+}
+set balance_buffers 0
+set balance_moves 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [dict create]
+  foreach {cell clock_pin} $port_cells {
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1} continue
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > 1e6} continue
+    dict lappend arrivals [get_full_name $clocks] [list $cell $clock_pin $arrival]
+  }
+  set changed 0
+  foreach {clock entries} $arrivals {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 2]}]
+    }
+    set mean [expr {$sum / [llength $entries]}]
+    set values [lmap entry $entries {lindex $entry 2}]
+    puts [format "cts: round %d, %s port registers %d, arrival mean %.3f min %.3f max %.3f ns" $round $clock \
+      [llength $entries] $mean [::tcl::mathfunc::min {*}$values] [::tcl::mathfunc::max {*}$values]]
+    foreach entry $entries {
+      lassign $entry cell clock_pin arrival
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm CLK]
+      if {$arrival < $mean - 0.12} {
+        set deficit [expr {$mean - $arrival}]
+        set buffer [expr {$deficit > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+        lassign [$iterm getAvgXY] found x y
+        incr balance_buffers
+        insert_buffer -buffer_cell $buffer -load_pins $clock_pin \
+          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+          -buffer_name port_clock_buffer_$balance_buffers -net_name port_clock_$balance_buffers
+        puts [format "cts: %s at %.3f ns, %.3f before the mean, behind %s" $cell $arrival $deficit $buffer]
+        set changed 1
+      } elseif {$arrival > $mean + 0.12} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
+        $iterm disconnect
+        $iterm connect $upper
+        incr balance_moves
+        puts [format "cts: %s at %.3f ns, %.3f after the mean, moved above its leaf buffer" $cell $arrival [expr {$arrival - $mean}]]
+        set changed 1
+      }
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+puts "cts: $balance_buffers port registers delayed, $balance_moves moved up"
 repair_timing_helper
 detailed_placement
 check_placement -verbose
