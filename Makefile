@@ -60,12 +60,32 @@ route: grt
 finish: route
 	$(call stage,finish,6_final.odb,do-finish do-gds)
 
+# repair of what routing left, on the routed database, then filler, metal fill and GDS as the variant eco
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/mds/eco
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/mds/eco
+eco: finish
+	@if [ -f $(ECO_RESULTS)/6_final.gds ] && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh check eco; then \
+	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; \
+	else \
+	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/mds/eco && \
+	  MDS_ECO_INPUT=$(RESULTS)/5_route.odb MDS_ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb MDS_ECO_SDC=$(ECO_RESULTS)/5_route.sdc \
+	    MDS_ECO_REPORTS=$(ECO_REPORTS) MDS_ECO_THREADS=$(ROUTE_CORES) MDS_ECO_EDITS=flow/eco_edits.tcl \
+	    OBJECTS_DIR=$(OBJECTS) MDS_SDC=constraints/mds_flow.sdc MDS_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco.log flow/eco.tcl > /dev/null && \
+	  mkdir -p $(WORK)/objects/ihp-sg13g2/mds/eco && cp $(OBJECTS)/floorplan_geometry.tcl $(WORK)/objects/ihp-sg13g2/mds/eco/ && \
+	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
+	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write eco; \
+	fi
+
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case
 OWN_CHECKS := scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
               idle-power test-idle-power ir-maps test-ir-maps
 signoff: finish
 	scripts/signoff.sh $(OWN_CHECKS)
+
+# memory BIST on the final netlist
+include verify.mk
 
 # through detailed placement, where every added cell has its supply, then the constraint, macro and supply checks
 ci-flow: views
@@ -266,11 +286,18 @@ clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/mds/$(VARIANT) $(WORK)/logs/ihp-sg13g2/mds/$(VARIANT) \
 	  $(WORK)/reports/ihp-sg13g2/mds/$(VARIANT) $(WORK)/objects/ihp-sg13g2/mds/$(VARIANT) $(WORK)/stamps
 
-# the test command of the README, run by CI
+# the test command of the README, run by CI; the function checks and the flow run side by side
 CI_CORES ?= 8
 ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
 	signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci_function
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory test-check-floorplan STAGE=3_place
 	$(MAKE) --no-print-directory test-tm2-spacing test-utilization test-domains-count test-antenna-domains LAYOUT_STAGE=3_place
 	signoff run signoff/mds.toml --early $(RESULTS)/3_place.odb -j $(CI_CORES) --out build/signoff/ci_early
+
+.PHONY: ci-function ci-layout

@@ -95,7 +95,7 @@ One word is accepted in every cycle in which ``rc_valid`` is high, without back 
 AHB-Lite slave
 --------------
 
-The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word access (``ahb_hsize`` = 2) at an address with bits 1:0 clear. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the usual two-cycle AHB response.
+The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word access (``ahb_hsize`` = 2) at an address with bits 1:0 clear. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the usual two-cycle AHB response. While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low from the moment the reset is asserted, also when it falls in the middle of an ERROR response.
 
 .. list-table::
    :header-rows: 1

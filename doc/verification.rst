@@ -76,14 +76,14 @@ Runs
      - A scan whose last wedge ends inside an open region, ``STOP`` and the clamp request written at once. The request must wait until every pass is done. With the clamps on and ``HOLD`` set, the whole list is read and compared, histogram and sample-side accesses answer ERROR, and toggling read-channel inputs change nothing. Power-up, reset values, histogram clear and a further scan follow
      - R6, power sequences
    * - ``errors``
-     - Reset values of every register. ERROR for unmapped always-on, sample-side and tap addresses, sizes other than a word, misaligned addresses, writes to list and histogram space, and sample-side or histogram accesses while the domain is held. IDLE and BUSY transfers get a zero-wait OKAY. Register widths, read-only and W1C behaviour, commands in the wrong state, ``START`` with ``STOP``, configuration and tap writes outside IDLE, counter clears, list clear, a list read past ``LIST_COUNT`` and the interrupt pin
+     - Reset values of every register. ERROR for unmapped always-on, sample-side and tap addresses, sizes other than a word, misaligned addresses, writes to list and histogram space, and sample-side or histogram accesses while the domain is held. IDLE and BUSY transfers get a zero-wait OKAY. Register widths, read-only and W1C behaviour, commands in the wrong state, ``START`` with ``STOP``, configuration and tap writes outside IDLE, counter clears, list clear, a list read past ``LIST_COUNT`` and the interrupt pin. A fabric reset in the first cycle of an ERROR response, after which ``ahb_hresp`` must be low and ``ahb_hreadyout`` high before the next clock edge
      - Bus rules
    * - ``overflow``
      - A full list of 512 entries, then 70 regions into an early wedge, so that some join existing entries, some are inserted and six are dropped at the 64-region limit. The pass truncates in key order. Checks the kept entries, ``REGION_DROPS``, ``LIST_OVERFLOW``, the interrupt, a further pass that leaves the count unchanged, and the clears
      - R9
    * - ``long_wedges``
-     - Two wedges of 8,191 words, one with a dropout of 5,000 words that must split at 4,095, one with flagged words at offset 8,190. Flagged words in a strobe's cycle and in the cycle before it, a strobe in an idle cycle, a dropout running across a strobe, and a strobe alone in a gap of 200 idle cycles. A second pass over the first wedge adds a region that may join one neighbour but not the other, because the join would pass 4,095 words
-     - R10, R11, strobe in a long gap
+     - Two wedges of 8,191 words, one with a dropout of 5,000 words that must split at 4,095, one with flagged words at offset 8,190. Flagged words in a strobe's cycle and in the cycle before it, a strobe in an idle cycle, a dropout running across a strobe, and a strobe alone in a gap of 200 idle cycles. A second pass over the first wedge adds a region that may join one neighbour but not the other, because the join would pass 4,095 words. A last wedge of 8,191 words of steady error energy puts more than 2,048 words into each of energy bins 13, 14 and 15, so their counters carry into bit 11
+     - R10, R11, strobe in a long gap, counter carries
    * - ``race``
      - List reads while passes run, each checked against the list of the generation it was served from. A low-word read, a pass that moves the entry, and the high-word read that must return the latched word. A sample reset 30 cycles into a pass against a full list, with a list read held by the pass, which must complete from the unchanged bank with ``PASS_ABORT`` set. A list clear written during a pass, after whose write the list must be empty and both the pass and the clear counted
      - R7, pass abort
@@ -131,8 +131,11 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
      - shifts a pattern through every chain of the netlist in Icarus and compares what comes out
      - one chain miswired (``scan_broken.tcl``)
    * - ``four-state``
-     - from power-up with every flop unknown, both resets at their minimum length leave no output unknown; then the rail is cut in the documented order, every VDD_SW net is forced to X, and for 8,086 fabric cycles of bus traffic and read-channel noise no output and no always-on flop is unknown
+     - From power-up with every flop unknown, both resets at their minimum length leave no output unknown. The rail is then cut in the documented power-down order and every VDD_SW net is forced to X. Through bus traffic, read-channel noise, the ``ISOLATED`` interrupt and a BIST of L0 and L1 with its ``BIST_DONE`` interrupt, no output and no always-on flop is unknown. The rail then returns with every switched flop unknown and the histogram macros holding arbitrary contents, and the power-up sequence, the sample-side reset values, a histogram clear and a scan into the list leave none unknown either
      - the clamp of ``sample_ready`` with its enable tied low (``four_state_bad.tcl``)
+   * - ``mbist-sim``
+     - March C- and checkerboard of all ten macros through their BIST ports, both controllers at once, in Icarus on the final netlist with the kit's SRAM model. Both pass flags, both cycle counts from 7,168 to under 10,000, the ``BIST_DONE`` interrupt, the writes of each pattern and the reads counted at every macro's BIST pins, and ``A_BIST_EN`` changing only with both macro ports idle at the clock edges on either side
+     - a data output bit stuck at 1 in H5 and at 0 in L1 (``mbist_stuck_bit.tcl``)
    * - ``tm2-spacing``
      - TopMetal2 lines wider than 5 um keep 5 um from lines that run beside them for over 50 um (TM2.bR), pins and straps included
      - a drawn pair 4 um apart and near misses that must pass (``tm2_bad.py``)

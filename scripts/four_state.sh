@@ -31,7 +31,7 @@ awk -v states="$(wc -l < "$work/aon_state.txt")" '
   FNR == 1 { file++ }
   file == 1 { force[++forces] = $0 }
   file == 2 { state[n++] = $0 }
-  file == 3 { macro[++macros] = $0 }
+  file == 3 { macro[++macros] = substr($0, length($1) + 2); switched_macro[macros] = $1 }
   END {
     printf "localparam int STATES = %d;\n", states
     printf "wire [STATES-1:0] aon_state;\n"
@@ -52,8 +52,21 @@ awk -v states="$(wc -l < "$work/aon_state.txt")" '
       printf "  force dut.%s = 1'\''bx;\n", force[i]
     }
     printf "endtask\n"
+    printf "task automatic raise_rail;\n"
+    for (i = 1; i <= forces; i++) {
+      printf "  release dut.%s;\n", force[i]
+    }
+    printf "endtask\n"
     printf "task automatic fill_macros;\n"
     for (i = 1; i <= macros; i++) {
+      path = "dut." macro[i] ".i_SRAM_1P_behavioral_bm_bist"
+      printf "  for (int a = 0; a < 512; a++) %s.memory[a] = {$urandom, $urandom};\n", path
+      printf "  %s.dr_r = {$urandom, $urandom};\n", path
+    }
+    printf "endtask\n"
+    printf "task automatic refill_switched_macros;\n"
+    for (i = 1; i <= macros; i++) {
+      if (switched_macro[i] != 1) continue
       path = "dut." macro[i] ".i_SRAM_1P_behavioral_bm_bist"
       printf "  for (int a = 0; a < 512; a++) %s.memory[a] = {$urandom, $urandom};\n", path
       printf "  %s.dr_r = {$urandom, $urandom};\n", path
@@ -76,13 +89,13 @@ iverilog -g2012 -I "$work" -o "$work/four_state.vvp" -s four_state_tb tests/case
 
 status=0
 timeout 1200 vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1 || status=$?
-grep -E "^(watching|list holds|PASS|FAIL)|answered|reads 0x" "$work/sim.log" || true
+grep -E "^(watching|list holds|BIST|PASS|FAIL)|answered|reads 0x" "$work/sim.log" || true
 if [ $status -ne 0 ]; then
   echo "FAIL four-state: simulation stopped with status $status"
   exit 1
 fi
 if grep -q "^FAIL" "$work/sim.log" || ! grep -q "^PASS four-state reset" "$work/sim.log" \
-    || ! grep -q "^PASS four-state isolation" "$work/sim.log"; then
+    || ! grep -q "^PASS four-state isolation" "$work/sim.log" || ! grep -q "^PASS four-state power-up" "$work/sim.log"; then
   grep -q "^FAIL" "$work/sim.log" || echo "FAIL four-state: simulation ended without a verdict"
   exit 1
 fi

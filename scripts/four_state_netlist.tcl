@@ -113,17 +113,21 @@ foreach inst [$block getInsts] {
 close $file
 puts "always-on state elements: $flops"
 
+# macros, each with 1 if it is on VDD_SW
 set file [open $::env(MDS_MACROS) w]
 set macros 0
+set switched_macros 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    puts $file [verilog_name [$inst getName]]
+    set on_sw [dict exists $switched $inst]
+    puts $file "$on_sw [verilog_name [$inst getName]]"
     incr macros
+    incr switched_macros $on_sw
   }
 }
 close $file
-puts "macros: $macros"
-if {[dict size $nets] == 0 || $flops == 0 || $macros == 0} {
+puts "macros: $macros, $switched_macros of them on VDD_SW"
+if {[dict size $nets] == 0 || $flops == 0 || $macros == 0 || $switched_macros == 0} {
   puts "FAIL four-state netlist: nothing to force or nothing to watch"
   exit 1
 }

@@ -1353,6 +1353,41 @@ package mds_bench_pkg;
       read_check(MERGE_MAX, 0, "MERGE_MAX cleared by a write");
       list_read(model.list.size() + 3, entry);
       check_value(entry, 0, "list read past LIST_COUNT");
+
+      // fabric reset in the first cycle of an ERROR response
+      reset_in_error();
+      check_always_on_reset("fabric reset in an ERROR response");
+    endtask
+
+    // the reset takes the slave's outputs to OKAY at once, before the next clock edge
+    task reset_in_error();
+      bit started;
+      @(posedge bus.fabric_clk);
+      #1;
+      bus.drive_ahb_hsel(1);
+      bus.drive_ahb_htrans(2'b10);
+      bus.drive_ahb_haddr(16'h0040);
+      bus.drive_ahb_hwrite(0);
+      bus.drive_ahb_hsize(3'd2);
+      @(posedge bus.fabric_clk);
+      #1;
+      bus_idle();
+      started = 0;
+      for (int n = 0; n < 8 && !started; n++) begin
+        @(posedge bus.fabric_clk);
+        #1.5;
+        started = bus.ahb_hresp && !bus.ahb_hreadyout;
+      end
+      check(started, "unmapped read starts its ERROR response");
+      fork
+        fabric_reset_pulse(4, 1);
+        begin
+          #1;
+          check(!bus.ahb_hresp && bus.ahb_hreadyout,
+                $sformatf("fabric reset in the first ERROR cycle: hresp %b hreadyout %b before the next edge",
+                          bus.ahb_hresp, bus.ahb_hreadyout));
+        end
+      join
     endtask
 
     task test_overflow();
@@ -1497,6 +1532,24 @@ package mds_bench_pkg;
       rows.delete();
       rows.push_back(10);
       check_histograms(rows, "second pass", binned);
+
+      // wedge 20: steady error energy in the top three energy bins, each past 2,048 words of the counter
+      sample_write(WEDGE_START, 20);
+      start_scan();
+      queue_clean(20, 0);
+      words.delete();
+      for (int n = 0; n < 8191; n++)
+        words.push_back(pack(21, n < 2730 ? 17 : n < 5460 ? 18 : 19, 16, 16));
+      queue_words(words, 1);
+      stop_scan();
+      wait_merges();
+      for (int b = 13; b < 16; b++)
+        check(model.energy_bins[20][b] > 2048, $sformatf("stimulus: energy bin %0d counts %0d words in one wedge", b,
+                                                         model.energy_bins[20][b]));
+      rows.delete();
+      rows.push_back(20);
+      check_histograms(rows, "steady energy", binned);
+      check_counters("steady energy");
     endtask
 
     task list_entry_check(input int index, input string what);

@@ -9,11 +9,19 @@ module four_state_tb;
   // registers
   localparam logic [15:0] PWR_CTRL = 16'h0008;
   localparam logic [15:0] PWR_STATUS = 16'h000C;
+  localparam logic [15:0] IRQ_STATUS = 16'h0010;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0014;
   localparam logic [15:0] LIST_COUNT = 16'h0018;
+  localparam logic [15:0] LIST_CTRL = 16'h0024;
+  localparam logic [15:0] MERGE_STATUS = 16'h0030;
+  localparam logic [15:0] BIST_CTRL = 16'h0034;
+  localparam logic [15:0] BIST_STATUS = 16'h0038;
   localparam logic [15:0] LAST_REGISTER = 16'h0038;
   localparam logic [15:0] SCAN_CTRL = 16'h0100;
   localparam logic [15:0] SCAN_STATUS = 16'h0104;
   localparam logic [15:0] TRACK = 16'h0108;
+  localparam logic [15:0] WEDGES_PER_TRACK = 16'h0110;
+  localparam logic [15:0] TAP0 = 16'h0140;
   localparam logic [15:0] LIST_BASE = 16'h1000;
   localparam logic [15:0] HISTOGRAM_BASE = 16'h8000;
 
@@ -66,7 +74,8 @@ module four_state_tb;
     .scan_aon_out  (scan_aon_out)
   );
 
-  // generated from the database: aon_state, state_name(), first_switched, cut_rail and fill_macros
+  // generated from the database: aon_state, state_name(), first_switched, cut_rail, raise_rail, fill_macros
+  // and refill_switched_macros
   `include "four_state_watch.svh"
 
   // 8.333 ns against 10 ns, the sample clock offset so the edges keep moving
@@ -206,6 +215,31 @@ module four_state_tb;
   logic [31:0] count;
   int errors_seen;
 
+  task automatic expect_value(input logic [15:0] address, input logic [31:0] expected);
+    read_register(address, data);
+    if (data !== expected) begin
+      $display("register 0x%04h reads 0x%08h, expected 0x%08h", address, data, expected);
+      unexpected++;
+    end
+  endtask
+
+  task automatic expect_error(input logic [15:0] address);
+    transfer(1'b0, address, '0, data, error);
+    if (!error) begin
+      $display("read of 0x%04h answered OKAY in %s, expected ERROR", address, phase);
+      unexpected++;
+    end
+  endtask
+
+  task automatic expect_irq(input logic value, input string what);
+    repeat (2) @(posedge fabric_clk);
+    #1;
+    if (irq !== value) begin
+      $display("irq is %b %s, expected %b", irq, what, value);
+      unexpected++;
+    end
+  endtask
+
   initial begin
     #TIMEOUT_NS;
     $display("FAIL four-state %s: no end after %0d ns", phase, TIMEOUT_NS);
@@ -312,17 +346,97 @@ module four_state_tb;
         unexpected++;
       end
     end
+
+    // interrupt with the rail off: ISOLATED is already set, and a BIST of L0 and L1 raises BIST_DONE
+    write_register(IRQ_ENABLE, 32'h1F);
+    expect_irq(1'b1, "with ISOLATED set and enabled");
+    write_register(IRQ_STATUS, 32'h1F);
+    expect_irq(1'b0, "after ISOLATED was cleared");
+    write_register(BIST_CTRL, 32'h1);
+    for (int cycle = 0; cycle < 10000 && irq !== 1'b1; cycle++)
+      @(posedge fabric_clk);
+    read_register(BIST_STATUS, data);
+    $display("BIST of L0 and L1 with the rail off: BIST_STATUS 0x%08h, irq %b", data, irq);
+    if (data[2:0] !== 3'b001 || irq !== 1'b1) begin
+      $display("BIST of L0 and L1 did not pass or raised no interrupt with the rail off");
+      unexpected++;
+    end
+    write_register(IRQ_STATUS, 32'h1F);
+    expect_irq(1'b0, "after BIST_DONE was cleared");
+
+    // BIST leaves the list banks undefined, so the list is cleared
+    write_register(LIST_CTRL, 32'h1);
+    expect_value(LIST_COUNT, 32'h0);
+    expect_value(LIST_BASE, 32'h0);
     repeat (QUIET_CYCLES) @(posedge fabric_clk);
     @(negedge fabric_clk);
 
     if (errors_seen != 64 + 2 + 8 * 2 * 8) begin
       $display("FAIL four-state isolation: %0d of %0d sample-side and histogram transfers answered ERROR",
                errors_seen, 64 + 2 + 8 * 2 * 8);
-    end else if (unexpected > 0) begin
-      $display("FAIL four-state isolation: %0d always-on transfers wrong with the rail off", unexpected);
+      $finish;
+    end
+    if (unexpected > 0) begin
+      $display("FAIL four-state isolation: %0d always-on transfers or interrupts wrong with the rail off", unexpected);
+      $finish;
+    end
+    $display("PASS four-state isolation: no unknown at %0d outputs or %0d always-on state elements over %0d fabric cycles with the rail off",
+             $bits(outputs), STATES, checked_cycles);
+
+    // the rail returns with CLAMP and HOLD set and every switched flop unknown; the histogram macros come
+    // back with arbitrary contents, as at the first power-up
+    phase = "power-up";
+    checked_cycles = 0;
+    random_inputs = 1'b0;
+    raise_rail;
+    refill_switched_macros;
+    repeat (20) @(posedge fabric_clk);
+    expect_error(SCAN_STATUS);
+    write_register(PWR_CTRL, 32'h1);
+    expect_error(HISTOGRAM_BASE + 16'h0008);
+    write_register(PWR_CTRL, 32'h0);
+    wait_status(PWR_STATUS, 32'h3, 32'h2);
+
+    // sample-side reset values, then a histogram clear before any histogram read
+    expect_value(SCAN_STATUS, 32'h0);
+    expect_value(TRACK, 32'h0);
+    expect_value(WEDGES_PER_TRACK, 32'h200);
+    expect_value(TAP0, 32'h100);
+    write_register(SCAN_CTRL, 32'h4);
+    wait_status(SCAN_STATUS, 32'h4, 32'h0);
+    for (int macro = 0; macro < 8; macro++) begin
+      expect_value(HISTOGRAM_BASE + 16'(4096 * macro), 32'h0);
+      expect_value(HISTOGRAM_BASE + 16'(4096 * macro + 8 * 511 + 4), 32'h0);
+    end
+
+    // a scan whose regions reach the list, and its interrupt
+    write_register(IRQ_ENABLE, 32'h1);
+    write_register(TRACK, 32'h6);
+    write_register(SCAN_CTRL, 32'h1);
+    words_left = 1500;
+    wait (words_left == 0);
+    repeat (20) @(posedge sample_clk);
+    write_register(SCAN_CTRL, 32'h2);
+    wait_status(SCAN_STATUS, 32'h3, 32'h0);
+    wait_status(IRQ_STATUS, 32'h1, 32'h1);
+    wait_status(MERGE_STATUS, 32'hF, 32'h0);
+    expect_irq(1'b1, "with PASS_DONE set and enabled");
+    read_register(LIST_COUNT, count);
+    $display("list holds %0d entries after the scan that follows power-up", count);
+    if (count == 0) begin
+      $display("the scan after power-up left no entry in the list");
+      unexpected++;
+    end
+    for (int i = 0; i < 2 * count; i++)
+      read_register(LIST_BASE + 16'(4 * i), data);
+    repeat (QUIET_CYCLES) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+
+    if (unexpected > 0) begin
+      $display("FAIL four-state power-up: %0d transfers or interrupts wrong after the rail returned", unexpected);
     end else begin
-      $display("PASS four-state isolation: no unknown at %0d outputs or %0d always-on state elements over %0d fabric cycles with the rail off",
-               $bits(outputs), STATES, checked_cycles);
+      $display("PASS four-state power-up: no unknown at %0d outputs or %0d always-on state elements over %0d fabric cycles from the rail's return to a scan of %0d entries",
+               $bits(outputs), STATES, checked_cycles, count);
     end
     $finish;
   end
