@@ -1,0 +1,85 @@
+source flow/setup.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set views $::env(MDS_VIEWS)
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $views/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $views/${sram}_fast_1p32V_m55C.lib
+read_db $::env(MDS_ECO_INPUT)
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+# the platform's cells that the flow does not use
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set ::clock_tree_built 1
+read_sdc $::env(MDS_SDC)
+set_propagated_clock [all_clocks]
+
+# wires from the routed layout; the kit's extraction rules have one corner, so the repair keeps margins
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# pins of every net before the change
+proc ::mds_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [::mds_net_pins]
+
+# repair in place: slew and capacitance first, then setup, then hold
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+if {[file exists $::env(MDS_ECO_EDITS)]} {
+  source $::env(MDS_ECO_EDITS)
+}
+source flow/domains.tcl
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# every net whose pins changed or moved is routed again
+set after [::mds_net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+set_thread_count $::env(MDS_ECO_THREADS)
+detailed_route -output_drc $::env(MDS_ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -droute_end_iter 12 -verbose 1
+check_antennas -report_file $::env(MDS_ECO_REPORTS)/eco_antennas.log
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+source flow/supplies.tcl
+check_placement
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(MDS_ECO_OUTPUT)
+write_sdc $::env(MDS_ECO_SDC)
