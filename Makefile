@@ -87,6 +87,9 @@ signoff: finish
 # memory BIST on the final netlist
 include verify.mk
 
+# views for chip integration
+include handoff.mk
+
 # through detailed placement, where every added cell has its supply, then the constraint, macro and supply checks
 ci-flow: views
 	$(ORFS) synth floorplan
