@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below has its failing case, its severity, the fix taken into the specification, and the bench run or script that covers it. Bench runs are named by their ``+test`` argument (see the Verification chapter). A second set of cases (S1 to S6) came from a later reading of the plan and the requirements.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below has its failing case, its severity, the fix taken into the specification, and the bench run or script that covers it. Bench runs are named by their ``+test`` argument (see the Verification chapter). A second set of cases (S1 to S6) came from a later reading of the plan and the requirements. A third set (T1 to T6) came from later reviews of the constraints and of the first full pass (``route-0``). Their fixes came after that pass, so the checks named for them judge the fixes first in the next full pass.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - HRESETn released synchronously. The address phase is reset straight from the port and a captured transfer waits until the rest leaves reset
      - ``resets``: a transfer in the first cycle after each fabric reset
+   * - T1
+     - ``fabric_rst_n`` resets the bus slave's address phase straight from the port, but had only a maximum delay without clock latency and a false path for hold, so neither recovery nor removal at those flops was timed against ``fabric_clk``
+     - serious
+     - Each reset takes an input delay on its clock, the bus budget for ``fabric_rst_n`` and the read channel's for ``sample_rst_n``. Recovery and removal are checked at every flop that a reset drives directly, and only the first stage of each synchronizer reset from the port has no removal check
+     - Sign-off ``slack`` check (recovery and removal items) and ``make timing``
+   * - T2
+     - Eight registers left on an inner net of the clock tree had a clock slew of 356 ps at the typical corner (``route-0``)
+     - minor
+     - ``flow/cts.tcl`` gives every cluster of up to eight registers on a gate output or an inner tree net a buffer of its own
+     - Sign-off ``clocks`` check and ``make clock-tree``
+   * - T3
+     - Two fabric port registers were clocked 0.55 ns before their clock's mean arrival (``route-0``)
+     - minor
+     - Port registers are balanced to within 0.12 ns of their mean after the tree
+     - Sign-off ``clocks`` check (``port_skew`` items)
+   * - T4
+     - The bare Metal2 pins of the seven unread bus inputs were below the minimum area (M2.d, 7 markers in ``route-0``)
+     - minor
+     - Pin shapes of 0.2 x 0.8 um, which meet the minimum area alone
+     - Sign-off ``drc`` check
+   * - T5
+     - Antenna repair with layer jumpers alone left 109 nets over the ratio (``route-0``)
+     - serious
+     - A diode round follows the jumpers, with the domain rule of S5: no diode on VDD_SW for a net driven from outside VDD_SW
+     - Sign-off ``antenna`` check and ``make antenna-domains``
+   * - T6
+     - The global router's usage count ran below zero on edges of zero capacity beside a macro (27 gcells along H3 in ``grt-0``) and stopped the congestion estimate
+     - serious
+     - The east bank column starts on a global-route cell edge, so no router cell straddles a macro side
+     - Next full pass

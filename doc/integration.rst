@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Zhytomyr-MDS is delivered as a hard block, ``mds``, with its GDS, LEF abstract, Liberty views at the slow, typical and fast corners, gate-level netlist, SPEF, SDC by mode, UPF and the pin order of its read-channel and bus edges. ``make handoff`` builds all of them into ``build/handoff/`` from a clean checkout. This chapter lists what the SoC must provide and respect.
+Zhytomyr-MDS is delivered as a hard block, ``mds``, with its GDS, LEF abstract, Liberty views at the slow, typical and fast corners, gate-level netlist, SPEF, SDC by mode, UPF and the pin order of its read-channel and bus edges. ``make handoff`` builds all of them into ``build/handoff/`` from a clean checkout. The block is flat. Its switched region, on VDD_SW, takes the west part of the core and its always-on region, on VDD, the east part, both at full height. The read channel abuts the west edge, and the bus and test ports enter on the south edge. This chapter lists what the SoC must provide and respect.
 
 Supplies
 --------
@@ -11,41 +11,200 @@ Supplies
 
    * - Net
      - Nominal
-     - Entry
+     - Taps
      - Use
    * - VDD
      - 1.2 V
-     - four TopMetal2 taps, two on the north edge and two on the south, at a quarter and three quarters of the always-on region's width
-     - bus slave, registers, merge unit, clamps, L0 and L1
+     - four, over the always-on region
+     - bus slave, registers, power control, merge unit, clamps, L0 and L1
    * - VDD_SW
-     - 1.2 V, switched
-     - four TopMetal2 taps placed the same way over the switched region
-     - equalizer, detectors, histograms H0 to H7, region buffer
+     - 1.2 V, switched outside the block
+     - four, over the switched region
+     - equalizer, detectors, histogram counters, H0 to H7, region builder, region buffer storage, sample-side registers
    * - VSS
      - 0 V
-     - four TopMetal2 taps, at the middle of each region on both edges
+     - four, two over each region
      - shared ground, joined in metal inside the block
 
-The power switch of VDD_SW is in the drive's power IC, outside the block. The block contains no isolation library cells. Its clamps are always-on NOR gates in ``u_iso``, enabled from the always-on register ``PWR_CTRL.CLAMP``. TopMetal2 belongs to the SoC apart from the twelve taps. Keep 5 um between a SoC TopMetal2 line and a tap where either is wider than 5 um and they run side by side for over 50 um.
+The power switch of VDD_SW is in the drive's power IC, outside the block. The block has no switch, no switch control output and no isolation library cells, so VDD_SW comes from the SoC, which turns it off and on under firmware control in the order given under Switched supply off below. VDD and VSS must stay up while the block is in use, since the list is read from VDD with the scanner off. Both rails run at the same voltage, so no level shifters are needed.
 
 The UPF (``constraints/mds.upf``) describes the two domains, the three supplies and the clamp strategy. The SoC's UPF must connect VDD_SW to the output of its switch and VDD and VSS to its always-on supplies.
+
+Supply taps
+~~~~~~~~~~~
+
+Each supply enters at four TopMetal2 taps, two on the north edge and two on the south edge, twelve in all. A tap is 40 um along the edge and 12 um deep and lies at the die edge over a 6 um TopMetal1 strap of its own net, to which an array of TopVia2 joins it. Below the taps, Metal5 bars in the north and south margins carry each domain's current along the edge, with VSS outermost across the whole width (Power grid, in the Physical implementation chapter). ``flow/taps.tcl`` places each tap on the TopMetal1 strap of its net nearest the point that the table gives, so the positions follow the outline. The north and south taps of a pair have the same x position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Terminals, north and south
+     - On the strap nearest
+     - Centre x at route-0 (um)
+   * - VDD_SW
+     - ``VDD_SW_north_1``, ``VDD_SW_south_2``
+     - a quarter of the switched region's width
+     - 474.6
+   * - VDD_SW
+     - ``VDD_SW_north_3``, ``VDD_SW_south_4``
+     - three quarters of the switched region's width
+     - 1,314.6
+   * - VSS
+     - ``VSS_north_5``, ``VSS_south_6``
+     - the middle of the switched region
+     - 864.6
+   * - VDD
+     - ``VDD_north_7``, ``VDD_south_8``
+     - a quarter of the always-on region's width
+     - 2,034.6
+   * - VDD
+     - ``VDD_north_9``, ``VDD_south_10``
+     - three quarters of the always-on region's width
+     - 2,514.6
+   * - VSS
+     - ``VSS_north_11``, ``VSS_south_12``
+     - the middle of the always-on region
+     - 2,244.6
+
+At route-0 the south taps span y = 0 to 12 um and the north taps y = 1,825.08 to 1,837.08 um. Taps of different nets are at least 130 um apart, and at route-0 the closest are 170 um apart edge to edge. The SoC must feed every tap, because the grid and the drop figures assume four sources on each net.
+
+In the database each tap is a terminal of its own, named as in the table, and VDD_SW has no other terminal. The GDS labels the taps with the same names. The hand-off netlist script joins each supply's taps into one port in a copy of the database, so the netlists have the three supply ports VDD, VDD_SW and VSS, and the abstract gives each supply one pin with a port at each of its taps.
 
 Clocks and resets
 -----------------
 
-``sample_clk`` (120 MHz) and ``fabric_clk`` (100 MHz) are asynchronous to each other, and the block synchronizes every crossing. ``sample_clk`` and every ``rc_*`` pin must come from the read channel, which abuts the west edge, with the 3.75 ns input delay that the SDC states. ``fabric_rst_n`` is HRESETn and must be released synchronously to ``fabric_clk``. ``sample_rst_n`` may be asynchronous. Both must be held low for at least four cycles of their own clock.
+.. list-table::
+   :header-rows: 1
 
-The root clock gates are inside the block, so the SoC's clock tree stops at the clock pins. The block's insertion delay is reported in runs/ for each clock.
+   * - Port
+     - Function
+     - Requirement
+   * - ``sample_clk``
+     - sample clock, 120 MHz (8.333 ns), 20 MHz in scan shift
+     - from the read channel at the west edge, asynchronous to ``fabric_clk``
+   * - ``fabric_clk``
+     - HCLK, 100 MHz (10 ns), 20 MHz in scan shift
+     - from the SoC's fabric
+   * - ``sample_rst_n``
+     - reset of the sample domain, active low
+     - asserted asynchronously and released at any time, low for at least 4 ``sample_clk`` cycles with the clock running
+   * - ``fabric_rst_n``
+     - HRESETn, active low
+     - asserted asynchronously and released synchronously to ``fabric_clk``, low for at least 4 ``fabric_clk`` cycles with the clock running
+
+The two clocks are asynchronous, and the block synchronizes every crossing. The SoC's constraints must keep them asynchronous or bound the paths between them as the hand-off SDC does. The root clock gates are inside the block, so the SoC's clock tree ends at the two clock pins. The Liberty models give the minimum and maximum clock tree path of each clock pin.
+
+``fabric_rst_n`` resets the bus slave's address phase straight from the port, so its release is timed at those flops against ``fabric_clk`` with the bus budget, as recovery and removal. Outside test mode ``sample_rst_n`` reaches only the reset and ready synchronizers and the sticky reset request. It takes the read channel's budget, which binds in test mode, where it resets every sample flop directly. A fabric reset also sets ``CLAMP`` and ``HOLD`` and so resets the sample domain. What each reset does is in the Resets section of the Interface chapter.
+
+The clock tree does not delay the branches to the ten SRAM macros to the mean arrival of the registers, so each macro is clocked earlier than the registers of its domain. This meets the macros' input hold time without hold buffers at their pins and gives the read path from the macros the same time. The skew that results is a designed figure, and it is in the README's table of targets and results with the run that measured it. It is internal to the block and needs nothing from the SoC.
+
+Ports and boundary timing
+-------------------------
+
+The port budgets are the specification's. Each counts from the mean arrival of its clock at the block's registers, as the sign-off does, and every minimum delay is 0. The constraints assume an ``sg13g2_buf_2`` driving each input and a load of 20 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and layer
+     - Clock
+     - Budget outside the block (ns)
+   * - ``sample_clk``
+     - west, Metal3
+     - 
+     - 
+   * - ``rc_data[23:0]``, ``rc_valid``, ``rc_wedge``, ``sample_rst_n``
+     - west, Metal3
+     - ``sample_clk``
+     - input 3.75
+   * - ``fabric_clk``
+     - south, Metal2
+     - 
+     - 
+   * - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[15:0]``, ``ahb_hwdata[31:0]``, ``fabric_rst_n``
+     - south, Metal2
+     - ``fabric_clk``
+     - input 5.0
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - south, Metal2
+     - ``fabric_clk``
+     - output 5.0
+   * - ``irq``
+     - south, Metal2
+     - ``fabric_clk``
+     - output 4.0
+   * - ``scan_sw_in[7:0]``, ``scan_sw_out[7:0]``
+     - south, Metal2, at the domain boundary
+     - ``sample_clk``
+     - 20 in shift, 3.333 in the other modes
+   * - ``scan_aon_in[1:0]``, ``scan_aon_out[1:0]``
+     - south, Metal2
+     - ``fabric_clk``
+     - 20 in shift, 4.0 in the other modes
+   * - ``test_mode``, ``scan_en``
+     - south, Metal2
+     - static
+     - held by case analysis
+
+The west edge holds 28 pins at a pitch of 15.12 um, centred on the datapath band, and the south edge 115 pins. Their order is in the Pin order section of the Physical implementation chapter, and ``make handoff-pins`` writes it with the planned centres. Each pin is 0.2 x 0.8 um on Metal2 or 0.8 x 0.2 um on Metal3, which meets the minimum metal area without a wire. The slave does not read ``ahb_htrans[0]`` or ``ahb_hwdata[31:26]``, which may be driven or tied.
+
+The constraints in ``constraints/`` read the mean arrival from the sign-off's own procedures, so they cannot be read outside it. ``make handoff-sdc`` writes each mode's constraints at each corner with every budget as a number from the clock edge at the port, moved by the layout's mean clock arrival (Constraints, under Hand-off views). The SoC takes the boundary timing from those files or from the Liberty models.
+
+Routing over the block
+----------------------
+
+The block uses Metal1 to Metal5 for signals, with Metal2 to Metal5 routed, and Metal5 and TopMetal1 for its grid. The SoC may route TopMetal2 across the block away from the taps, keeping the kit's TM2.bR spacing of 5 um to a tap where either line is wider than 5 um and they run side by side for over 50 um. Nothing else may cross the block. The abstract obstructs Metal1 to TopMetal1 over the whole outline and leaves TopMetal2 open.
+
+Fill and metal density
+----------------------
+
+The block is handed over without metal fill. The flow's fill step is not enabled (``USE_FILL`` is unset), so the final database is the routed one, and the GDS holds the standard-cell fillers but no metal or active fill. The SoC's fill at chip level must therefore cover the block's area on every layer. The block needs fill kept out only on TopMetal2 at the twelve taps. For the same reason the sign-off's DRC deck did not check metal density, and the density over the block is first checked by the SoC's own DRC after its fill.
+
+Supply drop and idle power
+--------------------------
+
+The static drop of each rail is computed from its four taps, held at 1.2 V (0 V for VSS), with the power of the bench's ``workload`` run on the final netlist at the typical corner, with parasitics estimated from placement, scaled by 1.25. That run is a sustained scan with a word in every sample cycle, every detector firing, histogram updates in every wedge and a merge pass of 64 regions against a full list. The drop during memory BIST is computed at its own power in mode ``mbist``. The drop counts from the taps, so the SoC's drop up to the taps adds to it, and the chip's budget must leave the block its share of the specification's limit.
+
+Idle power is the standard-cell power, macros aside, of the bench's ``idle`` run against its ``workload`` run, on the final netlist at the typical corner in mode ``func``, with the same parasitics. In the idle run the scanner is armed (state WAIT), both rails are up and both clocks run, and no word, strobe or bus transfer arrives.
+
+The limits and the measured figures are in the README's table of targets and results, which names the run.
+
+Switched supply off
+-------------------
+
+Firmware runs the power-down and power-up sequences of the Power sequences section of the Interface chapter through ``PWR_CTRL`` and ``PWR_STATUS``. The SoC may cut VDD_SW only after firmware has seen ``PWR_STATUS.ISOLATED`` and set ``HOLD``. On power-up VDD_SW must be up before firmware clears ``HOLD`` and then ``CLAMP``. A clamp request waits by itself until the sample domain has drained, the region buffer is empty and the merge is idle, so the last wedge's regions are in the list before the clamps close. A fabric reset sets ``CLAMP`` and ``HOLD``, so VDD_SW may rise together with VDD at power-on.
+
+The clamps are 149 always-on gates in ``u_iso``, one on every signal from VDD_SW to VDD. Each gives the AND of its signal with the inverted clamp enable, so a clamped signal reads 0. The enable is the flat net ``clamp_enable``, driven from the always-on power control. While VDD_SW is off every output is driven from VDD. The bus slave and ``irq`` work as usual, so the always-on registers and the defect list read normally, while sample-side registers and histograms answer ERROR and ``PWR_STATUS.READY`` reads 0. ``scan_sw_out`` reads 0 through its clamps. ``make four-state`` checks on the final netlist that no output and no always-on flop becomes unknown with every VDD_SW net unknown.
 
 Test
 ----
 
-``test_mode`` opens every clock gate, takes the resets straight from their ports and forces the clamps and the hold bit off. In shift mode (``test_mode`` and ``scan_en`` high) both clocks run at 20 MHz. The switched domain's eight chains run from ``scan_sw_in`` to ``scan_sw_out`` on ``sample_clk``, and the always-on domain's two chains from ``scan_aon_in`` to ``scan_aon_out`` on ``fabric_clk``. No chain crosses a domain. Memory BIST runs in functional mode through registers (``BIST_CTRL`` and ``SCAN_CTRL.BIST_START``).
+``test_mode`` opens every clock gate, takes each domain's reset straight from its port and forces the clamps and the hold bit off, so VDD_SW must be on during test. ``scan_en`` selects shift. Both clocks shift at 20 MHz, each chain on its own domain's clock, and ``test_mode`` and ``scan_en`` must be low in functional operation.
 
-Firmware
---------
+.. list-table::
+   :header-rows: 1
 
-The power sequences and the register map are in the Interface chapter. Firmware must stop a scan and wait for ``PWR_STATUS.ISOLATED`` before the rail is cut, and must clear the histograms after any BIST run or power-up.
+   * - Domain
+     - Chains
+     - Ports
+     - Clock
+     - Flops a chain at route-0
+   * - switched (VDD_SW)
+     - 8
+     - ``scan_sw_in[7:0]``, ``scan_sw_out[7:0]``
+     - ``sample_clk``
+     - 1,021 or 1,022
+   * - always-on (VDD)
+     - 2
+     - ``scan_aon_in[1:0]``, ``scan_aon_out[1:0]``
+     - ``fabric_clk``
+     - 799
+
+No chain crosses a domain, and ``scan_sw_out`` leaves through the clamps. ``make scan-shift`` shifts a pattern through every chain of the final netlist. Only the shift is a mode of the constraints, so capture in test mode is not timed on its own.
+
+Memory BIST runs in functional mode and is started by firmware, ``BIST_CTRL.START`` for L0 and L1 on ``fabric_clk`` and ``SCAN_CTRL.BIST_START`` for H0 to H7 on ``sample_clk``. The second needs VDD_SW on and the scanner in IDLE, and both may run at once. Each controller runs March C- and checkerboard through the macros' BIST ports in under 10,000 cycles of its clock and reports in ``BIST_STATUS``, ``SCAN_STATUS`` and ``BIST_CYCLES``, and the end of the L0 and L1 run raises ``BIST_DONE`` in ``IRQ_STATUS``. The registers are in the Interface chapter. BIST leaves the macros' contents undefined, so firmware clears the list and the histograms afterwards. Mode ``mbist`` of the constraints times the BIST paths, and ``make mbist-sim`` runs both controllers on the final netlist.
 
 Hand-off views
 --------------

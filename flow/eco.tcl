@@ -18,12 +18,19 @@ set ::clock_tree_built 1
 read_sdc $::env(MDS_SDC)
 set_propagated_clock [all_clocks]
 
-# wires from the routed layout; the kit's extraction rules have one corner, so the repair keeps margins
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# wires from the routed layout; the kit's extraction rules have one corner, so both corners read the same
+# parasitics and the repair keeps margins
+proc ::mds_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $::env(MDS_ECO_REPORTS)/$name.spef
+  read_spef -corner slow $::env(MDS_ECO_REPORTS)/$name.spef
+  read_spef -corner fast $::env(MDS_ECO_REPORTS)/$name.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+::mds_extract eco_before
 
 # pins of every net before the change
 proc ::mds_net_pins {} {
@@ -40,6 +47,10 @@ proc ::mds_net_pins {} {
   return $pins
 }
 set before [::mds_net_pins]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
+}
 
 # repair in place: slew and capacitance first, then setup, then hold
 remove_fillers
@@ -50,6 +61,14 @@ repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 if {[file exists $::env(MDS_ECO_EDITS)]} {
   source $::env(MDS_ECO_EDITS)
 }
+# the resizer names a new cell after its driver's hierarchy; without that prefix the cell joins a domain by
+# the loads it drives, as every other cell that the flow adds
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} continue
+  $inst rename eco_[incr added]_[regsub {^.*[/.]} [$inst getName] {}]
+}
+puts "eco: $added cells added"
 source flow/domains.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -77,9 +96,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 source flow/supplies.tcl
 check_placement
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+::mds_extract eco_after
 write_db $::env(MDS_ECO_OUTPUT)
 write_sdc $::env(MDS_ECO_SDC)
