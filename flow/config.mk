@@ -75,7 +75,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # the first pass routes with the pin channels still overflowing, so global routing goes on with congestion
 # and detailed routing stops after a bounded number of rounds
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -critical_nets_percentage 0
 export DETAILED_ROUTE_END_ITERATION = 12
 export POST_GLOBAL_ROUTE_TCL = flow/route_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
