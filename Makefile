@@ -81,8 +81,8 @@ eco: finish
 # each with its damaged case
 OWN_CHECKS := scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
               idle-power test-idle-power ir-maps test-ir-maps
-signoff: finish
-	scripts/signoff.sh $(OWN_CHECKS)
+signoff: eco
+	FINAL_VARIANT=eco scripts/signoff.sh $(OWN_CHECKS)
 
 # memory BIST on the final netlist
 include verify.mk

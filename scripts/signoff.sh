@@ -14,7 +14,7 @@ tail -1 build/signoff/mds.log
 [ $status -eq 0 ] || failed=1
 
 for check in "$@"; do
-  if make --no-print-directory "$check" STAGE=6_final > "build/signoff/$check.log" 2>&1; then
+  if make --no-print-directory "$check" STAGE=6_final VARIANT="${FINAL_VARIANT:-base}" > "build/signoff/$check.log" 2>&1; then
     echo "PASS $check" >> "$summary"
   else
     echo "FAIL $check (build/signoff/$check.log)" >> "$summary"

@@ -1,14 +1,16 @@
 include = "signoff/mds.limits.toml"
 design = "design.json"
 
-# a stage other than the final one can be judged while working: -D stage=4_cts
+# a stage other than the final one can be judged while working: -D stage=4_cts -D variant=base
 [vars]
 stage = "6_final"
+variant = "eco"
 
+# the final layout is the ECO's (make eco), built on the flow's routed database
 [files]
 synth = "build/mds/results/ihp-sg13g2/mds/base/1_2_yosys.v"
-odb = "build/mds/results/ihp-sg13g2/mds/base/$stage.odb"
-gds = "build/mds/results/ihp-sg13g2/mds/base/6_final.gds"
+odb = "build/mds/results/ihp-sg13g2/mds/$variant/$stage.odb"
+gds = "build/mds/results/ihp-sg13g2/mds/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
