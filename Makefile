@@ -297,10 +297,11 @@ ci:
 ci-function:
 	signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci_function
 
+# the stock flow's makefile runs its steps in order only, so this part takes no jobs from the -j2 above
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory test-check-floorplan STAGE=3_place
-	$(MAKE) --no-print-directory test-tm2-spacing test-utilization test-domains-count test-antenna-domains LAYOUT_STAGE=3_place
+	$(MAKE) -j1 --no-print-directory ci-flow
+	$(MAKE) -j1 --no-print-directory test-check-floorplan STAGE=3_place
+	$(MAKE) -j1 --no-print-directory test-tm2-spacing test-utilization test-domains-count test-antenna-domains LAYOUT_STAGE=3_place
 	signoff run signoff/mds.toml --early $(RESULTS)/3_place.odb -j $(CI_CORES) --out build/signoff/ci_early
 
 .PHONY: ci-function ci-layout
