@@ -40,7 +40,7 @@ Outline
 Regions
 -------
 
-The switched region holds two columns of histogram macros (2 x 784.48 um), a 20 um gap between the columns and a 180 um corridor that carries the bank buses from the banks to the region buffer at the boundary, which makes 1,769 um. ``flow/outline.tcl`` widens the region if the switched cells, at a density of 62%, do not fit in the area that the macros and their halos leave. The always-on region takes the remaining width less a 4.8 um strip that separates the two domains. No row and no cell lies in the strip, so the Metal1 rails of VDD and VDD_SW end apart.
+The switched region holds two columns of histogram macros (2 x 784.48 um), a gap of at least 20 um between the columns, widened so that the east column starts on a 7.2 um global-route cell edge (26.72 um), and a 180 um corridor that carries the bank buses from the banks to the region buffer at the boundary, which makes 1,769 um. ``flow/outline.tcl`` widens the region if the switched cells, at a density of 62%, do not fit in the area that the macros and their halos leave. The always-on region takes the remaining width less a 4.8 um strip that separates the two domains. No row and no cell lies in the strip, so the Metal1 rails of VDD and VDD_SW end apart.
 
 The switched region is an exclusive fence (``sw_region``) with the group ``sw_domain``. ``flow/floorplan.tcl`` puts every cell of ``u_sw`` into the group. A cell that the flow adds later (tie cells, port buffers, repair and clock buffers) joins the group when every load that it drives is a switched cell or the data input of a clamp, so a VDD net is never buffered inside the switched region and a switched output is never buffered on VDD before its clamp. ``flow/domains.tcl`` applies this rule before every detailed placement and moves a cell that lies on the wrong side of the fence to the nearest legal side.
 
@@ -49,7 +49,7 @@ The 149 clamps of ``u_iso`` are fixed by ``flow/clamps.tcl`` in a 40 um strip on
 Macros
 ------
 
-``flow/macros.tcl`` places the macros by name order within their domain (``u_sw/u_hist.u_h0`` to ``u_h7`` are H0 to H7, ``u_aon/u_l0`` and ``u_l1`` are L0 and L1) and fixes them. Each bank has two rows of two macros whose pins face a common 100 um channel.
+``flow/macros.tcl`` places the macros by name order within their domain (``u_sw/u_hist.u_h0`` to ``u_h7`` are H0 to H7, ``u_aon/u_l0`` and ``u_l1`` are L0 and L1) and fixes them. Each bank has two rows of two macros whose pins face a common 120 um channel.
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +59,16 @@ Macros
      - Position
    * - H0, H1
      - R0 (pins south)
-     - north core edge, west edge and 20 um east of H0
+     - north core edge, west edge and 26.72 um east of H0 (x = 820.8 um)
    * - H2, H3
      - MX (pins north)
-     - below H0 and H1, across the 100 um pin channel
+     - below H0 and H1, across the 120 um pin channel
    * - H4, H5
      - MX (pins north)
      - south core edge, below H2 and H3's columns
    * - H6, H7
      - R0 (pins south)
-     - above H4 and H5, across the 100 um pin channel
+     - above H4 and H5, across the 120 um pin channel
    * - L0
      - R0 (pins south)
      - east core edge, above the merge channel
@@ -76,7 +76,47 @@ Macros
      - MX (pins north)
      - east core edge, below the merge channel
 
-The merge channel is 200 um high and centred on the datapath band. It holds the merge unit and the interface of both list macros, whose wiring can only leave the channel at its ends or on Metal5, and at 100 um the first global route overflowed there. The row arrangement of L0 and L1 needs an always-on region of at least 834 um (one macro, a halo and the clamp strip). A narrower region turns L0 to R90 and L1 to R270 on either side of a vertical merge channel instead, and the core is widened if even that does not fit. Every macro has a 10 um halo in which no row is kept.
+The merge channel is 200 um high and centred on the datapath band. It holds the merge unit and the interface of both list macros, whose wiring can only leave the channel at its ends or on Metal5, and at 100 um the first global route overflowed there. The row arrangement of L0 and L1 needs an always-on region of at least 834 um (one macro, a halo and the clamp strip). A narrower region turns L0 to R90 and L1 to R270 on either side of a vertical merge channel instead, and the core is widened if even that does not fit. Every macro has a 10 um halo in which no row is kept, and row pieces shorter than two halos, left in the column gap, are removed, since no strap reaches them.
+
+Channel budget
+--------------
+
+A macro's signal pins lie on Metal2 along one long edge, and the macro blocks Metal1 to Metal4 over its whole area. The wiring of its pins therefore runs along the channel in front of that edge on the horizontal layers, Metal3 and Metal5, until it reaches the column gap, the corridor or the end of the channel. Metal5 over a macro cannot be reached from the channel, because no vertical layer crosses the macro. The height of a channel is set by the nets that cross a vertical cut through it.
+
+The demand is counted from the pins of the first pass's netlist. The 129 tied pins (``A_BM``, ``A_BIST_BM``, ``A_DLY``) each have a tie cell beside the pin and add nothing to a cut. Each macro has 128 data nets of its own (64 ``A_DIN``, 64 ``A_DOUT``), and a bank shares 90 nets among its macros (64 ``A_BIST_DIN``, 9 ``A_ADDR``, 9 ``A_BIST_ADDR`` and about 8 controls), each of which crosses a cut once. The estimate assumes that the worst cut carries the data nets of two macros and every shared net, 2 x 128 + 90 = 346 nets. In a histogram pin channel these are the two macros of the west column, whose nets pass the pins of the east column on their way to the bank logic. In the merge channel the cut is at the west end, since the east end is the core edge, and the two macros are L0 and L1. Their ``A_DIN`` nets are shared, which lowers the count, but the merge unit's own nets in the channel raise it.
+
+The supply is counted at the global router's capacity. Metal3 and Metal5 have tracks at 0.42 um, 2.38 per um of channel height on each layer. The router's adjustments remove 40% of Metal3 and 15% of Metal5 (``flow/global_route.tcl``), which leaves 3.45 tracks per um. The Metal5 straps of the macro grids stay over the macros and take nothing from a channel. The core grid's via stacks from the Metal1 rails to the TopMetal1 straps do: each stack has a 0.2 um pad on Metal3, which takes one track, and a 0.62 um pad on Metal5, which takes three. A strap has a stack on every rail of its own net, one every 7.56 um of rows, so at each strap the stacks take 4 tracks per 7.56 um of rows, or 0.53 tracks per um. Rows stop 10 um short of each macro. A channel of height H thus offers about 3.45 H - 0.53 (H - 20) = 2.92 H + 10.6 tracks.
+
+.. list-table:: Channel budget (measured figures are from the routed database of the first pass, counting the wires that cross vertical cuts 2 um apart)
+   :header-rows: 1
+
+   * - Channel
+     - Height (um)
+     - Nets at the worst cut
+     - Capacity (tracks)
+     - Height needed (um)
+   * - Histogram pin channel, first pass
+     - 100
+     - 293 measured (128 on Metal3, 164 on Metal5)
+     - 303
+     - 97
+   * - Histogram pin channel
+     - 120
+     - 346 estimated
+     - 361
+     - 115
+   * - Merge channel, first pass
+     - 200
+     - 393 measured (213 on Metal3, 187 on Metal5)
+     - 595
+     - 131
+   * - Merge channel
+     - 200
+     - 346 estimated
+     - 595
+     - 115
+
+The histogram pin channels need 115 um for the estimated demand, so they are 120 um high. At 100 um the first pass measured 85% of that demand. With 40% of Metal3 removed its global route had 303 tracks for 293 nets and overflowed by one track in a few router cells near that cut (x = 1,037 to 1,138 um), and with 50% removed, as in the earlier placement runs, it had 279. The detailed router, which uses every track, routed the channel without violations. By tracks alone the merge channel needs about 130 um. It is 200 um because it also holds the merge unit. In the first pass its rows held 80,500 um2 of cells, which at the region's placement density of 62% needs 165 um of rows, or 185 um with the halos.
 
 Pin order
 ---------
@@ -126,7 +166,7 @@ Power grid
 
 ``flow/pdn.tcl`` builds a grid for each domain. Metal1 rails follow the rows. TopMetal1 straps 6 um wide run north to south at a 60 um pitch, VDD and VSS in the always-on region and VDD_SW and VSS in the switched region, and reach both die edges. Metal5 straps 3 um wide at a 12 um pitch cross each macro and meet its Metal4 pins (VDD! and VDDARRAY! on VDD_SW for H0 to H7 and on VDD for L0 and L1, VSS! on VSS), and vias join them to the TopMetal1 straps above. The macro straps are built in a pass of their own, because pdngen builds no macro grid inside a region domain.
 
-``flow/taps.tcl`` adds 8 um Metal5 bars in the north and south margins: VSS outermost across the whole width, which joins the ground of both grids in metal, and inside it VDD_SW over the switched region and VDD over the always-on region. Each supply enters at four TopMetal2 taps, two on each of the north and south edges, 40 um along the edge and 12 um deep, each over a TopMetal1 strap of its own net:
+``flow/taps.tcl`` adds Metal5 bars in the north and south margins, 12 um for the supplies and 10 um for the ground, 3 um apart, which fills 28 um of the 30.24 um margin: VSS outermost across the whole width, which joins the ground of both grids in metal, and inside it VDD_SW over the switched region and VDD over the always-on region. Each supply enters at four TopMetal2 taps, two on each of the north and south edges, 40 um along the edge and 12 um deep, each over a TopMetal1 strap of its own net:
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +185,15 @@ Taps of different nets are at least 130 um apart, and TopMetal2 carries nothing 
 Clocks
 ------
 
-The clock tree is built per clock with clusters of at most eight sinks, since the kit's fanout limit of eight binds clock nets too, and with buffers at most 200 um apart on the trunk. On the placed database a spacing of 100 um gave the sample clock 14 to 15 levels and a mean latency of 3.1 ns, and 200 um gave 2.6 ns with the same skew. The root clock gates are in the RTL. After the tree, ``flow/cts.tcl`` sets ``clock_tree_built``, reads the SDC again so that the port budgets refer to the mean arrival of the built tree, repairs setup and hold at the slow and fast corners and legalizes. ``flow/pre_cts.tcl`` makes every detailed placement from the tree on sort new buffers into their domain first. The tree builder adds dummy loads that drive nothing, and a cell that drives nothing joins the domain of the cells that drive it, so the buffers above a dummy load stay in the switched group.
+The clock tree is built per clock with clusters of at most eight sinks, since the kit's fanout limit of eight binds clock nets too, and with buffers at most 200 um apart on the trunk. The root clock gates are in the RTL, and each gate of synthesis below them gets a subtree of its own. The tree builder then delays the ungated registers of each clock to the latency of its gated ones. After the tree, ``flow/cts.tcl`` does three things before the repair:
+
+* Every cluster of up to eight registers that the tree builder left on a gate's output or on an inner net beside the buffers gets an ``sg13g2_buf_4``, because there the clock slew limit of 150 ps at the typical corner was missed (356 ps in ``route-0``).
+* Port registers, those one or more gates behind a read-channel or bus port, are balanced to within 0.12 ns of their clock's mean arrival. An early one gets a buffer or a delay cell ahead of its clock pin, and a late one moves to the net above its leaf buffer. Sign-off allows 0.5 ns with macros, but it compares early-derated arrivals with the late-derated mean, which costs 5% of the latency on each side, and routing moved one register 0.15 ns further than placement estimated.
+* ``clock_tree_built`` is set and the SDC is read again, so that the port budgets refer to the mean arrival of the built tree. Setup and hold are then repaired at the slow and fast corners, hold with a margin of 0.1 ns, and the cells are legalized.
+
+``flow/pre_cts.tcl`` makes every detailed placement from the tree on sort new buffers into their domain first. The tree builder adds dummy loads that drive nothing, and a cell that drives nothing joins the domain of the cells that drive it, so the buffers above a dummy load stay in the switched group.
+
+The insertion delay is set by the depth of the gated branches: the root gate, the trunk across the 1.8 mm region with a buffer every 200 um, a gate of synthesis and its two or three levels. The latency balancer brings every other register of the clock to that depth. This gave about 4.1 ns for the sample clock and 3.0 ns for the fabric clock at the slow corner in ``route-1``, against 2.6 ns before the gates of synthesis. It costs margin where sign-off applies the 5% derate to the whole latency, which is the port registers' spread (0.4 ns of the 0.5 ns allowed at 4.1 ns) and paths between branches that share little of the tree. The targets per branch are the measured figures of ``route-1`` in runs/route-1.rst, with a skew of at most 0.12 ns among the port registers of each clock. The macro branches are built by the same rule, and the delay buffers that only lead to macro clock pins are removed, so that the macros are clocked before the registers of their bank, which gives the read path, the longest in the block, that time. The cost is the hold time at the macros' inputs, about 0.4 ns at the fast corner, which hold repair pays with delay cells on the write data.
 
 Constraints
 -----------
@@ -180,7 +228,7 @@ The SDC is arranged by clock and interface. ``constraints/mds_clocks.sdc`` holds
      - 8.333 and 10 ns
      - none
 
-Outside the shift mode, ``constraints/mds_scan_ports.sdc`` gives the scan ports 40% of each functional period, the share that the 20 ns scan budget takes of the 50 ns shift period, so that no port is left unconstrained in any mode. The implementation SDC leaves ``test_mode`` and ``scan_en`` free, so that the flow also repairs the shift paths, and gives them the same share. The clock crossings are bounded to 8.333 ns (50 ns in shift) without clock latency and have no hold check. Each reset is bounded to one period of its own clock and has no hold or removal check.
+Outside the shift mode, ``constraints/mds_scan_ports.sdc`` gives the scan ports 40% of each functional period, the share that the 20 ns scan budget takes of the 50 ns shift period, so that no port is left unconstrained in any mode. The implementation SDC leaves ``test_mode`` and ``scan_en`` free, so that the flow also repairs the shift paths, and gives them the same share. The clock crossings are bounded to 8.333 ns (50 ns in shift) without clock latency and have no hold check. Each reset takes an input delay on its own clock, the bus budget for ``fabric_rst_n`` and the read channel's for ``sample_rst_n``, so recovery and removal are checked at every flop that it resets directly. Only the first stage of each reset synchronizer has no removal check, since it takes a release at any time and the second stage samples it a cycle later.
 
 Scan
 ----
@@ -190,12 +238,12 @@ Every flop is swapped for its scan twin at the floorplan, before the power grid,
 Antenna repair
 --------------
 
-The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio, so no diode is placed at all. A first run with diodes stopped on three diodes that found no legal site. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
+The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio, so no diode is placed at all. Jumpers cannot help a violation on the lowest routing layer, so 103 nets in ``route-0`` and 127 in ``route-1`` stayed over the ratio after the first round. Two runs with diodes stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst). ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
 
 Routing
 -------
 
-Signals are routed on Metal2 to Metal5. The global router keeps 65% of Metal2's tracks free for the cell and macro pins, 50% of Metal3's and 15% of Metal4's and Metal5's, and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. The first pass routes with the pin channels between facing histogram macros still overflowing, so global routing goes on with congestion and detailed routing stops after 12 rounds.
+Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 
 Make targets
 ------------
@@ -208,7 +256,7 @@ Each flow stage keeps its database while a digest of its inputs is unchanged (``
    * - Target
      - Result
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``finish``
-     - the stock stages with the hooks above, each after the one before; ``finish`` adds metal fill, the final database and netlist, and the GDS
+     - the stock stages with the hooks above, each after the one before; ``finish`` writes the final database and netlist and the GDS, without metal fill
    * - ``make signoff``
      - ``make finish``, then ``signoff run signoff/mds.toml`` in every mode and every own check with its damaged case (``scripts/signoff.sh``); it fails if the command or any own check fails
    * - ``make ci-flow``
