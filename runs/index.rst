@@ -105,3 +105,48 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router; 7 in the deck (M2.d)
      - 1,272,063
      - route-0.rst
+   * - ``place-4``
+     - detailed placement, gated netlist in the locked outline
+     - -0.490
+     - -1.655
+     - -0.555
+     - 
+     - not run
+     - 2,460,393
+     - route-1.rst
+   * - ``cts-3``
+     - clock tree with gate buffers and port balancing
+     - -1.330 (reset bound of the constraints)
+     - -44.163
+     - +0.066
+     - 
+     - not run
+     - 
+     - route-1.rst
+   * - ``grt-2``
+     - global route, stopped in the diode round (DPL-0036)
+     - -1.395 (same reset bound)
+     - 
+     - 
+     - 87 congested cells, overflow 1 or 2 each
+     - not run
+     - 
+     - route-1.rst
+   * - ``grt-h``
+     - global route in a separate work tree, hold margin 0.05 ns, without timing weights, stopped after the first repair
+     - 
+     - 
+     - 
+     - 41 congested cells
+     - not run
+     - 
+     - route-1.rst
+   * - ``grt-underflow``
+     - global route of the ``place-2`` placement and of a small case
+     - 
+     - 
+     - 
+     - underflow on ``place-2`` every time; none in the small case
+     - not run
+     - 
+     - grt-underflow.rst

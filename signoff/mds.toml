@@ -54,6 +54,15 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# each reset takes the budget of the interface that it comes with
+[[timing.port]]
+name = "fabric_rst_n"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "sample_rst_n"
+input_ns = [0.0, 3.75]
+
 # outside shift the scan ports keep the 40% share of each period that the 20 ns budget is of 50 ns
 [[timing.port]]
 name = "scan_sw_*"
