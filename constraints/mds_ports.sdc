@@ -34,16 +34,14 @@ set sample_reset [get_ports sample_rst_n]
 set_input_delay {*}$sample_outside -max 3.75 $sample_reset
 set_input_delay {*}$sample_outside -min 0.0 $sample_reset
 
-# the first stage of each reset synchronizer takes a release at any time and settles it before the second
-# stage samples it, so its reset pin keeps only a bound of one period, with no removal check
+# the first stage of each reset synchronizer takes a release at any time and the second stage samples it a
+# cycle later, so it keeps the recovery check of its port but has no removal check
 set fabric_first_stage [get_pins -hierarchical *u_reset_sync.first_stage*/RESET_B -filter "full_name =~ u_aon*"]
-set_max_delay -ignore_clock_latency -from $fabric_reset -to $fabric_first_stage $fabric_period
 set_false_path -hold -from $fabric_reset -to $fabric_first_stage
 
 # sample_rst_n may be released at any time outside test mode; the same holds for the first stages of the
 # sample side's reset and ready synchronizers
 set sample_first_stage [get_pins -hierarchical {*u_ctrl.u_reset_sync.first_stage*/RESET_B *u_ctrl.u_fabric_ready_sync.first_stage*/RESET_B}]
-set_max_delay -ignore_clock_latency -from $sample_reset -to $sample_first_stage $sample_period
 set_false_path -hold -from $sample_reset -to $sample_first_stage
 
 # the clocks are asynchronous; every crossing is a gray pointer, a synchronized level or a word held stable
