@@ -150,3 +150,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - not run
      - 
      - grt-underflow.rst
+   * - ``route-1``
+     - GDS and the sign-off command on the base variant (ECO not run)
+     - -2.869
+     - -146.3
+     - -0.119
+     - 229 at the last global route
+     - 150 in the router
+     - 1,246,711
+     - route-1.rst

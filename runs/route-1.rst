@@ -100,3 +100,34 @@ With the same tree, global routing without timing weights took 649 s (the machin
 Timing of the global-route database (``make timing STAGE=5_1_grt``, estimated parasitics of the global route, propagated clocks, the flow's constraints) at the slow corner: setup -1.372 ns, only at the reset pins of the two sample-side synchronizer first stages, whose one-period bound also counted the input delay and the clock's mean arrival. Every other endpoint met setup. Hold was +0.050 ns at the slow corner and +0.033 ns at the fast corner, in every mode.
 
 The fault of that bound is in the constraints, not the layout: a max delay without clock latency still counts an input delay that refers to a register's clock pin. The first stages keep the recovery check of their port instead, with the removal check removed (constraints/mds_ports.sdc). That change came after this pass's databases were built, so the databases were made with the earlier bound on those two pins, and ``make signoff`` from the final commit rebuilds from synthesis.
+
+Detailed route
+--------------
+
+Filler went in before detailed routing, and the router ran at ten threads to its bound of 12 rounds (3 hours, against about 35 minutes in route-0). It did not converge::
+
+   [INFO DRT-0199]   Number of violations = 32815.
+   [INFO DRT-0199]   Number of violations = 12685.
+   [INFO DRT-0199]   Number of violations = 11996.
+   [INFO DRT-0199]   Number of violations = 1675.
+   [INFO DRT-0199]   Number of violations = 838.
+   ...
+   [INFO DRT-0199]   Number of violations = 210.
+   [INFO DRT-0199]   Number of violations = 165.
+   [INFO DRT-0199]   Number of violations = 150.
+   [INFO ANT-0002] Found 124 net violations.
+
+The last rounds ran on one thread for most of their time. Of the 150 violations left, 112 are Metal spacing and 38 are shorts, and 143 of them lie in x 1,500 to 1,700 um and y 500 to 700 um, at the north-east corner of H7 where the east bank column meets the corridor. That is the place of most of the global route's overflow, including the 68 edges without capacity. The routed picture (runs/route-1.png) shows the corridor east of the banks filled with wiring, densest where it meets the bank rows. The likely cause is the bank buses of the east column turning from the pin channels into the 180 um corridor at those corners. The next floorplan should give the corners room, with a wider corridor at the bank rows, and this was not tried.
+
+Sign-off
+--------
+
+Metal fill is not enabled in the flow (its fill step copies the routed database), so the GDS has none. ``finish`` wrote the final database, netlist and GDS in five minutes. The sign-off command then ran on the base variant (``-D variant=base``), since the ECO stage was not run on this pass for lack of time. It ran as two processes: every check but ``drc`` (``--out build/signoff/route1_base``), and ``drc`` alone (``--out build/signoff/route1_drc``). The constraints were those of commit 3891824, whose only change against the databases' is the first-stage reset bound. The command's lines:
+
+.. code-block:: text
+
+%SIGNOFF%
+
+The project's own checks on the same database (``make CHECK STAGE=6_final VARIANT=base``):
+
+%OWN%

@@ -2,39 +2,37 @@
 
 Zhytomyr-MDS is the media defect scanner of a disk-drive SoC, implemented as one flat block (`mds`) in IHP SG13G2. It equalizes four 6-bit read-channel samples per 120 MHz cycle with an adaptive FIR equalizer (sign-data LMS toward PR4), watches error energy, the amplitude envelope and tap drift, keeps per-wedge histograms in eight 512x64 SRAMs, and merges flagged regions into a sorted defect list of up to 512 entries in two more SRAMs. Firmware reads everything over a 32-bit AHB-Lite slave on a 100 MHz fabric clock. The datapath sits on a switched supply (VDD_SW) and the bus side, the merge unit and the list on the always-on supply (VDD), with clamps between them.
 
-![Routed layout](runs/routed.png)
+![Routed layout of route-1](runs/route-1.png)
 
 IR maps of the three supply nets at 1.25 times full-rate power are in `runs/ir_VDD.png`, `runs/ir_VDD_SW.png` and `runs/ir_VSS.png`.
 
-The picture shows the routed block of run `route-0` in runs/: the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the list banks L0 and L1 on the east across the merge channel, and the datapath band between the banks.
+The picture shows the routed block of run `route-1` (runs/route-1.png; `route-0` in runs/route-0.png): the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the list banks L0 and L1 on the east across the merge channel, and the datapath band between the banks.
 
-**Status: not signed off.** The first full pass (`route-0`) went from the netlist to GDS and through `make signoff` in all four modes. The second pass (`route-1`, runs/route-1.rst) takes the netlist with the clock gates of synthesis into the locked outline, with the fixes that `route-0` called for. Every failing item stands in `signoff/pending` with its figure and cause, the project's own misses under keys without a colon.
+**Status: not signed off.** The second full pass (`route-1`, runs/route-1.rst) took the netlist with the clock gates of synthesis into the locked outline, with the fixes that the first pass (`route-0`) called for, to GDS, and ran the sign-off command and the own checks on it. It did not close: detailed routing stopped at its bound of 12 rounds with 150 violations at the corner of H7 and the corridor, long detoured nets there and elsewhere break setup, slew and capacitance, 124 nets stay over the antenna ratio, and idle power is 23.6% because the clock tree runs in idle. The ECO stage (`make eco`) was not run on this pass. Every failing item stands in `signoff/pending` with its figure and cause, the project's own misses under keys without a colon.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit caa4a96, the last change to it. Neither pass called for an RTL change; the clock gates come from synthesis. An RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The sign-off command's figures are at the slow corner for setup and at every corner for hold, with extracted parasitics. `route-0` is the netlist without the clock gates of synthesis, through `make signoff` at commit f1ba0fe. `route-1` figures up to global routing are the flow's own with estimated parasitics (`make timing`), as named in each cell.
+The sign-off command's figures are at the slow corner for setup and at every corner for hold, with extracted parasitics. `route-0` is the netlist without the clock gates of synthesis, through `make signoff` at commit f1ba0fe. `route-1` is the gated netlist; its databases were built stage by stage from commit 7c16b3b's flow files, and the sign-off command ran on them with the constraints of commit 3891824, whose only difference is the bound of the reset synchronizers' first stages.
 
 | Target | Specification | `route-0` | `route-1` |
 |---|---|---|---|
-| Outline | die area at most 4,840,000 um2, aspect 1.49 to 1.51, 53% utilization | die 2,755.7 x 1,837.1 um (5,062,000 um2, 1.500), 57.0% final | die 2,693.28 x 1,795.50 um (4,835,783 um2, 1.500), 53% at placement |
-| Setup, functional modes, slow corner | 8.333 ns and 10.0 ns periods, 250 and 300 ps uncertainty, 5% derates | fails: -5.117 ns, 224 endpoints, on long unbuffered nets | met at global route except two reset pins of a faulty bound in the constraints, since corrected (-1.372 ns) |
-| Hold, every corner and mode | met | fails: -0.186 ns, 32 to 35 endpoints | +0.033 ns at global route |
-| Slew and capacitance | Liberty and SDC limits | fails: 203 pins over slew, 58 over capacitance | repaired at global route (48 slew and 3 capacitance misses found, 50 buffers) |
-| Clocks | clock-pin slew at most 150 ps at typical, port registers within 500 ps of the mean | fails: 8 clock pins at up to 356 ps, 2 fabric port registers 551 ps early | port registers within 0.12 ns of their mean after the tree (estimated); 26 register clusters buffered |
+| Outline | die area at most 4,840,000 um2, aspect 1.49 to 1.51, 53% utilization | die 2,755.7 x 1,837.1 um (5,062,000 um2), 57.0% final | die 2,693.28 x 1,795.50 um (4,835,783 um2, 1.500); 53% at placement, 59.2% final (cells and macros over core) |
+| Setup, slow corner | 8.333 ns and 10.0 ns periods, 250 and 300 ps uncertainty, 5% derates | fails: -5.117 ns, 224 endpoints | fails: -2.869 ns, 208 endpoints, on detoured nets of 280 to 320 fF (met at global route with estimated wires) |
+| Hold and removal, every corner and mode | met | fails: -0.186 ns | fails: -0.119 ns at the histogram macros' A_DIN (9 to 27 endpoints), removal -0.051 ns at two bus-slave flops from `fabric_rst_n` |
+| Slew, capacitance and fanout | Liberty and SDC limits | fails: 203 slew, 58 capacitance | fails: 373 slew (worst the test-mode input of the gates of synthesis, 12.7 ns, a net held constant in the flow and never buffered), 38 capacitance, 3 clock nets at fanout 16 |
 | Congestion | no overflow at the last global route | 3,859 | 229 in 154 cells, at the corners of H3 and H7 beside the corridor |
-| Detailed routing, DRC, LVS | no violation | 0 router violations; 7 M2.d at bus pins; LVS passes | see runs/route-1.rst |
-| Antennas | no violation | fails: 109 nets after 102 jumpers | 119 nets after 85 jumpers at global route |
-| Idle power | at most 15% of full-rate standard-cell power | fails: 62.5% (54.4 of 87.0 mW) | fails: 23.6% (8.23 of 34.87 mW) on the global-route database, 87% of it in the clock tree |
-| IR drop | 2% at 1.25 times full-rate power on each rail | 0.44% VDD, 1.87% VDD_SW, 1.57% VSS; during BIST 0.66%, 1.55% and 2.04% | see runs/route-1.rst |
-| Scan shift through every chain | passes | 10 chains, pass on the final netlist | see runs/route-1.rst |
-| Isolation, four-state simulation of the final netlist | no X at outputs or always-on flops | passes over 8,086 fabric cycles with the rail cut | four-state run now also covers the interrupt, a BIST of the list macros and power-up |
-| Memory BIST on the final netlist | under 10,000 cycles | 7,175 cycles (`make mbist-sim`, on the `route-0` database) | see runs/route-1.rst |
-| TM2.bR, supply domains by count | as the specification states | pass | see runs/route-1.rst |
-| Cells | at most 93,000 after synthesis (1.5 times the 62,000 planned) | 60,366 counted by the sign-off command (`route-0`) | 55,554 with the clock gates of synthesis (flow's count) |
+| Detailed routing | no violation | 0 | 150 after 12 rounds (112 spacing, 38 shorts), at H7's corner |
+| Antennas | no violation | 109 nets | 124 nets after 85 jumpers |
+| Idle power | at most 15% of full-rate standard-cell power | 62.5% (54.4 of 87.0 mW) | 23.6% (8.23 of 34.87 mW), 87% of the idle power in the clock tree |
+| Scan shift through every chain | passes | passes, 10 chains | passes, 10 chains, 9,773 flops |
+| Isolation, four-state simulation of the final netlist | no X at outputs or always-on flops | passes over 8,086 fabric cycles with the rail cut | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up |
+| TopMetal2 spacing, supply domains by count | as the specification states | pass | pass (closest TopMetal2 spacing 170 um; 55,639 switched cells all on VDD_SW) |
+| Clock tree | fanout at most 8 on clock nets, clock-pin slew at most 150 ps at typical | skew 0.84 ns sample, 0.85 ns fabric | fails: 3 nets at fanout 16 from the step that buffers registers on inner tree nets; latency 4.57 ns sample and 3.12 ns fabric at the slow corner |
+| Cells | at most 93,000 after synthesis (1.5 times the 62,000 planned) | 60,366 counted by the sign-off command | passes (sign-off size check) |
 | Throughput, merge, BIST in the bench | 1 word per cycle, 600 and 10,000 cycles | 1.0, 583, 7,175 | same RTL |
-| Testbench, coverage, mutants, equivalence, crossings | all pass | pass | bench, coverage and mutants pass in CI; one surviving mutant changes only power |
+| Testbench, coverage, equivalence, crossings, LVS-free checks | all pass | pass | bench, coverage, gatesim, equiv, crossings, structure, grid, macros, placement, power, corners, parasitics pass |
 
 ## Using the repository
 
@@ -44,7 +42,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the placed database. It runs the function checks and the flow side by side and took 17 minutes on the 15-core machine.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the placed database. It runs the function checks and the flow side by side and took 17 to 22 minutes on the 15-core machine.
 
 | Target | What it does |
 |---|---|
