@@ -126,8 +126,92 @@ Metal fill is not enabled in the flow (its fill step copies the routed database)
 
 .. code-block:: text
 
-%SIGNOFF%
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  placement    3 of 3 items passed, 126 s
+   PASS  bench        14 of 14 items passed, 126 s
+   OPEN  antenna      0 of 1 items passed, 157 s
+           fail nets: 124 nets break an antenna rule: access_write_data[23] on Metal3 at u_sw/place23992/A (ratio 227.22, at most 200.00), net1556 on Metal2 at u_aon/_4488_/C1 (ratio 210.28, at most 200.00), region_read_index[5] on Metal4 at u_sw/_58804_/A (ratio 253.03, at most 200.00) and 121 more; see /var/cache/mds-build/signof
+   PASS  grid         9 of 9 items passed, 168 s
+   PASS  crossings    13 of 13 items passed, 212 s
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  macros       7 of 7 items passed, 221 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  parasitics   3 of 3 items passed, 652 s
+   OPEN  electrical   1 of 37 items passed, 659 s
+           fail slew/func/slow_1p08V_125C: 373 pins over; worst u_sw/_80370_/SCE 12.67 ns (at most 2.507), u_sw/_80378_/SCE 12.67 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 38 pins over; worst u_sw/place21064/X 444.4 fF (at most 300), u_sw/place21014/X 443.8 fF (at most 300); listed pins need set_max_capacitance on the design
+           fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0_u_sw/_39470_/X 16 (at most 8), clkbuf_0_u_sw/_39471_/X 16 (at most 8)
+   PASS  corners      18 of 18 items passed, 718 s
+   OPEN  slack        63 of 84 items passed, 720 s
+           fail setup/func/slow_1p08V_125C: -2.8694 ns (at least 0), u_aon/u_ahb.request_space[1]$_DFFE_PN0N_/Q to u_aon/u_ahb.ahb_hrdata[16]$_DFFE_PN0P_/D; 208 of 20544 endpoints miss, by 146.3 ns in all
+           fail output_setup/func/slow_1p08V_125C: -0.72997 ns (at least 0), u_aon/u_pwr.clamp_state$_DFFE_PN1P_/Q to scan_sw_out[2]; 5 of 45 endpoints miss, by 1.996 ns in all
+           fail hold/func/slow_1p08V_125C: -0.11904 ns (at least 0), u_sw/u_hist.snapshot[355]$_DFFE_PN0P_/Q to u_sw/u_hist.u_h1.u_macro/A_DIN[4]; 9 of 20394 endpoints miss, by 0.438 ns in all
+           fail hold/func/typ_1p20V_25C: -0.071316 ns (at least 0), u_sw/u_hist.snapshot[355]$_DFFE_PN0P_/Q to u_sw/u_hist.u_h1.u_macro/A_DIN[4]; 12 of 20394 endpoints miss, by 0.3093 ns in all
+           fail removal/func/fast_1p32V_m40C: -0.051145 ns (at least 0), fabric_rst_n to u_aon/u_ahb.request_address[1]$_DFFE_PN0P_/RESET_B; 2 of 9771 endpoints miss, by 0.07539 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.06437 ns (at least 0), u_sw/u_hist.snapshot[352]$_DFFE_PN0P_/Q to u_sw/u_hist.u_h1.u_macro/A_DIN[2]; 27 of 20394 endpoints miss, by 0.6242 ns in all
+   PASS  power        4 of 4 items passed, 791 s
+   PASS  gatesim      20 of 20 items passed, 925 s
+   PASS  rtl          6 of 6 items passed, 1009 s
+   PASS  exceptions   3 of 3 items passed, 1012 s
+   PASS  constrained  33 of 33 items passed, 1013 s
+   OPEN  clocks       27 of 32 items passed, 1013 s
+           fail port_skew/shift/slow_1p08V_125C/sample_clk: 1.5398 ns (at most 1.5), u_sw/u_rbuf.region_store[1654]$_DFFE_PN0P_/CLK at 5.257, mean 3.717; 4 of 8175 port registers over
+   PASS  sdc          39 of 39 items passed, 1013 s
+   PASS  ir           3 of 3 items passed, 1029 s
+   PASS  mutants      2 of 2 items passed, 1311 s
+   FAIL  routing      4 of 12 items passed, 1339 s
+           fail rules/Metal_Spacing/Metal2: 30 in /var/cache/mds-build/signoff/route1_base/routing/violations.txt: VDD_SW and delaynet_60_sample_clk at 1617.432 532.980 um, VSS and u_sw/u_rbuf.region_store[301] at 1641.767 589.680 um, clknet_0_u_sw/_39465_ and u_sw/_26773_ at 1631.410 580.673 um and 27 more
+           fail rules/Metal_Spacing/Metal3: 2 in /var/cache/mds-build/signoff/route1_base/routing/violations.txt: clknet_0_u_sw/_39458_ at 1712.400 356.965 um, clknet_0_u_sw/_39458_ at 1712.400 356.998 um
+           fail rules/Metal_Spacing/Metal4: 2 in /var/cache/mds-build/signoff/route1_base/routing/violations.txt: VDD_SW and u_sw/_20831_ at 1617.432 540.540 um, u_sw/net24193 at 1673.757 557.947 um
+           fail rules/Short/Metal2: 21 in /var/cache/mds-build/signoff/route1_base/routing/violations.txt: VSS and clknet_0_u_sw/_39546_ at 1706.160 627.480 um, VSS and clknet_0_u_sw/_39551_ at 1583.040 619.920 um, clknet_0_u_sw/_39458_ and net21757 at 1682.880 539.827 um and 18 more
+           fail rules/Short/Metal3: 4 in /var/cache/mds-build/signoff/route1_base/routing/violations.txt: VDD_SW and net21759 at 1613.760 540.540 um, net26238 and net30429 at 1607.520 532.890 um, net26238 and net30429 at 1607.520 532.980 um and 1 more
+           fail rules/Short/Metal4: 9 in /var/cache/mds-build/signoff/route1_base/routing/violations.txt: VDD_SW and clknet_3_2__leaf_u_sw/_39457_ at 1600.800 532.140 um, VDD_SW and clknet_3_2__leaf_u_sw/_39457_ at 1600.800 532.457 um, VDD_SW and delaynet_60_sample_clk at 1614.240 540.540 um and 6 more
+           fail rules/Short/Metal5: 2 in /var/cache/mds-build/signoff/route1_base/routing/violations.txt: clknet_3_2__leaf_u_sw/_39457_ and net21790 at 1604.300 531.720 um, net30845 and u_sw/_17345_ at 1606.580 532.980 um
+           fail shorts: 19 shorts: VSS to clknet_0_u_sw/_39551_ on Metal2 at 1583.040 619.920 um, clknet_0_u_sw/_39590_ to u_sw/net24064 on Metal2 at 1599.850 636.700 um, clknet_0_u_sw/_39543_ to u_sw/net22741 on Metal2 at 1605.600 648.092 um, u_sw/_24098_ to u_sw/net22826 on Metal2 at 1630.080 580.597 um, clknet_0_u_sw/_39598_ to 
+   FAIL  lvs          9 of 10 items passed, 1461 s
+           fail shorts: 12 shorts: VSS [u_aon/_4382_/VSS (2055.60, 319.41)] with clknet_0_u_sw/_39551_ [clkbuf_0_u_sw/_39551_/X (1588.56, 580.23)] with clknet_0_u_sw/_39546_ [clkbuf_0_u_sw/_39546_/X (1678.32, 478.17)], VDD_SW [place26206/VDD (1131.84, 1513.89)] with net21759 [place21760/X (1663.68, 534.87)] with net21790 [place2177
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mds (not signed off): 22 passed; failed: routing, lvs; open: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults; not run: drc
 
 The project's own checks on the same database (``make CHECK STAGE=6_final VARIANT=base``):
 
-%OWN%
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the route-1 database
+   * - ``scan-shift``, ``test-scan-shift``
+     - PASS, 10 chains holding all 9,773 scan flops; the miswired chain fails
+   * - ``four-state``, ``test-four-state``
+     - PASS, no unknown at 45 outputs or 1,638 always-on state elements over 15,309 fabric cycles with the rail off and 2,696 cycles of power-up, none after both resets; the open clamp fails
+   * - ``layout-checks``
+     - FAIL in the clock tree part only: 3 clock nets at fanout 16. TM2.bR, utilization and outline (59.22% final), domains (55,639 switched cells) and antenna domains (no diode) pass
+   * - ``test-clock-tree``
+     - PASS, the damaged tree fails
+   * - ``idle-power``, ``test-idle-power``
+     - FAIL, 23.62% (8.23 of 34.87 mW); the open datapath gate fails too
+   * - ``ir-maps``
+     - PASS at 1.25 times full-rate power: VDD 0.21%, VDD_SW 0.43%, VSS 1.02%; during BIST 0.37%, 0.59% and 1.80%
+   * - ``test-ir-maps``, ``mbist-sim``, ``test-mbist-sim``
+     - see below
+
+
+Diagnosis
+~~~~~~~~~
+
+* Routing and LVS fail on the same shorts: the 150 violations that the detailed router left at H7's north-east corner include 19 shorts, 12 of which LVS finds between supply and clock nets of the subtrees of the gates of synthesis.
+* Setup misses (-2.869 ns on 208 endpoints) run through nets of 280 to 320 fF that global routing estimated short, in the always-on bus slave's read path and elsewhere. Global route timing met setup, so the detours of the detailed router and the long wires around the congested corridor are the likely cause. The ECO stage, which repairs on the extracted layout, was not run.
+* Hold misses are at the histogram macros' ``A_DIN`` (-0.119 ns), and removal from ``fabric_rst_n`` misses by 0.051 ns at the fast corner at two bus-slave flops, a check that the corrected reset constraints now make.
+* The worst slew is on the test-mode input of the gates of synthesis (12.7 ns): ``test_mode`` is held at 0 in the flow's constraints, so repair never buffers its net, which fans out to every gate and clamp. It needs a buffer tree of its own.
+* Three clock buffers drive 16 loads: ``flow/cts.tcl`` added cluster buffers to inner tree nets without keeping the net's fanout within eight.
+* Clock-pin slew at the typical corner misses on 114 pins (342 ps), and port skew in shift mode reaches 1.54 ns against 1.5 ns. Port skew in the functional modes passes after the balancing step.
+* Idle power: 87% of the idle power is the clock tree, built of ``sg13g2_buf_16`` with 307 balancing delay buffers, and the gates of synthesis hang on the always-running tree.
+* The supply drop on VDD_SW fell from 1.87% to 0.43% with the wider supply bars and the lower power of the gated netlist.
