@@ -200,8 +200,12 @@ The project's own checks on the same database (``make CHECK STAGE=6_final VARIAN
      - FAIL, 23.62% (8.23 of 34.87 mW); the open datapath gate fails too
    * - ``ir-maps``
      - PASS at 1.25 times full-rate power: VDD 0.21%, VDD_SW 0.43%, VSS 1.02%; during BIST 0.37%, 0.59% and 1.80%
-   * - ``test-ir-maps``, ``mbist-sim``, ``test-mbist-sim``
-     - see below
+   * - ``test-ir-maps``
+     - FAIL: the damaged grid (VDD_SW fed at one tap, its edge bars cut) reads 1.88%, under the limit, so the check no longer rejects it. A harsher damage that also removed every other VDD_SW strap left unconnected rail pieces, which the analysis refuses (PSM-0038), so the damaged case is unchanged and listed in signoff/pending
+   * - ``mbist-sim``
+     - PASS, March C- and checkerboard on all ten macros, longest run 7,175 cycles of the 10,000 allowed
+   * - ``test-mbist-sim``
+     - PASS, the stuck output bits in H5 and L1 fail both BIST runs
 
 
 Diagnosis
