@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the placed database. It runs the function checks and the flow side by side and took 17 to 22 minutes on the 15-core machine.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the placed database. It runs the function checks and the flow side by side and took 17 to 23 minutes on the 15-core machine, the longer runs beside a sign-off or routing run.
 
 | Target | What it does |
 |---|---|
