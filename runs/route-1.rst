@@ -219,3 +219,13 @@ Diagnosis
 * Clock-pin slew at the typical corner misses on 114 pins (342 ps), and port skew in shift mode reaches 1.54 ns against 1.5 ns. Port skew in the functional modes passes after the balancing step.
 * Idle power: 87% of the idle power is the clock tree, built of ``sg13g2_buf_16`` with 307 balancing delay buffers, and the gates of synthesis hang on the always-running tree.
 * The supply drop on VDD_SW fell from 1.87% to 0.43% with the wider supply bars and the lower power of the gated netlist.
+
+The DRC deck ran as its own sign-off process (3,930 s)::
+
+   OPEN  drc          3 of 6 items passed, 3930 s
+           fail rule/M2.b: 22 of 'M2.b: Min. Metal2 space or notch: 0.21 um' at (1619.20, 559.63) in mds, (1631.84, 579.41) in mds, (1617.43, 532.98) in mds and 19 more
+           fail rule/M3.b: 1 of 'M3.b: Min. Metal3 space or notch: 0.21 um' at (1712.40, 356.87) in mds
+           fail rule/M4.b: 2 of 'M4.b: Min. Metal4 space or notch: 0.21 um' at (1617.43, 540.54) in mds, (1673.60, 557.95) in mds
+           note: density was not checked
+
+Every marker lies at the corner where the detailed router stopped with violations. No M2.d marker is left, so the larger pin shapes removed route-0's seven.

@@ -23,7 +23,7 @@ The sign-off command's figures are at the slow corner for setup and at every cor
 | Hold and removal, every corner and mode | met | fails: -0.186 ns | fails: -0.119 ns at the histogram macros' A_DIN (9 to 27 endpoints), removal -0.051 ns at two bus-slave flops from `fabric_rst_n` |
 | Slew, capacitance and fanout | Liberty and SDC limits | fails: 203 slew, 58 capacitance | fails: 373 slew (worst the test-mode input of the gates of synthesis, 12.7 ns, a net held constant in the flow and never buffered), 38 capacitance, 3 clock nets at fanout 16 |
 | Congestion | no overflow at the last global route | 3,859 | 229 in 154 cells, at the corners of H3 and H7 beside the corridor |
-| Detailed routing | no violation | 0 | 150 after 12 rounds (112 spacing, 38 shorts), at H7's corner |
+| Detailed routing and DRC deck | no violation | 0 in the router; 7 M2.d at bus pins in the deck | 150 after 12 rounds (112 spacing, 38 shorts), at H7's corner; the deck finds 25 spacing markers there and no M2.d |
 | Antennas | no violation | 109 nets | 124 nets after 85 jumpers |
 | Routing and LVS (sign-off) | no open or short, every pin on its net | pass | fail: 19 shorts, 36 short and 34 spacing rule markers in the routing check, 12 shorts in LVS, at H7's corner |
 | IR drop | 2% at 1.25 times full-rate power on each rail | 0.44% VDD, 1.87% VDD_SW, 1.57% VSS; during BIST 0.66%, 1.55%, 2.04% | 0.21% VDD, 0.43% VDD_SW, 1.02% VSS; during BIST 0.37%, 0.59%, 1.80%; the command's ir check passes |
