@@ -60,7 +60,8 @@ route: grt
 finish: route
 	$(call stage,finish,6_final.odb,do-finish do-gds)
 
-# repair of what routing left, on the routed database, then filler, metal fill and GDS as the variant eco
+# repair of what routing left, on the routed database, then the flow's detailed route stage, filler, metal
+# fill and GDS as the variant eco
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/mds/eco
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/mds/eco
 eco: finish
@@ -68,12 +69,13 @@ eco: finish
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; \
 	else \
 	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/mds/eco && \
-	  MDS_ECO_INPUT=$(RESULTS)/5_route.odb MDS_ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb MDS_ECO_SDC=$(ECO_RESULTS)/5_route.sdc \
-	    MDS_ECO_REPORTS=$(ECO_REPORTS) MDS_ECO_THREADS=$(ROUTE_CORES) MDS_ECO_EDITS=flow/eco_edits.tcl \
+	  MDS_ECO_INPUT=$(RESULTS)/5_route.odb MDS_ECO_OUTPUT=$(ECO_RESULTS)/5_1_grt.odb MDS_ECO_SDC=$(ECO_RESULTS)/5_1_grt.sdc \
+	    MDS_ECO_REPORTS=$(ECO_REPORTS) MDS_ECO_EDITS=flow/eco_edits.tcl \
 	    OBJECTS_DIR=$(OBJECTS) MDS_SDC=constraints/mds_flow.sdc MDS_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco.log flow/eco.tcl > /dev/null && \
 	  mkdir -p $(WORK)/objects/ihp-sg13g2/mds/eco && cp $(OBJECTS)/floorplan_geometry.tcl $(WORK)/objects/ihp-sg13g2/mds/eco/ && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
+	  $(ORFS) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write eco; \
 	fi
 

@@ -95,15 +95,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets changed, all $rerouted routed nets to route again"
 
-set_thread_count $::env(MDS_ECO_THREADS)
-set_routing_layers -signal Metal2-Metal5
-detailed_route -output_drc $::env(MDS_ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 12 -verbose 1
-check_antennas -report_file $::env(MDS_ECO_REPORTS)/eco_antennas.log
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-source flow/supplies.tcl
-check_placement
-
-::mds_extract eco_after
+# the detailed route is the flow's own route stage, in a process of its own, on this database written as the
+# global route's result of the variant. On route-2 a detailed_route called here, in the session of the
+# repairs, reported one violation in its last round, while the database that it wrote held 209 shorts and
+# minimum-area markers in a 20 um square at (1495, 775) um alone and 18,415 minimum-area markers in all in
+# the sign-off command's routing check; the stock stage's database of the same design had none
 write_db $::env(MDS_ECO_OUTPUT)
 write_sdc $::env(MDS_ECO_SDC)

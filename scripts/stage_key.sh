@@ -38,7 +38,7 @@ case $stage in
     files="flow/finish_*.tcl"
     sections="finishing" ;;
   eco)
-    files="flow/eco.tcl flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl"
+    files="flow/eco.tcl flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl"
     sections="finishing" ;;
   *)
     echo "stage_key: unknown stage $stage" >&2
