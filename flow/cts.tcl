@@ -31,6 +31,48 @@ proc ::mds_clusters {iterms} {
   return [concat [::mds_clusters $low] [::mds_clusters $high]]
 }
 
+# pins in clusters of up to eight whose extent is at most limit um on either axis, halving along the longer
+# extent
+proc ::mds_near_clusters {iterms limit} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr {([::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set dy [expr {([::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= 8 && $dx <= $limit && $dy <= $limit)} {
+    return [list $iterms]
+  }
+  set index [expr {$dx > $dy ? 1 : 2}]
+  set sorted {}
+  foreach iterm $iterms {
+    lappend sorted [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set sorted [lsort -integer -index $index $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [::mds_near_clusters $low $limit] [::mds_near_clusters $high $limit]]
+}
+
+# the extent of a net's pins in um, the larger of width and height
+proc ::mds_extent {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {max([::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs],
+                    [::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
 # the tree builder delays each macro branch to the mean of its registers, and the latency balancer delays it
 # further behind the gates of synthesis: the histogram macros were clocked 0.8 ns after the snapshot
 # registers that feed their A_DIN pins, whose hold time is 0.83 ns at the slow corner, and hold repair then put
@@ -173,16 +215,19 @@ foreach inst [$block getInsts] {
   }
   set tree_loads [llength $tree_pins]
 
-  # registers on a gate's own output, or beside the buffers of an inner net of the tree
+  # registers on a gate's own output, or beside the buffers of an inner net of the tree, or on a net of
+  # registers alone that spreads over more than 150 um, which the builder leaves on upper levels of the tree
+  # (route-2: five registers of the region buffer over 503 by
+  # 510 um on one net, 516 ps at the typical corner, and 193 clock pins over 150 ps)
   if {[llength $sinks] == 0 && $tree_loads <= 8} continue
-  if {$output eq "X" && $tree_loads == 0} continue
+  if {$output eq "X" && $tree_loads == 0 && [::mds_extent [concat $sinks [list [$inst findITerm $output]]]] <= 150} continue
   if {$output eq "GCLK" && [llength $sinks] + $tree_loads < 2} continue
   incr gates
   # each cluster of up to eight registers gets a buffer; where the cluster buffers and the tree's own loads
   # would give the net more than eight loads (route-1: three nets at 16), they are grouped again behind
   # buffers of their own until the net drives eight loads at most
   set pending $tree_pins
-  set level [expr {[llength $sinks] > 0 ? [::mds_clusters $sinks] : {}}]
+  set level [expr {[llength $sinks] > 0 ? [::mds_near_clusters $sinks 80] : {}}]
   while {1} {
     foreach cluster $level {
       set pins {}
@@ -378,6 +423,88 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $balance_buffers port registers delayed, $balance_moves moved up"
+
+# the histogram macros' clock follows the registers that take their read data. On their own short tree from
+# the branch root (above) the macros were clocked 1.5 ns before the bank registers on route-2's routed
+# layout, and the write data, computed from those registers through the increment's adder in one cycle,
+# missed setup by 1.43 ns at H0's A_DIN, while the read path into the same registers kept 1.58 ns. Each
+# histogram macro's clock is delayed by a chain of sg13g2_buf_2 ahead of its own clock buffer until it
+# arrives 0.2 ns before the mean arrival of the registers that its A_DOUT pins reach directly or through one
+# cell; the 0.2 ns is left for the hold of the snapshot registers' short paths into A_DIN, whose hold slack
+# at the fast corner was 0.11 ns with the early clock
+proc ::mds_clock_arrival {inst pin} {
+  set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival > 1e6} {
+    utl::error FLW 930 "no clock arrival at [$inst getName]/$pin"
+  }
+  return $arrival
+}
+set macro_targets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *u_hist.u_h*.u_macro [$inst getName]]} continue
+  set registers [dict create]
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[::mds_is_register $cell]} {
+          dict set registers $cell 1
+        } elseif {![[$cell getMaster] isBlock]} {
+          foreach out [$cell getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[dict size $registers] == 0} {
+    utl::error FLW 931 "no register takes the read data of [$inst getName]"
+  }
+  set sum 0.0
+  foreach cell [dict keys $registers] {
+    set sum [expr {$sum + [::mds_clock_arrival $cell CLK]}]
+  }
+  dict set macro_targets $inst [expr {$sum / [dict size $registers] - 0.2}]
+  puts [format "cts: %s, %d registers take its read data, their mean clock arrival %.3f ns" [$inst getName] \
+    [dict size $registers] [expr {$sum / [dict size $registers]}]]
+}
+set macro_delays 0
+for {set round 0} {$round < 24} {incr round} {
+  set changed 0
+  foreach {inst target} $macro_targets {
+    set arrival [::mds_clock_arrival $inst A_CLK]
+    if {$round == 0 || $arrival >= $target - 0.06} {
+      puts [format "cts: round %d, %s clocked at %.3f ns, target %.3f ns" $round [$inst getName] $arrival $target]
+    }
+    if {$arrival >= $target - 0.06} continue
+    set leaf [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match macro_clock_buffer_* [[$leaf getInst] getName]]} {
+      utl::error FLW 932 "[$inst getName]/A_CLK is not driven by its own clock buffer"
+    }
+    set input [[$leaf getInst] findITerm A]
+    lassign [$input getAvgXY] found x y
+    incr macro_delays
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [::mds_pin_of $input] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name macro_delay_buffer_$macro_delays -net_name macro_delay_$macro_delays
+    [[[$input getNet] getFirstOutput] getInst] rename macro_delay_buffer_$macro_delays
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+puts "cts: $macro_delays delay buffers ahead of the histogram macros' clock buffers"
 repair_timing_helper
 detailed_placement
 check_placement -verbose

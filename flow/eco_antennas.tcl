@@ -54,7 +54,15 @@ proc ::mds_antenna_pins {report} {
   return [dict values $found]
 }
 
-set report $::env(MDS_ECO_REPORTS)/eco_antennas_before.log
+# the caller names the checker's report and the diodes' prefix: the global route stage (grt_antenna) or the ECO
+# stage (eco_antenna)
+if {![info exists ::mds_antenna_report]} {
+  set ::mds_antenna_report $::env(MDS_ECO_REPORTS)/eco_antennas_before.log
+}
+if {![info exists ::mds_antenna_prefix]} {
+  set ::mds_antenna_prefix eco_antenna
+}
+set report $::mds_antenna_report
 set violations [check_antennas -report_file $report]
 set diodes 0
 set skipped {}
@@ -74,7 +82,7 @@ foreach entry [::mds_antenna_pins $report] {
     lappend skipped "$pin_name on $net_name (gate $side, drivers $drivers)"
     continue
   }
-  set diode [odb::dbInst_create $block $diode_master eco_antenna_[incr diodes]]
+  set diode [odb::dbInst_create $block $diode_master ${::mds_antenna_prefix}_[incr diodes]]
   [$diode findITerm A] connect $net
   lassign [$inst getLocation] x y
   $diode setLocation $x $y
@@ -83,7 +91,7 @@ foreach entry [::mds_antenna_pins $report] {
     $group addInst $diode
   }
 }
-puts "eco antennas: $violations nets over the ratio, $diodes diodes inserted, [llength $skipped] gate pins left for the domain rule"
+puts "$::mds_antenna_prefix: $violations nets over the ratio, $diodes diodes inserted, [llength $skipped] gate pins left for the domain rule"
 foreach entry $skipped {
-  puts "eco antennas: no diode at $entry"
+  puts "$::mds_antenna_prefix: no diode at $entry"
 }

@@ -29,7 +29,7 @@ case $stage in
     files="flow/pre_cts.tcl flow/cts.tcl"
     sections="clock" ;;
   grt)
-    files="flow/fastroute.tcl flow/global_route.tcl flow/route_antennas.tcl"
+    files="flow/fastroute.tcl flow/global_route.tcl flow/route_antennas.tcl flow/eco_antennas.tcl"
     sections="routing" ;;
   route)
     files="flow/route_fill.tcl"
