@@ -73,6 +73,26 @@ proc ::mds_extent {iterms} {
                     [::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]) / double($dbu)}]
 }
 
+# the tree builder balances latencies with chains of its one buffer, sg13g2_buf_8, and on route-2 its 328 delay
+# buffers took 2.43 of the 5.42 mW that the block drew armed but idle (the rest of the tree 1.57 mW), since
+# most of them sit on free-running branches or ahead of the clock gates. A buffer inside a chain drives only
+# the next one, so it becomes an sg13g2_buf_1, whose internal energy is a sixth of sg13g2_buf_8's at a similar
+# delay with that light load; the last buffer of each chain keeps its drive
+set downsized 0
+set small [[ord::get_db] findMaster sg13g2_buf_1]
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
+  if {![string match *delaybuf_* [[[lindex $loads 0] getInst] getName]]} continue
+  $inst swapMaster $small
+  incr downsized
+}
+estimate_parasitics -placement
+puts "cts: $downsized delay buffers inside the builder's chains made sg13g2_buf_1"
+
 # the tree builder delays each macro branch to the mean of its registers, and the latency balancer delays it
 # further behind the gates of synthesis: the histogram macros were clocked 0.8 ns after the snapshot
 # registers that feed their A_DIN pins, whose hold time is 0.83 ns at the slow corner, and hold repair then put
@@ -220,7 +240,7 @@ foreach inst [$block getInsts] {
   # (route-2: five registers of the region buffer over 503 by
   # 510 um on one net, 516 ps at the typical corner, and 193 clock pins over 150 ps)
   if {[llength $sinks] == 0 && $tree_loads <= 8} continue
-  if {$output eq "X" && $tree_loads == 0 && [::mds_extent [concat $sinks [list [$inst findITerm $output]]]] <= 150} continue
+  if {$output eq "X" && $tree_loads == 0 && [::mds_extent [concat $sinks [list [$inst findITerm $output]]]] <= 200} continue
   if {$output eq "GCLK" && [llength $sinks] + $tree_loads < 2} continue
   incr gates
   # each cluster of up to eight registers gets a buffer; where the cluster buffers and the tree's own loads

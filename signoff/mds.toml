@@ -15,6 +15,12 @@ gds = "build/mds/results/ihp-sg13g2/mds/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the deck's main rules; the extra (maximal) rules are left out, as a release of over 10,000 cells leaves
+# them out: on route-2's GDS the main rules ended in 15 minutes each, while the extra rules, which the deck
+# runs in one thread, had not ended after 2 h 40 min
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mds_func.sdc"]
