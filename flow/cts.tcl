@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 
+# the timer's pin of a database pin
+proc ::mds_pin_of {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+}
+
 # pins in clusters of up to eight by location, halving along the longer extent
 proc ::mds_clusters {iterms} {
   if {[llength $iterms] <= 8} {
@@ -79,7 +84,6 @@ proc ::mds_extent {iterms} {
 # the next one, so it becomes an sg13g2_buf_1, whose internal energy is a sixth of sg13g2_buf_8's at a similar
 # delay with that light load; the last buffer of each chain keeps its drive
 set downsized 0
-set small [[ord::get_db] findMaster sg13g2_buf_1]
 foreach inst [$block getInsts] {
   if {![string match *delaybuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
   set net [[$inst findITerm X] getNet]
@@ -87,7 +91,8 @@ foreach inst [$block getInsts] {
   set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
   if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
   if {![string match *delaybuf_* [[[lindex $loads 0] getInst] getName]]} continue
-  $inst swapMaster $small
+  # through the timer's netlist edit, so that the estimated parasitics stay in step
+  replace_cell [get_cells -of_objects [::mds_pin_of [$inst findITerm X]]] sg13g2_buf_1
   incr downsized
 }
 estimate_parasitics -placement
