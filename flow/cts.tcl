@@ -407,6 +407,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict lappend arrivals [get_full_name $clocks] [list $cell $clock_pin $arrival]
   }
   set changed 0
+  set moves {}
   foreach {clock entries} $arrivals {
     set sum 0.0
     foreach entry $entries {
@@ -436,16 +437,19 @@ for {set round 0} {$round < 6} {incr round} {
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
         set upper [[[$driver getInst] findITerm A] getNet]
         if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
-        # through the timer's own netlist edits, which keep the estimated parasitics in step: after an odb
-        # reconnect, the next estimate stopped the stage (EST-0104, route-3's first tree)
-        set upper_net [get_nets -of_objects [::mds_pin_of [[$driver getInst] findITerm A]]]
-        disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
-        connect_pin $upper_net $clock_pin
+        # the move waits for the end of the round: a buffer inserted after a reconnect and before the next
+        # estimate stopped the stage (EST-0104, route-3's first trees)
+        lappend moves [list $clock_pin [get_nets -of_objects [::mds_pin_of [[$driver getInst] findITerm A]]]]
         incr balance_moves
         puts [format "cts: %s at %.3f ns, %.3f after the mean, moved above its leaf buffer" $cell $arrival [expr {$arrival - $mean}]]
         set changed 1
       }
     }
+  }
+  foreach move $moves {
+    lassign $move clock_pin upper_net
+    disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
+    connect_pin $upper_net $clock_pin
   }
   if {!$changed} break
   estimate_parasitics -placement
