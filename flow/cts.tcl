@@ -408,6 +408,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set changed 0
   set moves {}
+  set pending_loads [dict create]
   foreach {clock entries} $arrivals {
     set sum 0.0
     foreach entry $entries {
@@ -436,7 +437,12 @@ for {set round 0} {$round < 6} {incr round} {
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
         set upper [[[$driver getInst] findITerm A] getNet]
-        if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
+        if {$upper eq "NULL"} continue
+        # eight loads at most on the upper net, with the moves of this round counted
+        set key [$upper getName]
+        set added [expr {[dict exists $pending_loads $key] ? [dict get $pending_loads $key] : 0}]
+        if {[llength [$upper getITerms]] + $added > 8} continue
+        dict set pending_loads $key [expr {$added + 1}]
         # the move waits for the end of the round: a buffer inserted after a reconnect and before the next
         # estimate stopped the stage (EST-0104, route-3's first trees)
         lappend moves [list $clock_pin [get_nets -of_objects [::mds_pin_of [[$driver getInst] findITerm A]]]]
