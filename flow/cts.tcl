@@ -467,9 +467,10 @@ puts "cts: $balance_buffers port registers delayed, $balance_moves moved up"
 # layout, and the write data, computed from those registers through the increment's adder in one cycle,
 # missed setup by 1.43 ns at H0's A_DIN, while the read path into the same registers kept 1.58 ns. Each
 # histogram macro's clock is delayed by a chain of sg13g2_buf_2 ahead of its own clock buffer until it
-# arrives 0.2 ns before the mean arrival of the registers that its A_DOUT pins reach directly or through one
-# cell; the 0.2 ns is left for the hold of the snapshot registers' short paths into A_DIN, whose hold slack
-# at the fast corner was 0.11 ns with the early clock
+# arrives 0.5 ns before the mean arrival of the registers that its A_DOUT pins reach directly or through one
+# cell. The 0.5 ns is left for the hold of the short paths into A_DIN (0.11 ns at the fast corner with the
+# early clock): at 0.2 ns, hold repair put 593 more delay cells into the pin channel of H0 to H3, whose global
+# route then overflowed in 2,273 cells against 5 (route-3's first tree, cts-8)
 proc ::mds_clock_arrival {inst pin} {
   set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"] arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival > 1e6} {
@@ -513,7 +514,7 @@ foreach inst [$block getInsts] {
   foreach cell [dict keys $registers] {
     set sum [expr {$sum + [::mds_clock_arrival $cell CLK]}]
   }
-  dict set macro_targets $inst [expr {$sum / [dict size $registers] - 0.2}]
+  dict set macro_targets $inst [expr {$sum / [dict size $registers] - 0.5}]
   puts [format "cts: %s, %d registers take its read data, their mean clock arrival %.3f ns" [$inst getName] \
     [dict size $registers] [expr {$sum / [dict size $registers]}]]
 }
