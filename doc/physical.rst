@@ -187,17 +187,19 @@ Taps of different nets are at least 130 um apart, and TopMetal2 carries nothing 
 Clocks
 ------
 
-The clock tree is built per clock of ``sg13g2_buf_8`` (``CTS_ARGS``) with clusters of at most eight sinks, since the kit's fanout limit of eight binds clock nets too, and with buffers at most 200 um apart on the trunk. Without a list the tree builder chose ``sg13g2_buf_16`` for every level, and that tree held 87% of the idle power in ``route-1``; on ``route-1``'s placement the ``sg13g2_buf_8`` tree took 15.0 mW against 24.5 mW (default activity) for 0.15 ns more insertion delay, while ``sg13g2_buf_4`` at the leaves saved 1.5 mW more for another 0.3 ns (runs/route-2.rst). The root clock gates are in the RTL, and each gate of synthesis below them gets a subtree of its own. The tree builder then delays the ungated registers of each clock to the latency of its gated ones. After the tree, ``flow/cts.tcl`` does five things before the repair:
+The clock tree is built per clock of ``sg13g2_buf_8`` (``CTS_ARGS``) with clusters of at most eight sinks, since the kit's fanout limit of eight binds clock nets too, and with buffers at most 200 um apart on the trunk. Without a list the tree builder chose ``sg13g2_buf_16`` for every level, and that tree held 87% of the idle power in ``route-1``; on ``route-1``'s placement the ``sg13g2_buf_8`` tree took 15.0 mW against 24.5 mW (default activity) for 0.15 ns more insertion delay, while ``sg13g2_buf_4`` at the leaves saved 1.5 mW more for another 0.3 ns (runs/route-2.rst). The root clock gates are in the RTL, and each gate of synthesis below them gets a subtree of its own. The tree builder then delays the ungated registers of each clock to the latency of its gated ones. After the tree, ``flow/cts.tcl`` does seven things before the repair:
 
+* Inside each chain of the tree builder's latency-balancing buffers, every buffer but the last becomes an ``sg13g2_buf_1``, whose internal energy is a sixth of ``sg13g2_buf_8``'s at a similar delay with the light load of the next buffer. On ``route-2``'s layout the 328 delay buffers drew 2.43 of the 5.42 mW that the block drew armed but idle, since most of them sit on free-running branches or ahead of the clock gates, and the rest of the tree 1.57 mW (per-instance power of the idle run, runs/route-3.rst). ``route-3`` made 266 of them ``sg13g2_buf_1``.
 * Every macro clock pin (``A_CLK`` and ``A_BIST_CLK``) moves to the root of its branch, the output of its clock gate above the tree's buffers, and gets a short tree of its own: an ``sg13g2_buf_8`` beside each macro, driven by one above them. The tree builder and its latency balancer had clocked the histogram macros 0.8 ns after the snapshot registers that write them, and with the macros' hold time of 0.83 ns at the slow corner, hold repair put 2.6 ns of delay cells into the increment's adder (``cts-6``: setup -4.5 ns). Tree buffers that drive nothing afterwards are removed.
-* Every cluster of up to eight registers that the tree builder left on a gate's output or on an inner net beside the buffers gets an ``sg13g2_buf_4``, because there the clock slew limit of 150 ps at the typical corner was missed (356 ps in ``route-0``). Where the cluster buffers and the tree's own loads would give a net more than eight loads (three nets at 16 in ``route-1``), they are grouped again behind buffers of their own.
+* Every cluster of up to eight registers that the tree builder left on a gate's output, on an inner net beside the buffers, or on a net of registers alone that spreads over more than 200 um gets an ``sg13g2_buf_4``; the clusters are at most 80 um across. The clock slew limit of 150 ps at the typical corner was missed on such nets: 356 ps in ``route-0`` at a gate's output, and in ``route-2`` 193 pins up to 516 ps, on 53 register-only nets of 253 to 677 um (almost all the region buffer's) and on one cluster net of 1,157 um. Where the cluster buffers and the tree's own loads would give a net more than eight loads (three nets at 16 in ``route-1``), they are grouped again behind buffers of their own. ``route-3`` put 279 buffers on 119 nets (``route-2``: 41 on 35).
 * The ``test_mode`` net, which the flow's constraints hold constant, gets a buffer tree (see Constraints).
-* Port registers, those one or more gates behind a read-channel, bus or scan port, are balanced to within 0.12 ns of their clock's mean arrival, in up to six rounds. An early one gets a buffer or a delay cell ahead of its clock pin, and a late one moves to the net above its leaf buffer. Sign-off allows 0.5 ns with macros (1.5 ns in shift mode, where the scan ports' registers spread over 1.54 ns in ``route-1``), but it compares early-derated arrivals with the late-derated mean, which costs 5% of the latency on each side, and routing moved one register 0.15 ns further than placement estimated.
+* Port registers, those one or more gates behind a read-channel, bus or scan port, are balanced to within 0.12 ns of their clock's mean arrival, in up to six rounds. An early one gets a buffer or a delay cell ahead of its clock pin, and a late one moves to the net above its leaf buffer, at most eight loads on that net. Sign-off allows 0.5 ns with macros (1.5 ns in shift mode, where the scan ports' registers spread over 1.54 ns in ``route-1``), but it compares early-derated arrivals with the late-derated mean, which costs 5% of the latency on each side, and routing moved one register 0.15 ns further than placement estimated.
+* Each histogram macro's clock is delayed by a chain of ``sg13g2_buf_2`` ahead of its own clock buffer until it arrives 0.5 ns before the mean arrival of the 64 registers that its ``A_DOUT`` pins reach directly or through one cell (the bank's read registers). On ``route-2``, clocked by the short tree alone, the macros were 1.5 ns before the bank registers on the routed layout, and the write data, computed from those registers through the increment's adder in one cycle, missed setup by 1.43 ns at H0's ``A_DIN``, while the read path into the same registers kept 1.58 ns. The 0.5 ns are left for the hold of the short paths into ``A_DIN`` (snapshot registers and the increment's low bits), whose hold slack at the fast corner was 0.11 ns with the early clock: at 0.2 ns (``cts-8``) hold repair put 593 more delay cells into the pin channel of H0 to H3, and the first global route overflowed in 2,273 router cells (runs/route-3.rst).
 * ``clock_tree_built`` is set and the SDC is read again, so that the port budgets refer to the mean arrival of the built tree. Setup and hold are then repaired at the slow and fast corners, hold with a margin of 0.1 ns, and the cells are legalized.
 
-``flow/pre_cts.tcl`` makes every detailed placement from the tree on sort new buffers into their domain first. The tree builder adds dummy loads that drive nothing, and a cell that drives nothing joins the domain of the cells that drive it, so the buffers above a dummy load stay in the switched group.
+Netlist edits of these steps go through the timer (``replace_cell``, ``connect_pin``, ``insert_buffer``) or are followed by a new estimate of the parasitics before the next buffer goes in: a buffer inserted after a reconnect and before the next estimate stopped the stage (EST-0104). ``flow/pre_cts.tcl`` makes every detailed placement from the tree on sort new buffers into their domain first. The tree builder adds dummy loads that drive nothing, and a cell that drives nothing joins the domain of the cells that drive it, so the buffers above a dummy load stay in the switched group.
 
-The insertion delay is set by the depth of the gated branches: the root gate, the trunk across the 2 mm switched region with a buffer every 200 um, a gate of synthesis and its two or three levels. The latency balancer brings every other register of the clock to that depth. In ``route-2`` (``cts-7``, slow corner, estimated wires) the sample clock's registers arrive at 3.90 to 4.95 ns with a mean of 4.57 ns, and the fabric clock's at 2.81 to 3.11 ns with a mean of 2.94 ns, against 4.1 and 3.0 ns in ``route-1`` and 2.6 ns before the gates of synthesis; the wider switched region and the smaller buffers add about 0.5 ns to the sample clock. The latency costs margin where sign-off applies the 5% derate to the whole latency: the port registers' spread (0.45 ns of the 0.5 ns allowed at 4.6 ns) and paths between branches that share little of the tree. The targets per branch, with their reasons:
+The insertion delay is set by the depth of the gated branches: the root gate, the trunk across the 2 mm switched region with a buffer every 200 um, a gate of synthesis and its two or three levels. The latency balancer brings every other register of the clock to that depth. In ``route-2`` (``cts-7``, slow corner, estimated wires) the sample clock's registers arrive at 3.90 to 4.95 ns with a mean of 4.57 ns, and the fabric clock's at 2.81 to 3.11 ns with a mean of 2.94 ns, against 4.1 and 3.0 ns in ``route-1`` and 2.6 ns before the gates of synthesis; the wider switched region and the smaller buffers add about 0.5 ns to the sample clock. The latency costs margin where sign-off applies the 5% derate to the whole latency: the port registers' spread (0.45 ns of the 0.5 ns allowed at 4.6 ns) and paths between branches that share little of the tree. The targets per branch, with their reasons, and what the tree stage of ``route-3`` (``cts-9``, slow corner, estimated wires) gave:
 
 .. list-table::
    :header-rows: 1
@@ -205,23 +207,23 @@ The insertion delay is set by the depth of the gated branches: the root gate, th
    * - Branch
      - Target (slow corner)
      - Reason
-     - ``cts-7``
+     - ``cts-9``
    * - port registers of each clock
      - within 0.12 ns of the clock's mean
      - sign-off's port skew of 0.5 ns, less the derate on both sides and the change that routing makes
-     - 4.57 to 4.76 ns sample (42 registers after balancing), 2.92 to 3.08 ns fabric (133)
+     - 4.66 to 4.84 ns sample (42 registers, mean 4.77 ns), 3.02 to 3.47 ns fabric (133, mean 3.13 ns); 33 registers delayed and 24 moved up
    * - histogram macros
-     - 0.5 to 1.0 ns before the registers that feed and read them
-     - the read path (6.48 ns clock-to-output) and the macros' input hold time of 0.83 ns both want the macro early; the write data's setup pays the same amount, and the increment had about 2 ns to spare
-     - 3.75 ns, 0.8 ns before the branch mean
+     - 0.5 ns before the mean of the registers that take their read data
+     - the write data runs from those registers through the increment's adder in one cycle, so a macro clocked earlier takes that time from the adder (``route-2``: 1.5 ns early, setup -1.43 ns at ``A_DIN``); the read path into the same registers gives up what the write path gains (1.58 ns to spare in ``route-2``); the 0.5 ns are for the hold of the short paths into ``A_DIN``, whose delay cells otherwise fill the pin channels (``cts-8`` at 0.2 ns)
+     - 4.05 to 4.16 ns against targets of 4.03 to 4.20 ns (from 3.83 to 3.88 ns on their short tree), 22 delay buffers; 1,447 hold buffers in the stage
    * - list macros
      - before the merge unit's registers
-     - the same reasons on the fabric clock, whose 10 ns period leaves the write data room
-     - 2.03 ns, 0.9 ns before the branch mean
+     - the read path wants the macro early, and the fabric clock's 10 ns period leaves the write data room (``route-2``: the paths into and out of L0 and L1 kept 2.5 ns)
+     - on their short tree (0.9 ns before the branch mean in ``cts-7``)
    * - gated and ungated registers of a clock
      - the tree builder's balance
      - paths between branches; what remains is repaired as skew
-     - ungated sample registers 4.62 to 4.66 ns, gated 3.90 to 4.90 ns
+     - the balancer's chains, now of ``sg13g2_buf_1`` inside
 
 Constraints
 -----------
@@ -266,12 +268,12 @@ Every flop is swapped for its scan twin at the floorplan, before the power grid,
 Antenna repair
 --------------
 
-The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` beside each gate pin over the ratio, in the gate's own group, and routes the net again. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
+The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` beside each gate pin over the ratio, in the gate's own group, and routes the net again. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
 
 Routing
 -------
 
-Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
+Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) repairs slew, capacitance, setup and hold and places diodes on the routed database in a session of its own, removes every signal wire, and writes the result as its variant's global route; the flow's own detailed route stage then routes it in a new process, followed by filler, finish and GDS. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 
 Make targets
 ------------

@@ -231,3 +231,39 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after 12 rounds
      - 1,172,756
      - route-2.rst
+   * - ``eco-2b``
+     - the ECO stage with the flow's route stage, on ``route-2``'s routed base database
+     - -1.852
+     - -85.6
+     - +0.020
+     - 
+     - 31 in the router after 12 rounds; 10 deck markers (main rules)
+     - 1,176,883
+     - route-3.rst
+   * - ``cts-8``
+     - clock tree with delay chains of ``sg13g2_buf_1``, long register nets split, histogram macros 0.2 ns before their read registers
+     - +0.001
+     - 
+     - +0.100 (repair margin)
+     - 
+     - not run
+     - 
+     - route-3.rst
+   * - ``grt-6``
+     - global route of ``cts-8``, stopped during its repair
+     - -0.877 (repair not ended)
+     - 
+     - 
+     - 4,111 in 2,273 cells at the first route
+     - not run
+     - 
+     - route-3.rst
+   * - ``cts-9``
+     - as ``cts-8``, histogram macros 0.5 ns before their read registers
+     - +0.001
+     - 
+     - +0.100 (repair margin)
+     - 
+     - not run
+     - 
+     - route-3.rst
