@@ -165,10 +165,20 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T11
      - The macros' own clock tree clocks the histogram macros 1.5 ns before the bank registers that write them, which the increment's adder to ``A_DIN`` cannot afford with routed wires (``route-2``: setup -1.426 ns on the base variant, -1.908 ns after the ECO stage); with the tree builder's macro branch they had been 0.8 ns late, and hold repair filled the adder with delay cells (``cts-6``)
      - serious
-     - Open: the macros should be clocked about 0.5 ns later than their own tree gives, between the two, and the adder's drive strengths repaired; not done in ``route-2``
-     - Sign-off ``slack`` check; next pass
+     - Open. ``route-3`` delays each macro's clock with a buffer chain to a set distance before the mean of the registers that take its read data: at 0.2 ns (``cts-8``) hold repair put 593 more delay cells into the pin channel of H0 to H3 and the first global route overflowed in 2,273 router cells; at 0.5 ns (``cts-9``) the repair after global route reached -0.39 ns at H2's ``A_DIN[11]`` on 10 endpoints (``route-2``'s: -0.713 ns on 618). The routed figures are in runs/route-3.rst
+     - Sign-off ``slack`` check
    * - T12
      - Registers hang directly on long inner nets of the gates' subtrees (``route-2``: 193 clock pins over 150 ps at the typical corner, up to 516 ps on a 503 x 510 um net), which the cluster step of ``flow/cts.tcl`` should have buffered
      - serious
-     - Open: cause not found in ``route-2``
-     - Sign-off ``clocks`` check; next pass
+     - The cause: the step skipped a buffer's net whose loads were all registers, and clustered by count alone; 53 such nets of 253 to 677 um carried the slow pins. From ``route-3`` the step splits register-only nets over 200 um into clusters of at most 80 um (279 buffers on 119 nets in ``cts-9``)
+     - Sign-off ``clocks`` check on ``route-3``
+   * - T13
+     - The ECO stage's detailed route, called in the session of its repairs, wrote a database with 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check and one short, while its own last round reported one violation (``route-2``)
+     - serious
+     - The stage writes its repaired database as the variant's global route and the flow's route stage routes it in a process of its own; on ``route-2`` (``eco-2b``) no minimum-area marker remained, and the router's own 31 violations in the pin channel of H0 to H3 are left (6 shorts in LVS)
+     - Sign-off ``routing``, ``lvs`` and ``drc`` checks on ``eco-2b``
+   * - T14
+     - The tree builder's latency-balancing chains of ``sg13g2_buf_8`` drew 2.43 of the 5.42 mW that the block drew armed but idle (``route-2``: idle 20.3% of full-rate power)
+     - serious
+     - Inside each chain every buffer but the last is an ``sg13g2_buf_1`` (``flow/cts.tcl``); on ``cts-8`` with estimated wires the idle share fell to 15.34%, of it 0.82 mW in the chains, most in the 62 chain ends that keep ``sg13g2_buf_8``
+     - ``make idle-power`` on ``route-3``

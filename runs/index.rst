@@ -244,7 +244,7 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - clock tree with delay chains of ``sg13g2_buf_1``, long register nets split, histogram macros 0.2 ns before their read registers
      - +0.001
      - 
-     - +0.100 (repair margin)
+     - +0.100 (the repair's own figure)
      - 
      - not run
      - 
@@ -262,7 +262,7 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - as ``cts-8``, histogram macros 0.5 ns before their read registers
      - +0.001
      - 
-     - +0.100 (repair margin)
+     - +0.100 (the repair's own figure)
      - 
      - not run
      - 
