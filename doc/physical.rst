@@ -118,7 +118,7 @@ The supply is counted at the global router's capacity. Metal3 and Metal5 have tr
      - 595
      - 115
 
-The histogram pin channels need 115 um for the estimated demand, so they are 120 um high. At 100 um the first pass measured 85% of that demand. With 40% of Metal3 removed its global route had 303 tracks for 293 nets and overflowed by one track in a few router cells near that cut (x = 1,037 to 1,138 um), and with 50% removed, as in the earlier placement runs, it had 279. The detailed router, which uses every track, routed the channel without violations. By tracks alone the merge channel needs about 130 um. It is 200 um because it also holds the merge unit. In the first pass its rows held 80,500 um2 of cells, which at the region's placement density of 62% needs 165 um of rows, or 185 um with the halos. The merge channel of these figures is that of ``route-0`` and ``route-1``; from ``route-2`` on, the turned list macros face the open always-on region, and no channel is left between them.
+The histogram pin channels need 115 um for the estimated demand, so they are 120 um high. That sizing counts routing only: the channels also take the hold delay cells of the short paths into ``A_DIN``, which the resizer puts beside the macro pins, and with the macros clocked later (``route-3``) those cells took 6 to 12% more cell area in the channels and the global route after repair overflowed there (runs/route-3.rst). At 100 um the first pass measured 85% of that demand. With 40% of Metal3 removed its global route had 303 tracks for 293 nets and overflowed by one track in a few router cells near that cut (x = 1,037 to 1,138 um), and with 50% removed, as in the earlier placement runs, it had 279. The detailed router, which uses every track, routed the channel without violations. By tracks alone the merge channel needs about 130 um. It is 200 um because it also holds the merge unit. In the first pass its rows held 80,500 um2 of cells, which at the region's placement density of 62% needs 165 um of rows, or 185 um with the halos. The merge channel of these figures is that of ``route-0`` and ``route-1``; from ``route-2`` on, the turned list macros face the open always-on region, and no channel is left between them.
 
 Pin order
 ---------

@@ -110,3 +110,39 @@ The sign-off command on its layout (``--only structure,placement,macros,grid,rou
      - 185 pins up to 498 ps; 0.552 ns
 
 The minimum-area markers were the in-session route's and are gone; what remains are the router's own unresolved violations in the pin channel of H0 to H3, which the ECO's 448 cells, many of them diodes beside macro pins, made denser than the base variant's channel (0 violations). The same deck on ``route-2``'s base GDS ran with the main rules to the end (``build/signoff/route2_drc2``, 1,244 s): no marker.
+
+Second tree and global route (cts-9, grt-7)
+-------------------------------------------
+
+With the macros' target 0.5 ns before the mean (``cts-9``), the chains took 22 buffers and the macros arrived at 4.05 to 4.16 ns against targets of 4.03 to 4.20 ns (3.83 to 3.88 ns on their short tree); the stage ended with setup +0.001 ns and 1,447 hold buffers. The H0 to H3 pin channel held 679 ``sg13g2_dlygate4sd3_1`` and 100,309 um2 of cells after the tree, between ``cts-7`` (445, 96,363 um2) and ``cts-8`` (1,038, 106,092 um2).
+
+The stage's lines from its log (``grt-7``):
+
+.. code-block:: text
+
+   Took 290 seconds: global_route ... -congestion_iterations 10 ... -allow_congestion
+       final |      32 |     424 |      326 |      0 |    88 |    +0.1% |   -0.390 |      -60.4 |       -1.8 |     10 | u_sw/u_hist.u_h2.u_macro/A_DIN[11]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 32 hold buffers.
+   [INFO ANT-0002] Found 275 net violations.
+   grt_antenna: 275 nets over the ratio, 280 diodes inserted, 3 gate pins left for the domain rule
+   [INFO ANT-0002] Found 46 net violations.
+
+The first global route overflowed in 47 router cells (57 tracks; ``route-2``: 5 cells), in the pin channel of H0 to H3. The repair after global route started at -2.97 ns (H1's ``A_DIN[54]``) and ended at -0.390 ns on 10 endpoints, against ``route-2``'s -0.713 ns on 618: the later macro clock gave the write data the time that the adder needs. The antenna diodes went in by the domain rule, 280 of them, most in the always-on region around the list macros, and 46 nets stayed over the ratio on the global route's wires (``route-2``: 270 after jumpers alone). The global route after the diodes, however, reported 1,994 congested router cells (3,320 tracks, 1,213 of the cells on edges of zero capacity), now in both pin channels: x 200 to 800 um, y 0 to 400 um around H4 and H6, and the pin channel of H0 to H3.
+
+Counting the cells of both pin channels on the global route's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin channel
+     - ``route-2`` (``grt-5``)
+     - ``route-3`` (``grt-7``)
+   * - H4 to H7, y 221.6 to 341.6 um: ``sg13g2_dlygate4sd3_1``; cell area
+     - 669; 95,064 um2
+     - 1,232; 106,445 um2
+   * - H0 to H3, y 1,453.9 to 1,573.9 um: ``sg13g2_dlygate4sd3_1``; cell area
+     - fewer than 578; 98,491 um2
+     - 828; 104,324 um2
+
+The same cause as in ``cts-8``, smaller but in both channels: the later macro clock asks for hold delay on the short paths into ``A_DIN``, the resizer puts the delay cells beside the macro pins, and the channels, sized for the pins' routing (doc/physical.rst, 120 um for 115 um of demand), take 6 to 12% more cell area. The detailed route (``route-3``) started from these guides.
