@@ -267,3 +267,21 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - not run
      - 
      - route-3.rst
+   * - ``grt-7``
+     - global route of ``cts-9`` with the repair, the jumpers and 280 diodes
+     - -0.390 (the repair's own figure)
+     - -1.8
+     - 
+     - 57 in 47 cells at the first route; 3,320 in 1,994 cells after the diodes
+     - not run
+     - 
+     - route-3.rst
+   * - ``route-3``
+     - detailed route of ``grt-7``, last round running
+     - not run
+     - 
+     - 
+     - 
+     - 404 in the router after 11 rounds
+     - 
+     - route-3.rst
