@@ -277,11 +277,11 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 
      - route-3.rst
    * - ``route-3``
-     - detailed route of ``grt-7``, last round running
-     - not run
+     - detailed route of ``grt-7``
+     - pending
      - 
      - 
      - 
-     - 404 in the router after 11 rounds
+     - 360 in the router after 12 rounds
      - 
      - route-3.rst

@@ -195,6 +195,6 @@ The flow's route stage at ten threads started from ``grt-7``'s guides. Violation
      - 2
      - 0
 
-After round 5 the router's report placed 816 violations (594 shorts, 214 spacing, 8 cut spacing) almost all in the two pin channels and over the histogram macros beside them: 236 at x 400 to 600 um, y 200 to 300 um (between H4 and H6), 164 at x 600 to 800 um, y 1,500 to 1,600 um (between H0 and H2), and most of the rest at y 0 to 400 um west of x 800 um. The last round was still running, at 382 violations, 2 h 58 min after the stage started, when this record was written; the sign-off command had not run on this pass. The pass therefore does not route: the later macro clock that met setup at global route costs the pin channels the room that their routing needs.
+After round 5 the router's report placed 816 violations (594 shorts, 214 spacing, 8 cut spacing) almost all in the two pin channels and over the histogram macros beside them: 236 at x 400 to 600 um, y 200 to 300 um (between H4 and H6), 164 at x 600 to 800 um, y 1,500 to 1,600 um (between H0 and H2), and most of the rest at y 0 to 400 um west of x 800 um. The last round (12) ended at 360 violations, about 3 h 5 min after the stage started (``route-2``: 0 after 73 minutes). The pass therefore does not route: the later macro clock that met setup at global route costs the pin channels the room that their routing needs.
 
 What the next pass needs, from these figures: keep the macros' clock where the hold of the short ``A_DIN`` paths needs no delay cells in the channels (the short tree of ``route-2``), and make the write data fit the cycle by other means, or give the channels the room for the delay cells (about 11,000 um2 each, some 10 um of height), or place the hold delay at the launching registers instead of beside the macro pins. The changes of this pass that do not touch the macros' clock (the split register nets, the delay chains of ``sg13g2_buf_1``, the diodes at global route, the ECO's route stage) stand on their own figures above.
