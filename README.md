@@ -6,7 +6,7 @@ Zhytomyr-MDS is the media defect scanner of a disk-drive SoC, implemented as one
 
 IR maps of the three supply nets at 1.25 times full-rate power on the base layout of `route-2` are in `runs/ir_VDD.png`, `runs/ir_VDD_SW.png` and `runs/ir_VSS.png`.
 
-The picture shows the routed block of run `route-2` (runs/route-2.png; `route-1` and `route-0` in runs/route-1.png and runs/route-0.png): the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the datapath band between the banks, the 400 um corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge.
+The picture shows the routed block of run `route-2` (runs/route-2.png, the best routed layout so far; `route-3`, `route-1` and `route-0` in runs/route-3.png, runs/route-1.png and runs/route-0.png): the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the datapath band between the banks, the 400 um corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge.
 
 **Status: not signed off.** The fourth pass (`route-3`, runs/route-3.rst) changes the clock tree step and the antenna repair on `route-2`'s floorplan: the histogram macros' clock is delayed to 0.5 ns before the mean of the registers that take their read data (they were 1.5 ns early, the cause of `route-2`'s setup miss of 1.4 to 1.9 ns at their `A_DIN`), register-only clock nets over 200 um are split (the cause of `route-2`'s 193 slow clock pins), the tree builder's delay chains are built of `sg13g2_buf_1` inside (2.43 of the 5.42 mW idle in `route-2`), and the antenna diodes go in at global route. The later macro clock met setup at global route (-0.39 ns on 10 endpoints against -0.71 ns on 618), but its hold delay cells filled both histogram pin channels (6 to 12% more cell area there), and the detailed route converged slowly: 360 violations after 12 rounds, all in and beside those channels, against 0 in `route-2`. The next pass keeps the changes that do not touch the macros' clock and must find the write data's cycle elsewhere (runs/route-3.rst). The ECO stage now routes in the flow's own route stage: on `route-2`'s database (`eco-2b`) the 18,415 minimum-area markers of the earlier in-session route are gone, but the router left 31 violations in the pin channel of H0 to H3, so routing, LVS and the deck fail there; hold passes in every mode and corner and setup still fails at the macros' `A_DIN` (-1.852 ns). The deck's main rules pass on `route-2`'s base GDS; the extra rules are left out, as at a release (`[decks] extra_rules = false`). Every failing item stands in `signoff/pending` with its figure and cause, the project's own misses under keys without a colon. `make signoff` from a clean checkout was not run on this pass, and release 1.0 has not been made.
 
