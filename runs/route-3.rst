@@ -198,3 +198,35 @@ The flow's route stage at ten threads started from ``grt-7``'s guides. Violation
 After round 5 the router's report placed 816 violations (594 shorts, 214 spacing, 8 cut spacing) almost all in the two pin channels and over the histogram macros beside them: 236 at x 400 to 600 um, y 200 to 300 um (between H4 and H6), 164 at x 600 to 800 um, y 1,500 to 1,600 um (between H0 and H2), and most of the rest at y 0 to 400 um west of x 800 um. The last round (12) ended at 360 violations, about 3 h 5 min after the stage started (``route-2``: 0 after 73 minutes). The pass therefore does not route: the later macro clock that met setup at global route costs the pin channels the room that their routing needs.
 
 What the next pass needs, from these figures: keep the macros' clock where the hold of the short ``A_DIN`` paths needs no delay cells in the channels (the short tree of ``route-2``), and make the write data fit the cycle by other means, or give the channels the room for the delay cells (about 11,000 um2 each, some 10 um of height), or place the hold delay at the launching registers instead of beside the macro pins. The changes of this pass that do not touch the macros' clock (the split register nets, the delay chains of ``sg13g2_buf_1``, the diodes at global route, the ECO's route stage) stand on their own figures above.
+
+Sign-off figures of route-3 (base variant)
+------------------------------------------
+
+The sign-off command ran on the base variant with ``--only size,structure,placement,macros,grid,routing,antenna,power,ir,lvs,parasitics,corners,slack,clocks,electrical,drc`` (``build/signoff/route3_base``), and the project's own checks beside it. The figures that had come in when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-2`` base
+     - ``route-3`` base
+   * - antenna
+     - 272 nets after 129 jumpers
+     - 87 nets after the jumpers and 280 diodes at global route (worst ratios about 308 on Metal2 at output buffers)
+   * - setup, slow corner
+     - -1.426 ns, 167 endpoints
+     - -10.892 ns, 469 endpoints (``bank_read_data[273]`` to H4's ``A_DIN[25]``), on the nets that the router left shorted or detoured in the pin channels; one scan output at -1.305 ns
+   * - hold
+     - -0.164 ns at the fast corner
+     - -0.287 ns at the fast corner, 21 endpoints (region buffer scan inputs)
+   * - slew and capacitance, slow corner
+     - 89 and 47 pins
+     - 329 pins (worst 6.05 ns) and 98 (worst 700 fF at ``bank_enable[6]``)
+   * - idle power (``make idle-power``)
+     - 20.27% (5.42 of 26.73 mW)
+     - 15.32% (3.81 of 24.87 mW), limit 15%
+   * - structure, placement, grid, macros, parasitics, corners, power, size
+     - pass
+     - pass
+
+The idle share fell by five points with the delay chains of ``sg13g2_buf_1``, as the tree stage's estimate (15.34%) foretold, and stays 0.32 points over the limit; the 62 chain ends of ``sg13g2_buf_8`` are the next place to look (15 uW each in idle). The antenna count fell to a third with the diodes at global route. The timing and electrical figures of this layout are those of a route that did not converge and say nothing about the tree; routing, LVS and the deck had not ended when this was written.
