@@ -170,8 +170,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T12
      - Registers hang directly on long inner nets of the gates' subtrees (``route-2``: 193 clock pins over 150 ps at the typical corner, up to 516 ps on a 503 x 510 um net), which the cluster step of ``flow/cts.tcl`` should have buffered
      - serious
-     - The cause: the step skipped a buffer's net whose loads were all registers, and clustered by count alone; 53 such nets of 253 to 677 um carried the slow pins. From ``route-3`` the step splits register-only nets over 200 um into clusters of at most 80 um (279 buffers on 119 nets in ``cts-9``)
-     - Sign-off ``clocks`` check on ``route-3``
+     - The cause: the step skipped a buffer's net whose loads were all registers, and clustered by count alone; 53 such nets of 253 to 677 um carried the slow pins. From ``route-3`` the step splits register-only nets over 200 um into clusters of at most 80 um (279 buffers on 119 nets in ``cts-9``), and the sign-off command's clock-pin slew check passes on ``route-3`` on every pin
+     - Sign-off ``clocks`` check, run on ``route-3``
    * - T13
      - The ECO stage's detailed route, called in the session of its repairs, wrote a database with 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check and one short, while its own last round reported one violation (``route-2``)
      - serious

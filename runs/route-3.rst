@@ -225,8 +225,14 @@ The sign-off command ran on the base variant with ``--only size,structure,placem
    * - idle power (``make idle-power``)
      - 20.27% (5.42 of 26.73 mW)
      - 15.32% (3.81 of 24.87 mW), limit 15%
+   * - clocks: clock-pin slew at the typical corner
+     - 193 pins over 150 ps (516 ps)
+     - passes on every pin, with the long register-only nets split at the tree
+   * - clocks: port skew of the sample clock
+     - 0.547 ns (slow corner)
+     - 0.860 ns at the slow corner, 0.670 ns typical, 0.530 ns fast (``bank_read_data[326]``, a scan-out port register, at 5.243 ns against a mean of 4.382 ns)
    * - structure, placement, grid, macros, parasitics, corners, power, size
      - pass
      - pass
 
-The idle share fell by five points with the delay chains of ``sg13g2_buf_1``, as the tree stage's estimate (15.34%) foretold, and stays 0.32 points over the limit; the 62 chain ends of ``sg13g2_buf_8`` are the next place to look (15 uW each in idle). The antenna count fell to a third with the diodes at global route. The timing and electrical figures of this layout are those of a route that did not converge and say nothing about the tree; routing, LVS and the deck had not ended when this was written.
+The idle share fell by five points with the delay chains of ``sg13g2_buf_1``, as the tree stage's estimate (15.34%) foretold, and stays 0.32 points over the limit; the 62 chain ends of ``sg13g2_buf_8`` are the next place to look (15 uW each in idle). The antenna count fell to a third with the diodes at global route, and no clock pin is over 150 ps at the typical corner any more. The timing and electrical figures of this layout are those of a route that did not converge and say nothing about the tree; routing, LVS and the deck had not ended when this was written.

@@ -32,7 +32,7 @@ The sign-off command's figures are at the slow corner for setup and at every cor
 | Memory BIST on the final netlist | under 10,000 cycles | passes, 7,175 cycles on all ten macros (`make mbist-sim`) | passes, 7,175 cycles on all ten macros (`make mbist-sim`) | not run on this pass |
 | Isolation, four-state simulation of the final netlist | no X at outputs or always-on flops | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up |
 | TopMetal2 spacing, supply domains by count | as the specification states | pass (closest TopMetal2 spacing 170 um; 55,639 switched cells all on VDD_SW) | pass (closest TopMetal2 spacing 170 um; 56,043 switched cells all on VDD_SW; utilization 57.6% final) | pass, with the clock-tree check (fanout 8 at most on 3,639 clock nets) |
-| Clock tree | fanout at most 8 on clock nets, clock-pin slew at most 150 ps at typical, port registers within 500 ps of the mean | fails: 3 nets at fanout 16, 114 clock pins up to 342 ps, port skew 1.54 ns against 1.5 ns in shift; functional port skew passes; latency 4.57 ns sample and 3.12 ns fabric at the slow corner | fails: 193 clock pins over 150 ps at typical (516 ps), port skew 0.547 ns on the sample clock (ECO: 184 pins, 498 ps, 0.556 ns); fanout 8 at most (`make layout-checks` passes); latency 4.95 ns sample and 3.11 ns fabric at the clock tree | not ended when this was written; 279 cluster buffers on 119 nets split the long register-only nets at the tree |
+| Clock tree | fanout at most 8 on clock nets, clock-pin slew at most 150 ps at typical, port registers within 500 ps of the mean | fails: 3 nets at fanout 16, 114 clock pins up to 342 ps, port skew 1.54 ns against 1.5 ns in shift; functional port skew passes; latency 4.57 ns sample and 3.12 ns fabric at the slow corner | fails: 193 clock pins over 150 ps at typical (516 ps), port skew 0.547 ns on the sample clock (ECO: 184 pins, 498 ps, 0.556 ns); fanout 8 at most (`make layout-checks` passes); latency 4.95 ns sample and 3.11 ns fabric at the clock tree | clock-pin slew passes at the typical corner on every pin (279 cluster buffers on 119 nets split the long register-only nets); port skew fails: 0.860 ns on the sample clock (`bank_read_data[326]`, a scan-out port register, late on the unconverged route); fanout 8 at most |
 | Cells | at most 93,000 after synthesis (1.5 times the 62,000 planned) | passes: 55,544 counted by the sign-off command in run `route-1` | passes: 55,544 cells in the synthesized netlist as the sign-off command counts them (45,985 without buffers and ties), at most 93,000 | passes: same synthesized netlist |
 | Throughput, merge, BIST in the bench | 1 word per cycle, 600 and 10,000 cycles | same RTL | same RTL | same RTL |
 | Other sign-off checks | all pass | lock, design, size, structure, placement, bench, grid, crossings, equiv, macros, coverage, parasitics, corners, power, gatesim, rtl, exceptions, constrained, sdc, ir, mutants and goals pass | lock, design, size, structure, equiv, bench, crossings, placement, grid, coverage, macros, routing, parasitics, corners, power, lvs, gatesim, rtl, ir, exceptions, constrained and sdc pass | size, structure, placement, grid, macros, parasitics, corners and power pass; the function checks were not run on this pass (same RTL and netlist) |
