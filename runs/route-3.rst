@@ -231,8 +231,17 @@ The sign-off command ran on the base variant with ``--only size,structure,placem
    * - clocks: port skew of the sample clock
      - 0.547 ns (slow corner)
      - 0.860 ns at the slow corner, 0.670 ns typical, 0.530 ns fast (``bank_read_data[326]``, a scan-out port register, at 5.243 ns against a mean of 4.382 ns)
+   * - lvs
+     - passes
+     - 4 shorts (supply and signal nets in the pin channels)
+   * - drc (main rules)
+     - passes
+     - 29 markers: M2.b 3, M3.b 2, M4.b 11, M4.e 5, M5.b 8, at x 480 to 672 um in both pin channels
+   * - ir (the command's 1.6%)
+     - passes
+     - passes
    * - structure, placement, grid, macros, parasitics, corners, power, size
      - pass
      - pass
 
-The idle share fell by five points with the delay chains of ``sg13g2_buf_1``, as the tree stage's estimate (15.34%) foretold, and stays 0.32 points over the limit; the 62 chain ends of ``sg13g2_buf_8`` are the next place to look (15 uW each in idle). The antenna count fell to a third with the diodes at global route, and no clock pin is over 150 ps at the typical corner any more. The timing and electrical figures of this layout are those of a route that did not converge and say nothing about the tree; routing, LVS and the deck had not ended when this was written.
+The idle share fell by five points with the delay chains of ``sg13g2_buf_1``, as the tree stage's estimate (15.34%) foretold, and stays 0.32 points over the limit; the 62 chain ends of ``sg13g2_buf_8`` are the next place to look (15 uW each in idle). The antenna count fell to a third with the diodes at global route, and no clock pin is over 150 ps at the typical corner any more. The timing and electrical figures of this layout are those of a route that did not converge and say nothing about the tree; the routing check had not ended when this was written.
