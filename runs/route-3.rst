@@ -231,6 +231,9 @@ The sign-off command ran on the base variant with ``--only size,structure,placem
    * - clocks: port skew of the sample clock
      - 0.547 ns (slow corner)
      - 0.860 ns at the slow corner, 0.670 ns typical, 0.530 ns fast (``bank_read_data[326]``, a scan-out port register, at 5.243 ns against a mean of 4.382 ns)
+   * - routing
+     - passes
+     - fails: 338 Metal4, 15 Metal2 and 3 Metal3 shorts, 50 spacing and 2 Via4 cut-spacing markers, many of them between VDD_SW straps and signal or clock nets over the histogram macros beside the pin channels
    * - lvs
      - passes
      - 4 shorts (supply and signal nets in the pin channels)
@@ -244,4 +247,4 @@ The sign-off command ran on the base variant with ``--only size,structure,placem
      - pass
      - pass
 
-The idle share fell by five points with the delay chains of ``sg13g2_buf_1``, as the tree stage's estimate (15.34%) foretold, and stays 0.32 points over the limit; the 62 chain ends of ``sg13g2_buf_8`` are the next place to look (15 uW each in idle). The antenna count fell to a third with the diodes at global route, and no clock pin is over 150 ps at the typical corner any more. The timing and electrical figures of this layout are those of a route that did not converge and say nothing about the tree; the routing check had not ended when this was written.
+The idle share fell by five points with the delay chains of ``sg13g2_buf_1``, as the tree stage's estimate (15.34%) foretold, and stays 0.32 points over the limit; the 62 chain ends of ``sg13g2_buf_8`` are the next place to look (15 uW each in idle). The antenna count fell to a third with the diodes at global route, and no clock pin is over 150 ps at the typical corner any more. The timing and electrical figures of this layout are those of a route that did not converge and say nothing about the tree. The command ended with SIGNOFF PARTIAL (9 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical open).

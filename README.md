@@ -25,7 +25,7 @@ The sign-off command's figures are at the slow corner for setup and at every cor
 | Congestion | no overflow at the last global route | 229 in 154 cells, at the corners of H3 and H7 beside the corridor | 21 cells with an overflow of one track, in the pin channel of H0 to H3 | 57 in 47 cells at the first global route; 3,320 in 1,994 cells after the diodes, in both histogram pin channels, which the hold delay cells of the later macro clock filled |
 | Detailed routing and DRC deck | no violation | 150 after 12 rounds (112 spacing, 38 shorts), at H7's corner; the deck finds 25 spacing markers there and no M2.d | 0 in the router after 12 rounds (73 minutes); deck pending; ECO's full reroute: 1 Metal2 short after 12 rounds | 360 in the router after 12 rounds (3 h 5 min), in and beside the pin channels; the deck's main rules: 29 markers (M2.b, M3.b, M4.b, M4.e, M5.b) in both pin channels |
 | Antennas | no violation | 124 nets after 85 jumpers | 272 nets after 129 jumpers; ECO: 86 nets after 290 diodes | 87 nets after jumpers and 280 diodes at global route |
-| Routing and LVS (sign-off) | no open or short, every pin on its net | fail: 19 shorts, 36 short and 34 spacing rule markers in the routing check, 12 shorts in LVS, at H7's corner | pass; ECO: fail, 15,693 Metal2 and 2,722 Metal3 minimum-area markers from its full reroute and one short of VDD_SW in LVS | fails: 4 shorts in LVS, in the pin channels; the routing check had not ended when this was written |
+| Routing and LVS (sign-off) | no open or short, every pin on its net | fail: 19 shorts, 36 short and 34 spacing rule markers in the routing check, 12 shorts in LVS, at H7's corner | pass; ECO: fail, 15,693 Metal2 and 2,722 Metal3 minimum-area markers from its full reroute and one short of VDD_SW in LVS | fails: 356 shorts and 52 spacing markers in the routing check (338 on Metal4, many VDD_SW straps against signal and clock nets over the macros beside the pin channels), 4 shorts in LVS |
 | IR drop | 2% at 1.25 times full-rate power on each rail | 0.21% VDD, 0.43% VDD_SW, 1.02% VSS; during BIST 0.37%, 0.59%, 1.80%; the command's ir check passes | 0.23% VDD, 0.45% VDD_SW, 0.48% VSS (`make ir-maps`); during BIST, at its own 96 mW, 0.47%, 0.46%, 2.08% (VSS worst in the south-west corner, farthest from the VSS taps); the command's ir check passes | passes (`make ir-maps`): 0.22% VDD, 0.44% VDD_SW, 0.45% VSS; during BIST 0.46%, 0.43%, 2.08%; the command's ir check passes |
 | Idle power | at most 15% of full-rate standard-cell power | 23.6% (8.23 of 34.87 mW), 87% of the idle power in the clock tree | fails: 20.3% (5.42 of 26.73 mW) | fails: 15.32% (3.81 of 24.87 mW), with the delay chains of `sg13g2_buf_1` |
 | Scan shift through every chain | passes | passes, 10 chains, 9,773 flops | passes, 10 chains (`make scan-shift STAGE=6_final`) | passes, 10 chains (`make scan-shift STAGE=6_final`) |
