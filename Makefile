@@ -81,7 +81,7 @@ eco: finish
 
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case
-OWN_CHECKS := scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
+OWN_CHECKS := snapshot-hold test-snapshot-hold scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
               idle-power test-idle-power ir-maps test-ir-maps
 signoff: eco
 	FINAL_VARIANT=eco scripts/signoff.sh $(OWN_CHECKS)
@@ -298,6 +298,7 @@ ci:
 
 ci-function:
 	signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci_function
+	$(MAKE) --no-print-directory snapshot-hold test-snapshot-hold
 
 # the stock flow's makefile runs its steps in order only, so this part takes no jobs from the -j2 above
 ci-layout:
@@ -306,4 +307,18 @@ ci-layout:
 	$(MAKE) -j1 --no-print-directory test-tm2-spacing test-utilization test-domains-count test-antenna-domains LAYOUT_STAGE=3_place
 	signoff run signoff/mds.toml --early $(RESULTS)/3_place.odb -j $(CI_CORES) --out build/signoff/ci_early
 
-.PHONY: ci-function ci-layout
+# the assertion behind the false hold path from the snapshot to the histogram macros' write data: it holds at
+# the interface's minimum strobe distance and must fail when closes come 4 cycles apart
+snapshot-hold:
+	scripts/snapshot_hold.sh 32 build/snapshot_hold
+
+test-snapshot-hold:
+	@if scripts/snapshot_hold.sh 4 build/snapshot_hold_bad > build/snapshot_hold_bad.log 2>&1; then \
+	  echo "the snapshot assertion passed closes 4 cycles apart" >&2; exit 1; \
+	elif grep -q "mds_hist.sv:[0-9]*: Assertion failed" build/snapshot_hold_bad.log; then \
+	  grep "Assertion failed" build/snapshot_hold_bad.log; echo "the snapshot assertion failed as expected"; \
+	else \
+	  tail -5 build/snapshot_hold_bad.log; echo "the snapshot bench did not run" >&2; exit 1; \
+	fi
+
+.PHONY: ci-function ci-layout snapshot-hold test-snapshot-hold

@@ -82,21 +82,29 @@ proc ::mds_extent {iterms} {
 # buffers took 2.43 of the 5.42 mW that the block drew armed but idle (the rest of the tree 1.57 mW), since
 # most of them sit on free-running branches or ahead of the clock gates. A buffer inside a chain drives only
 # the next one, so it becomes an sg13g2_buf_1, whose internal energy is a sixth of sg13g2_buf_8's at a similar
-# delay with that light load; the last buffer of each chain keeps its drive
+# delay with that light load. The last buffer of a chain drives the next cell of the tree, a single input of
+# about 10 fF on route-2's layout, and on route-3 the 62 chain ends of sg13g2_buf_8 drew about 15 uW each
+# armed but idle, with the idle share 0.32 points over its limit: a chain end with one load becomes an
+# sg13g2_buf_4, and one with more loads keeps its drive
 set downsized 0
+set ends 0
 foreach inst [$block getInsts] {
   if {![string match *delaybuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL"} continue
   set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
   if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
-  if {![string match *delaybuf_* [[[lindex $loads 0] getInst] getName]]} continue
   # through the timer's netlist edit, so that the estimated parasitics stay in step
-  replace_cell [get_cells -of_objects [::mds_pin_of [$inst findITerm X]]] sg13g2_buf_1
-  incr downsized
+  if {[string match *delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+    replace_cell [get_cells -of_objects [::mds_pin_of [$inst findITerm X]]] sg13g2_buf_1
+    incr downsized
+  } else {
+    replace_cell [get_cells -of_objects [::mds_pin_of [$inst findITerm X]]] sg13g2_buf_4
+    incr ends
+  }
 }
 estimate_parasitics -placement
-puts "cts: $downsized delay buffers inside the builder's chains made sg13g2_buf_1"
+puts "cts: $downsized delay buffers inside the builder's chains made sg13g2_buf_1, $ends chain ends with one load sg13g2_buf_4"
 
 # the tree builder delays each macro branch to the mean of its registers, and the latency balancer delays it
 # further behind the gates of synthesis: the histogram macros were clocked 0.8 ns after the snapshot
@@ -468,9 +476,12 @@ puts "cts: $balance_buffers port registers delayed, $balance_moves moved up"
 # missed setup by 1.43 ns at H0's A_DIN, while the read path into the same registers kept 1.58 ns. Each
 # histogram macro's clock is delayed by a chain of sg13g2_buf_2 ahead of its own clock buffer until it
 # arrives 0.5 ns before the mean arrival of the registers that its A_DOUT pins reach directly or through one
-# cell. The 0.5 ns is left for the hold of the short paths into A_DIN (0.11 ns at the fast corner with the
-# early clock): at 0.2 ns, hold repair put 593 more delay cells into the pin channel of H0 to H3, whose global
-# route then overflowed in 2,273 cells against 5 (route-3's first tree, cts-8)
+# cell. The 0.5 ns is left for the hold of the short paths into A_DIN: at 0.2 ns, hold repair put 593 more
+# delay cells into the pin channel of H0 to H3, whose global route then overflowed in 2,273 cells against 5
+# (route-3's first tree, cts-8). Most of those cells sat on the snapshot's paths, which the constraints now
+# exempt from hold (constraints/mds_ports.sdc), but at 0.5 ns the macros and the bank registers already
+# arrive together at the fast corner (2.08 and 2.06 ns on cts-9, since the chain of sg13g2_buf_2 is slower
+# there in proportion), and the bank registers' own paths into A_DIN kept 0.10 ns of hold without delay cells
 proc ::mds_clock_arrival {inst pin} {
   set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"] arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival > 1e6} {

@@ -13,4 +13,10 @@ source flow/eco_antennas.tcl
 unset ::mds_antenna_report ::mds_antenna_prefix
 detailed_placement
 global_route -end_incremental -allow_congestion
+# the incremental route of the nets that the diodes' legalization moved left 1,994 congested router cells on
+# route-3 (1,213 of them on edges of zero capacity over the macros), against 47 after the stage's first full
+# route: the whole design is routed again with the stage's congestion iterations, and the jumpers are put
+# into that route
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+repair_antennas -iterations 5 -ratio_margin 20 -jumper_only -allow_congestion
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

@@ -177,6 +177,14 @@ module mds_hist (
   assign clear_busy = clear_pending || (bank_state == CLEARING);
   assign bank_busy = flush_pending || clear_pending || read_pending || (bank_state != BANK_IDLE);
 
+  // the constraints check no hold from the snapshot to the macros' write data, since the snapshot changes
+  // only at a wedge's close and no macro writes at that edge: strobes come at least 32 cycles apart and a
+  // flush writes its row 4 cycles after the close, 7 behind a histogram read
+  always_ff @(posedge bank_clock) begin
+    if (reset_n && (bank_enable != '0) && bank_write)
+      assert (!wedge_close);
+  end
+
   // macro outputs are captured before any logic
   always_ff @(posedge bank_clock or negedge reset_n) begin
     if (!reset_n) begin
