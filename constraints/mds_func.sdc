@@ -14,4 +14,5 @@ set bist_memory_enables [get_pins -of_objects [get_cells -hierarchical *u_mbist*
 set_case_analysis 0 $bist_memory_enables
 
 source constraints/mds_ports.sdc
+source constraints/mds_exceptions.sdc
 source constraints/mds_scan_ports.sdc

@@ -12,4 +12,5 @@ set_case_analysis 0 [get_ports scan_en]
 # functional ports stay timed as in mode func because the macros' BIST enable has no timing arc
 
 source constraints/mds_ports.sdc
+source constraints/mds_exceptions.sdc
 source constraints/mds_scan_ports.sdc

@@ -34,16 +34,6 @@ set sample_reset [get_ports sample_rst_n]
 set_input_delay {*}$sample_outside -max 3.75 $sample_reset
 set_input_delay {*}$sample_outside -min 0.0 $sample_reset
 
-# the snapshot registers change only when a wedge closes, and no histogram macro writes at that edge:
-# strobes come at least 32 cycles apart (Interface chapter, read channel) and a flush writes its row 4
-# cycles after the close, 7 behind a histogram read. Their paths into the macros' write data therefore have
-# no hold check. The assertion beside the bank sequencer (rtl/mds_hist.sv) checks the condition in every
-# bench run on the RTL, and tests/snapshot_hold shows it failing on strobes 4 cycles apart. In mode shift
-# the bank enables come from the chains, so a scan test keeps no histogram row in any case
-set snapshot_registers [get_cells -hierarchical *u_hist.snapshot*]
-set histogram_write_data [get_pins -hierarchical *u_hist.u_h*.u_macro/A_DIN*]
-set_false_path -hold -from $snapshot_registers -to $histogram_write_data
-
 # the first stage of each reset synchronizer takes a release at any time and the second stage samples it a
 # cycle later, so it keeps the recovery check of its port but has no removal check
 set fabric_first_stage [get_pins -hierarchical *u_reset_sync.first_stage*/RESET_B -filter "full_name =~ u_aon*"]

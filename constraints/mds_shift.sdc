@@ -9,6 +9,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/mds_ports.sdc
+source constraints/mds_exceptions.sdc
 
 # chains of the switched domain, at the tester's shift clock
 set_input_delay {*}$sample_outside -max 20.0 [get_ports scan_sw_in*]

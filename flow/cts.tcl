@@ -345,9 +345,10 @@ foreach domain {sw aon} {
 puts "cts: test_mode net [$net getName] with $loads loads, $::mds_static_buffers buffers"
 
 # port budgets follow the built tree: the SDC is read again with the tree in place, then setup and hold
-# are repaired at both corners
+# are repaired at both corners; the timing exceptions on the scan flops follow (constraints/mds_exceptions.sdc)
 set ::clock_tree_built 1
 read_sdc $::env(MDS_SDC)
+read_sdc constraints/mds_exceptions.sdc
 estimate_parasitics -placement
 
 # port registers are held within 0.12 ns of their clock's mean arrival at this stage: sign-off allows 0.5 ns

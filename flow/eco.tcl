@@ -16,6 +16,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set ::clock_tree_built 1
 read_sdc $::env(MDS_SDC)
+read_sdc constraints/mds_exceptions.sdc
 set_propagated_clock [all_clocks]
 
 # wires from the routed layout; the kit's extraction rules have one corner, so both corners read the same

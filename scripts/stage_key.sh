@@ -26,7 +26,7 @@ case $stage in
     files="flow/scan_stitch.tcl flow/domains.tcl"
     sections="placement" ;;
   cts)
-    files="flow/pre_cts.tcl flow/cts.tcl"
+    files="flow/pre_cts.tcl flow/cts.tcl constraints/mds_exceptions.sdc"
     sections="clock" ;;
   grt)
     files="flow/fastroute.tcl flow/global_route.tcl flow/route_antennas.tcl flow/eco_antennas.tcl"
@@ -38,7 +38,7 @@ case $stage in
     files="flow/finish_*.tcl"
     sections="finishing" ;;
   eco)
-    files="flow/eco.tcl flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl"
+    files="flow/eco.tcl constraints/mds_exceptions.sdc flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl"
     sections="finishing" ;;
   *)
     echo "stage_key: unknown stage $stage" >&2
