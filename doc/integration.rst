@@ -97,7 +97,7 @@ The two clocks are asynchronous, and the block synchronizes every crossing. The 
 
 ``fabric_rst_n`` resets the bus slave's address phase straight from the port, so its release is timed at those flops against ``fabric_clk`` with the bus budget, as recovery and removal. Outside test mode ``sample_rst_n`` reaches only the reset and ready synchronizers and the sticky reset request. It takes the read channel's budget, which binds in test mode, where it resets every sample flop directly. A fabric reset also sets ``CLAMP`` and ``HOLD`` and so resets the sample domain. What each reset does is in the Resets section of the Interface chapter.
 
-The clock tree does not delay the branches to the ten SRAM macros to the mean arrival of the registers, so each macro is clocked earlier than the registers of its domain. This meets the macros' input hold time without hold buffers at their pins and gives the read path from the macros the same time. The skew that results is a designed figure, and it is in the README's table of targets and results with the run that measured it. It is internal to the block and needs nothing from the SoC.
+The ten SRAM macros hang on short clock trees of their own from the roots of their branches, so they are clocked earlier than the registers of their domain. The list macros stay at that early point, which meets their input hold time without hold buffers at their pins. Each histogram macro's clock is delayed from there to 0.5 ns before the mean arrival of the bank registers that take its read data, which shares the cycle between the read path into those registers and the write data computed from them (Clock tree, in the Physical implementation chapter). The paths from the histogram unit's snapshot registers into the histogram macros' write data have no hold check, since the snapshot never changes at an edge where a macro writes (``constraints/mds_exceptions.sdc``, with its reason); the hand-off SDC carries the same exception. The skew that results is a designed figure, and it is in the README's table of targets and results with the run that measured it. It is internal to the block and needs nothing from the SoC.
 
 Ports and boundary timing
 -------------------------
@@ -202,7 +202,7 @@ Test
      - ``fabric_clk``
      - 799
 
-No chain crosses a domain, and ``scan_sw_out`` leaves through the clamps. ``make scan-shift`` shifts a pattern through every chain of the final netlist. Only the shift is a mode of the constraints, so capture in test mode is not timed on its own.
+No chain crosses a domain, and ``scan_sw_out`` leaves through the clamps. ``make scan-shift`` shifts a pattern through every chain of the final netlist. Only the shift is a mode of the constraints, so capture in test mode is not timed on its own. During shift the histogram macros' enables come from the chains, so the macros may be written with chain data: firmware clears the histograms after a scan test.
 
 Memory BIST runs in functional mode and is started by firmware, ``BIST_CTRL.START`` for L0 and L1 on ``fabric_clk`` and ``SCAN_CTRL.BIST_START`` for H0 to H7 on ``sample_clk``. The second needs VDD_SW on and the scanner in IDLE, and both may run at once. Each controller runs March C- and checkerboard through the macros' BIST ports in under 10,000 cycles of its clock and reports in ``BIST_STATUS``, ``SCAN_STATUS`` and ``BIST_CYCLES``, and the end of the L0 and L1 run raises ``BIST_DONE`` in ``IRQ_STATUS``. The registers are in the Interface chapter. BIST leaves the macros' contents undefined, so firmware clears the list and the histograms afterwards. Mode ``mbist`` of the constraints times the BIST paths, and ``make mbist-sim`` runs both controllers on the final netlist.
 

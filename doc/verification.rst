@@ -127,6 +127,9 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - Target
      - Check
      - Damaged input
+   * - ``snapshot-hold``
+     - The histogram unit alone in Verilator with assertions on, wedge closes 32 cycles apart (the interface's minimum): the assertion beside the bank sequencer, that no histogram macro writes at an edge where the snapshot changes, holds and the flushes write their rows. The constraints' one false hold path inside a clock, from the snapshot to the macros' ``A_DIN`` (``constraints/mds_exceptions.sdc``), rests on it; the same assertion runs in every bench run on the RTL. The check runs on the RTL, in CI and in ``make signoff``
+     - closes 4 cycles apart, so a close falls on a flush's write (``snapshot_hold_tb.sv`` with ``+gap=4``)
    * - ``scan-shift``
      - shifts a pattern through every chain of the netlist in Icarus and compares what comes out
      - one chain miswired (``scan_broken.tcl``)
