@@ -275,6 +275,12 @@ timing:
 	  grep '^mode' $(REPORTS)/timing_$$mode.log; \
 	done
 
+# the delay cells in the histogram pin channels, traced to the hold paths that they serve
+channel-cells:
+	MDS_DB=$(RESULTS)/$(STAGE).odb MDS_SDC=$(RESULTS)/$(STAGE).sdc $(OPENROAD) -log $(REPORTS)/channel_cells_$(STAGE).log \
+	  scripts/channel_delay_cells.tcl > /dev/null
+	@grep -E "^(channel|cells|area)" $(REPORTS)/channel_cells_$(STAGE).log
+
 # global route of the placed database, for its congestion only
 congestion:
 	MDS_DB=$(RESULTS)/$(STAGE).odb MDS_REPORT=$(REPORTS)/congestion.rpt $(OPENROAD) -log $(REPORTS)/congestion.log \

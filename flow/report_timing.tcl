@@ -11,7 +11,8 @@ set mode $::env(MDS_MODE)
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc constraints/mds_$mode.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+# wires from placement, or from the global route's guides with MDS_PARASITICS=global_routing
+estimate_parasitics [expr {[info exists ::env(MDS_PARASITICS)] ? "-$::env(MDS_PARASITICS)" : "-placement"}]
 
 # summary per corner, then the worst paths of the slow corner
 foreach corner {slow fast} {

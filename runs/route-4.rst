@@ -8,7 +8,7 @@ Diagnosis of route-3
 
 Route-3 did not converge in detailed routing (360 violations after 12 rounds, in and beside both histogram pin channels). Its global route reported two things:
 
-* **Hold delay cells in the pin channels.** On ``cts-9``'s database (route-3's tree with its hold repair), every ``sg13g2_dlygate4sd3_1`` inside the two pin channels was traced to the worst hold path through it (``find_timing_paths -path_delay min -through`` at the fast corner). Of the 706 cells in the channel of H0 to H3 and the 894 in the channel of H4 to H7, 410 and 441 lay on paths from the snapshot registers (``u_sw/u_hist.snapshot``) into the macros' ``A_DIN`` pins, three cells to a path (after the register, after the adder's ``xnor2`` and ahead of the pin). A further 133 and 141 cells carried paths from the bank registers (``bank_read_data``) to ``A_DIN``, which share the adder with the snapshot's; those registers arrive with the macros at the fast corner (2.06 and 2.08 ns), and their own paths keep 0.10 ns of hold without a delay cell (``bank_read_data[511]`` to H7's ``A_DIN[62]``). Most of the rest are scan-shift paths into ``SCD`` pins. On ``route-2``'s tree, with the macros clocked 1.5 ns earlier, the snapshot's paths already held 458 delay cells in the channels.
+* **Hold delay cells in the pin channels.** On ``cts-9``'s database (route-3's tree with its hold repair), every ``sg13g2_dlygate4sd3_1`` inside the two pin channels was traced to the worst hold path through it at the fast corner (``make channel-cells STAGE=4_cts``, ``scripts/channel_delay_cells.tcl``). Of the 706 cells in the channel of H0 to H3 (11,529 um2) and the 894 in the channel of H4 to H7 (14,582 um2), 410 and 441 lay on paths from the snapshot registers (``u_sw/u_hist.snapshot``) into the macros' ``A_DIN`` pins, three cells to a path (after the register, after the adder's ``xnor2`` and ahead of the pin). A further 133 and 141 cells carried paths from the bank registers (``bank_read_data``) to ``A_DIN``, which share the adder with the snapshot's; those registers arrive with the macros at the fast corner (2.06 and 2.08 ns), and their own paths keep 0.10 ns of hold without a delay cell (``bank_read_data[511]`` to H7's ``A_DIN[62]``). Most of the rest are scan-shift paths into ``SCD`` pins. On ``route-2``'s tree, with the macros clocked 1.5 ns earlier, the snapshot's paths already held 458 delay cells in the channels.
   The snapshot registers are clocked by the datapath branch, which arrives 1.1 ns before the bank branch (route-2: 3.41 against 4.51 ns at the slow corner), and the macros' hold time on ``A_DIN`` is 0.35 to 0.38 ns at the fast corner. A macro clock set for the write data's setup from the bank registers therefore always leaves the snapshot's short paths short.
 * **Congestion after the diodes.** The stage's first full global route overflowed in 47 router cells. After the antenna diodes, the incremental route of the nets that the legalization of the diodes moved reported 1,994 congested router cells, 1,213 of them on edges of zero capacity over the macros (for example a net at x = 770 um, y = 1,634 um over H0), which a full route with congestion iterations does not produce.
 
@@ -26,3 +26,26 @@ Changes
      - idle power 15.32%, 0.32 points over the limit, with 62 chain ends of ``sg13g2_buf_8`` at about 15 uW each in idle
    * - After the antenna diodes the whole design is routed globally again with the stage's congestion iterations, and the jumpers are put into that route
      - 1,994 congested router cells after the incremental route of the diodes' moves
+
+Tree (cts-10)
+-------------
+
+Placement was run again on the renumbered netlist (same scripts as ``place-6``). The tree step of ``route-3`` then gave:
+
+* 275 delay buffers inside the builder's chains made ``sg13g2_buf_1``, 32 chain ends with one load made ``sg13g2_buf_4``;
+* macro clock pins on 2 branch roots with 12 buffers of their own; 344 cluster buffers on 148 gate outputs and inner tree nets; 46 buffers on the ``test_mode`` net;
+* port registers: 87 delayed and 19 moved above their leaf buffer. After the last round the sample clock's 42 port registers arrive at 4.893 to 5.629 ns (mean 5.012 ns) and the fabric clock's 134 at 3.197 to 3.626 ns (mean 3.313 ns). Two sample registers, ``u_sw/u_ctrl.word_valid`` and ``wedge_strobe``, were moved above their leaf buffer in the first round and came out later (5.36 to 5.63 ns), since the upper buffer stands far from them, and their upper net was then full, so they stayed 0.62 ns after the mean;
+* the histogram macros clocked at 4.434 to 4.536 ns against targets of 4.449 to 4.502 ns (their read registers' means 4.949 to 5.002 ns, less 0.5 ns), with 9 delay buffers;
+* hold repair inserted 2,086 delay cells (``cts-9``: 1,447), but in the two pin channels there are now 380 and 420 ``sg13g2_dlygate4sd3_1`` (``cts-9``: 706 and 894), of 6,205 and 6,858 um2 (``cts-9``: 11,529 and 14,582), by ``make channel-cells STAGE=4_cts``. None of them lies on a path from the snapshot; the largest groups are scan-shift paths into ``SCD`` pins of the snapshot, counter and bank registers, and cells whose worst path runs from the bank registers to ``A_DIN``.
+
+At the end of the stage, with placement-estimated wires, the worst setup slacks are -0.635 ns on the bounded crossing into ``u_sw/u_ctrl.access_read_data[0]``, -0.265 ns in the sample clock (``u_sw/u_det_env.level[8]``) and -0.011 ns in the fabric clock; the write data into ``A_DIN`` keeps +1.011 ns (``bank_read_data[273]`` to H4) and the read path out of ``A_DOUT`` +1.051 ns.
+
+Global route (grt-8)
+--------------------
+
+* First full route: 31 congested router cells after 5 congestion iterations and 17 after 10 (``grt-7``: 43), then 32 after the incremental routes of the repairs, all at x = 2,420 to 2,540 um, y = 790 to 1,145 um, beside the list macros; none in the histogram pin channels.
+* Repair after global route: setup from 932 violating endpoints to -0.016 ns on one endpoint (``grt-7``: -0.390 ns on 10), 275 cells sized up and 33 buffers inserted; hold from 1,075 endpoints to +0.027 ns with 21 delay cells (RSZ-0064: the 0.1 ns margin not reached everywhere).
+* Antennas: jumpers, then 216 diodes on 200 nets by the domain rule (9 gate pins left, switched gates on nets driven from the always-on side). The full route after the diodes ended with 26 congested router cells (29 after 10 iterations; ``grt-7``'s incremental route: 1,994). On that route the checker found 217 nets over the ratio, the jumpers of the second round took 92 of them, and 127 nets remain at the global route's estimate, since the diodes had been placed for the first route's wires.
+* The stage took 48 min 39 s.
+
+Timing of the global route's database in mode ``func`` (``MDS_PARASITICS=global_routing make timing STAGE=5_1_grt MODES=func``, wires estimated from the global route): setup -0.545 ns at the slow corner (the bounded crossing into ``access_read_data[45]``), -0.16 ns in the sample clock (H5's ``A_DIN[62]``), -0.21 ns in the fabric clock (``u_aon/u_rbuf_rd.fifo``); hold -0.200 ns (``u_aon/u_merge.h_limit``, fabric clock) and -0.03 ns on the removal check of the sample side's reset synchronizer outputs. The repair's own figures were taken before the full route after the diodes, which moved wires.
