@@ -165,7 +165,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T11
      - The macros' own clock tree clocks the histogram macros 1.5 ns before the bank registers that write them, which the increment's adder to ``A_DIN`` cannot afford with routed wires (``route-2``: setup -1.426 ns on the base variant, -1.908 ns after the ECO stage); with the tree builder's macro branch they had been 0.8 ns late, and hold repair filled the adder with delay cells (``cts-6``)
      - serious
-     - Open. ``route-3`` delays each macro's clock with a buffer chain to a set distance before the mean of the registers that take its read data: at 0.2 ns (``cts-8``) hold repair put 593 more delay cells into the pin channel of H0 to H3 and the first global route overflowed in 2,273 router cells; at 0.5 ns (``cts-9``) the repair after global route reached -0.39 ns at H2's ``A_DIN[11]`` on 10 endpoints (``route-2``'s: -0.713 ns on 618). The routed figures are in runs/route-3.rst
+     - Each histogram macro's clock is delayed with a buffer chain to 0.5 ns before the mean of the registers that take its read data (from ``route-3``), and the snapshot's paths into ``A_DIN``, which held most of the hold delay cells in the pin channels, have no hold check (T15, from ``route-4``). On ``route-4``'s tree the write data keeps +1.011 ns and the read path +1.051 ns with estimated wires, and the repair after global route ended at -0.016 ns on one endpoint (``grt-8``; ``route-2``'s: -0.713 ns on 618). The routed figures are in runs/route-4.rst
      - Sign-off ``slack`` check
    * - T12
      - Registers hang directly on long inner nets of the gates' subtrees (``route-2``: 193 clock pins over 150 ps at the typical corner, up to 516 ps on a 503 x 510 um net), which the cluster step of ``flow/cts.tcl`` should have buffered
@@ -182,3 +182,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Inside each chain every buffer but the last is an ``sg13g2_buf_1`` (``flow/cts.tcl``); on ``cts-8`` with estimated wires the idle share fell to 15.34%, of it 0.82 mW in the chains, most in the 62 chain ends that keep ``sg13g2_buf_8``
      - ``make idle-power`` on ``route-3``
+   * - T15
+     - The hold repair of the short paths from the snapshot registers into the histogram macros' ``A_DIN`` put 851 of the 1,600 delay cells into the two pin channels (``cts-9``), whose routing then did not converge (``route-3``: 360 violations after 12 rounds)
+     - serious
+     - The snapshot changes only when a wedge closes, and no macro writes at that edge (strobes at least 32 cycles apart, a flush writes 4 cycles after its close), so ``constraints/mds_exceptions.sdc`` takes no hold check on those paths. An assertion beside the bank sequencer checks the condition in every bench run on the RTL. On ``cts-10`` the channels hold 380 and 420 delay cells, none on those paths
+     - Sign-off ``bench`` and ``exceptions`` checks, ``make snapshot-hold`` and ``make test-snapshot-hold`` (closes 4 cycles apart must fail), ``make channel-cells``
+   * - T16
+     - After the antenna diodes at global route, the incremental route of the nets that their legalization moved reported 1,994 congested router cells, 1,213 on edges of zero capacity over the macros, against 47 after the stage's first full route (``grt-7``)
+     - serious
+     - The design is routed globally again in full after the diodes, and the jumpers go into that route (``grt-8``: 26 congested cells). The diodes, placed for the first route's wires, then left 127 nets over the ratio on the new route's estimate
+     - ``route-4`` global route

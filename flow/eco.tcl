@@ -53,6 +53,15 @@ foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] 1
 }
 
+# the global router's layers and capacities of the flow's global route stage (flow/global_route.tcl), which
+# a session of its own does not inherit from the database
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
 # repair in place: slew and capacitance first, then setup, then hold
 remove_fillers
 global_route -start_incremental
@@ -74,6 +83,38 @@ puts "eco: $added cells added"
 source flow/domains.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# the clock tree's non-default rules (double spacing on 728 clock nets of route-4) are taken off: 41 of the 45
+# violations that route-4's detailed route left after 12 rounds were Metal2 spacing and shorts between such a
+# clock net and a signal or supply net, in a few crowded spots of the always-on region
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: $ndr_nets nets without their non-default rule"
+
+# the whole design is routed globally again with congestion iterations, as at the global route stage (an
+# incremental route after legalizing diodes congested on route-3), the jumpers go into that route, and a
+# second round of diodes takes the gate pins that the checker still finds over the ratio on its wires; the
+# diodes of the first round were placed for the detailed route's wires, which the detailed route of this
+# stage does not keep
+proc ::mds_eco_full_route {name} {
+  global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
+    -congestion_report_file $::env(MDS_ECO_REPORTS)/congestion_$name.rpt
+  repair_antennas -iterations 5 -ratio_margin 20 -jumper_only -allow_congestion
+}
+::mds_eco_full_route first
+set ::mds_antenna_report $::env(MDS_ECO_REPORTS)/eco_antennas_grt.log
+set ::mds_antenna_prefix eco_grt_antenna
+source flow/eco_antennas.tcl
+unset ::mds_antenna_report ::mds_antenna_prefix
+source flow/domains.tcl
+detailed_placement
+::mds_eco_full_route second
+check_antennas -report_file $::env(MDS_ECO_REPORTS)/eco_antennas_final_grt.log
 
 # nets whose pins changed or moved, for the record
 set after [::mds_net_pins]
