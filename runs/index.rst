@@ -278,10 +278,37 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - route-3.rst
    * - ``route-3``
      - detailed route of ``grt-7``
-     - pending
+     - -10.892 (sign-off, base variant)
      - 
+     - -0.287
      - 
-     - 
-     - 360 in the router after 12 rounds
+     - 360 in the router after 12 rounds; 29 markers of the deck's main rules
      - 
      - route-3.rst
+   * - ``cts-10``
+     - tree of ``route-3``'s step on a new placement of the renumbered netlist (one RTL assertion), the snapshot's paths into ``A_DIN`` without hold check, chain ends of one load ``sg13g2_buf_4``
+     - -0.635 (bounded crossing; sample clock -0.265)
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - route-4.rst
+   * - ``grt-8``
+     - global route of ``cts-10`` with the repair, jumpers, 216 diodes, a full route after them and jumpers again
+     - -0.016 (the repair's own figure); -0.545 with the final route's wires
+     - -3.232
+     - -0.200
+     - 17 in the first route; 26 cells after the full route that follows the diodes
+     - not run
+     - 
+     - route-4.rst
+   * - ``route-4``
+     - detailed route of ``grt-8``
+     - -2.528 (sign-off, base variant)
+     - -80.82
+     - -0.079
+     - 
+     - 10 in the router after 12 rounds (1 h 41 min); 1 marker of the deck's main rules
+     - 1,231,200 (the sign-off's cell area)
+     - route-4.rst

@@ -1,7 +1,7 @@
 Fifth full pass (route-4): the snapshot's hold exception and a full global route after the diodes
 ===============================================================================================
 
-Run ``route-4`` takes the gated netlist from synthesis through the floorplan and placement of ``route-2`` and ``route-3`` (unchanged scripts) with the clock tree step of ``route-3`` and three changes that follow from route-3's figures. The RTL gains one assertion and no logic; its netlist differs from route-3's only in the numbering of synthesis's own net and cell names, since the assertion's formal cell is removed during synthesis, so placement was run again.
+Run ``route-4`` takes the gated netlist from synthesis through the floorplan and placement of ``route-2`` and ``route-3`` (unchanged scripts) with the clock tree step of ``route-3`` and three changes that follow from route-3's figures. The RTL gains one assertion and no logic. Synthesis removes the assertion's formal cell, but the netlist is not the same as route-3's: the sign-off command counts 55,595 synthesized cells (route-3: 55,544), and synthesis's own net and cell names are numbered anew, so placement was run again.
 
 Diagnosis of route-3
 --------------------
@@ -49,3 +49,106 @@ Global route (grt-8)
 * The stage took 48 min 39 s.
 
 Timing of the global route's database in mode ``func`` (``MDS_PARASITICS=global_routing make timing STAGE=5_1_grt MODES=func``, wires estimated from the global route): setup -0.545 ns at the slow corner (the bounded crossing into ``access_read_data[45]``), -0.16 ns in the sample clock (H5's ``A_DIN[62]``), -0.21 ns in the fabric clock (``u_aon/u_rbuf_rd.fifo``); hold -0.200 ns (``u_aon/u_merge.h_limit``, fabric clock) and -0.03 ns on the removal check of the sample side's reset synchronizer outputs. The repair's own figures were taken before the full route after the diodes, which moved wires.
+
+Detailed route (route-4)
+------------------------
+
+The flow's route stage at ten threads from ``grt-8``'s guides took 1 h 41 min. Violations after each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - ``route-4``
+     - 31,338
+     - 12,000
+     - 11,104
+     - 1,032
+     - 229
+     - 140
+     - 113
+     - 91
+     - 59
+     - 51
+     - 45
+     - 45
+     - 10
+   * - ``route-3``
+     - 37,379
+     - 13,360
+     - 12,287
+     - 2,341
+     - 1,218
+     - 816
+     - 764
+     - 658
+     - 621
+     - 581
+     - 427
+     - 404
+     - 360
+
+After round 5 the 140 violations were Metal2 spacing (98) and shorts (35) with a few on Metal3 to Metal5, spread over the always-on region (x = 2,200 to 2,600 um, y = 800 to 1,000 um, where the global route had its few congested cells) and single spots in the switched region; none in the histogram pin channels. After round 10, 41 of the 45 were Metal2 spacing or shorts between a clock net with the tree's non-default rule (``clknet_0_u_aon/merge_clock``, ``clknet_0_u_aon/_4364_``, ``clknet_1_0_0_u_sw/_39591_`` and others, double spacing) and a signal or supply net. All 10 that the last round left are of that kind, at three spots of the always-on region: (2,222, 538), (2,378, 592) and (2,401, 838) um. The checker found 145 nets over the antenna ratio on the routed wires.
+
+Sign-off figures of route-4 (base variant)
+------------------------------------------
+
+The sign-off command ran on the base variant with ``--only size,structure,placement,macros,grid,routing,antenna,power,ir,lvs,parasitics,corners,slack,clocks,electrical,drc`` (``build/signoff/route4_base``, 35 minutes at four jobs beside the ECO stage), and the project's own checks beside it on the same database (``STAGE=6_final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-3`` base
+     - ``route-4`` base
+   * - routing
+     - fails: 338 Metal4, 15 Metal2 and 3 Metal3 shorts, 50 spacing, 2 cut spacing
+     - fails: 5 Metal2 shorts and 2 Metal2 spacing markers at two spots, (2,222, 538) and (2,401, 838) um, each between a clock root net with the tree's non-default rule (``clknet_0_u_aon/_4364_``, ``clknet_0_u_aon/merge_clock``) and a signal net
+   * - lvs
+     - 4 shorts
+     - 2 shorts, the same two pairs of nets
+   * - drc (main rules)
+     - 29 markers
+     - 1 marker, M2.b at (2,400.89, 838.11) um, the second spot
+   * - antenna
+     - 87 nets
+     - 145 nets (worst 317.9 on Metal2 at the output buffer ``output1625``); the diodes at global route were placed for the first route's wires, and the full route after them and the detailed route moved those wires
+   * - setup, slow corner
+     - -10.892 ns, 469 endpoints
+     - -2.528 ns, 256 endpoints in mode ``func``: the bounded crossing from ``u_aon/u_regs.access_address[13]`` to ``u_sw/u_ctrl.access_read_data[45]`` through ``u_sw/_57246_`` (``sg13g2_a221oi_1`` driving 276 fF at a slew of 5.3 ns, 4.16 ns of delay), and ``u_sw/u_mbist`` paths through weak cells on long wires (-2.514 ns; ``sg13g2_xor2_1`` at 174 fF, ``sg13g2_a21oi_1`` at 264 fF). These nets were rerouted by the full global route after the diodes, which no repair followed
+   * - hold
+     - -0.287 ns at the fast corner, 21 endpoints
+     - -0.079 ns at the fast corner on 21 scan inputs (``bank_read_data[328]`` to ``snapshot[149]``'s ``SCD``), -0.051 ns at the slow corner on 2
+   * - slew and capacitance, slow corner
+     - 329 and 98 pins
+     - 148 slew pins (worst 5.31 ns at ``u_sw/place22635/A``) and 50 capacitance pins (worst 416.6 fF at ``u_aon/u_merge.memory_write_data[13]``, and L1's ``A_DOUT[11]`` at 169.8 fF against the macro's 64 fF)
+   * - clocks
+     - clock-pin slew passes; port skew 0.860 ns
+     - one clock pin at 178 ps at the typical corner (``u_aon/u_merge.h_offset[12]``); port skew 0.822 ns on the sample clock (``u_sw/u_ctrl.word_valid`` at 5.201 ns against a mean of 4.379 ns, 7 of 47 port registers over 0.5 ns) and 0.579 ns on the fabric clock (``u_aon/u_pwr.clamp_state``, 12 of 137)
+   * - ir, power, structure, placement, grid, macros, parasitics, corners, size
+     - pass
+     - pass
+   * - idle power (``make idle-power``)
+     - 15.32%
+     - passes: 13.73% (3.48 of 26.20 mW with the macros; limit 15%)
+   * - IR maps (``make ir-maps``)
+     - 0.22%, 0.44%, 0.45%; BIST 0.46%, 0.43%, 2.08%
+     - passes: 0.24% VDD, 0.49% VDD_SW, 0.44% VSS; during BIST 0.46%, 0.46%, 2.08%
+   * - layout checks (``make layout-checks``)
+     - pass
+     - pass: TM2.bR, utilization 58.86% final (41.00% cell density), domains, antenna domains, clock tree at both corners
+
+The port skew figures show that the sign-off does not judge against the flow's mean: it counts 47 sample and 137 fabric port registers where the flow's tree step and ``flow/eco_edits.tcl`` count 42 and 134, and its means (4.379 and 2.85 ns) lie 0.25 and 0.33 ns below the flow's on the same layout (4.625 and 3.180 ns, arrivals without derates). The flow leaves out the registers behind the two reset ports, since its netlist walk would follow the test-mode bypass into every flop; which registers the sign-off adds and how it derates the mean was not taken apart here. The next tree step should balance against ``mean_clock_arrival``, the sign-off's own procedure that the constraints already use for the port budgets, and take the reset ports' registers as well.
