@@ -150,5 +150,8 @@ The sign-off command ran on the base variant with ``--only size,structure,placem
    * - layout checks (``make layout-checks``)
      - pass
      - pass: TM2.bR, utilization 58.86% final (41.00% cell density), domains, antenna domains, clock tree at both corners
+   * - scan shift, four-state, memory BIST (``make scan-shift``, ``four-state``, ``mbist-sim``)
+     - scan shift and four-state pass; memory BIST not run
+     - pass: 10 chains; 45 outputs and 1,638 always-on state elements known with the rail off and through power-up; March C- and checkerboard on all ten macros in 7,175 cycles
 
 The port skew figures show that the sign-off does not judge against the flow's mean: it counts 47 sample and 137 fabric port registers where the flow's tree step and ``flow/eco_edits.tcl`` count 42 and 134, and its means (4.379 and 2.85 ns) lie 0.25 and 0.33 ns below the flow's on the same layout (4.625 and 3.180 ns, arrivals without derates). The flow leaves out the registers behind the two reset ports, since its netlist walk would follow the test-mode bypass into every flop; which registers the sign-off adds and how it derates the mean was not taken apart here. The next tree step should balance against ``mean_clock_arrival``, the sign-off's own procedure that the constraints already use for the port budgets, and take the reset ports' registers as well.
