@@ -189,7 +189,7 @@ Clocks
 
 The clock tree is built per clock of ``sg13g2_buf_8`` (``CTS_ARGS``) with clusters of at most eight sinks, since the kit's fanout limit of eight binds clock nets too, and with buffers at most 200 um apart on the trunk. Without a list the tree builder chose ``sg13g2_buf_16`` for every level, and that tree held 87% of the idle power in ``route-1``; on ``route-1``'s placement the ``sg13g2_buf_8`` tree took 15.0 mW against 24.5 mW (default activity) for 0.15 ns more insertion delay, while ``sg13g2_buf_4`` at the leaves saved 1.5 mW more for another 0.3 ns (runs/route-2.rst). The root clock gates are in the RTL, and each gate of synthesis below them gets a subtree of its own. The tree builder then delays the ungated registers of each clock to the latency of its gated ones. After the tree, ``flow/cts.tcl`` does seven things before the repair:
 
-* Inside each chain of the tree builder's latency-balancing buffers, every buffer but the last becomes an ``sg13g2_buf_1``, whose internal energy is a sixth of ``sg13g2_buf_8``'s at a similar delay with the light load of the next buffer. On ``route-2``'s layout the 328 delay buffers drew 2.43 of the 5.42 mW that the block drew armed but idle, since most of them sit on free-running branches or ahead of the clock gates, and the rest of the tree 1.57 mW (per-instance power of the idle run, runs/route-3.rst). ``route-3`` made 266 of them ``sg13g2_buf_1``.
+* Inside each chain of the tree builder's latency-balancing buffers, every buffer but the last becomes an ``sg13g2_buf_1``, whose internal energy is a sixth of ``sg13g2_buf_8``'s at a similar delay with the light load of the next buffer. On ``route-2``'s layout the 328 delay buffers drew 2.43 of the 5.42 mW that the block drew armed but idle, since most of them sit on free-running branches or ahead of the clock gates, and the rest of the tree 1.57 mW (per-instance power of the idle run, runs/route-3.rst). ``route-3`` made 266 of them ``sg13g2_buf_1``. From ``route-4`` the last buffer of a chain becomes an ``sg13g2_buf_4`` where it drives one load (32 chain ends on ``cts-10``), and idle power on ``route-4``'s routed layout is 13.73% against 15.32% on ``route-3``'s.
 * Every macro clock pin (``A_CLK`` and ``A_BIST_CLK``) moves to the root of its branch, the output of its clock gate above the tree's buffers, and gets a short tree of its own: an ``sg13g2_buf_8`` beside each macro, driven by one above them. The tree builder and its latency balancer had clocked the histogram macros 0.8 ns after the snapshot registers that write them, and with the macros' hold time of 0.83 ns at the slow corner, hold repair put 2.6 ns of delay cells into the increment's adder (``cts-6``: setup -4.5 ns). Tree buffers that drive nothing afterwards are removed.
 * Every cluster of up to eight registers that the tree builder left on a gate's output, on an inner net beside the buffers, or on a net of registers alone that spreads over more than 200 um gets an ``sg13g2_buf_4``; the clusters are at most 80 um across. The clock slew limit of 150 ps at the typical corner was missed on such nets: 356 ps in ``route-0`` at a gate's output, and in ``route-2`` 193 pins up to 516 ps, on 53 register-only nets of 253 to 677 um (almost all the region buffer's) and on one cluster net of 1,157 um. Where the cluster buffers and the tree's own loads would give a net more than eight loads (three nets at 16 in ``route-1``), they are grouped again behind buffers of their own. ``route-3`` put 279 buffers on 119 nets (``route-2``: 41 on 35).
 * The ``test_mode`` net, which the flow's constraints hold constant, gets a buffer tree (see Constraints).
@@ -269,12 +269,12 @@ Every flop is swapped for its scan twin at the floorplan, before the power grid,
 Antenna repair
 --------------
 
-The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` beside each gate pin over the ratio, in the gate's own group, and routes the net again. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
+The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` beside each gate pin over the ratio, in the gate's own group, and routes the net again. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. The incremental global route of the nets that the diodes' legalization moved congested on ``route-3`` (1,994 router cells against 47 at the stage's first route), so from ``route-4`` the global route stage routes the whole design again after the diodes, with its congestion iterations, and puts jumpers into that route (26 congested cells on ``grt-8``). The diodes then no longer match the wires: 127 nets stayed over the ratio on the new route's estimate and 145 after detailed routing. The ECO stage routes globally in full as well after its repairs and its first diodes, puts in jumpers, and adds a second round of diodes for what the checker finds on those wires before the detailed route. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
 
 Routing
 -------
 
-Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) repairs slew, capacitance, setup and hold and places diodes on the routed database in a session of its own, removes every signal wire, and writes the result as its variant's global route; the flow's own detailed route stage then routes it in a new process, followed by filler, finish and GDS. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
+Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) repairs slew, capacitance, setup and hold, moves port registers far from their clock's mean (``flow/eco_edits.tcl``) and places diodes on the routed database in a session of its own, with the global router's layer capacities of the flow, takes the clock tree's non-default rules off (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against clock root nets with the double-spacing rule), removes every signal wire, and writes the result as its variant's global route; the flow's own detailed route stage then routes it in a new process, followed by filler, finish and GDS. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 
 Make targets
 ------------
