@@ -62,15 +62,18 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# repair in place: slew and capacitance first, then setup, then hold
+# the edits come first, so that the repairs below see them: on eco-4 they came after the hold repair, and
+# the port register that they moved to an earlier clock net (wedge_strobe) missed hold by 1.11 ns at the
+# sign-off
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap
-repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 if {[file exists $::env(MDS_ECO_EDITS)]} {
   source $::env(MDS_ECO_EDITS)
 }
+# repair in place: slew and capacitance first, then setup, then hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 source flow/eco_antennas.tcl
 # the resizer names a new cell after its driver's hierarchy; without that prefix the cell joins a domain by
 # the loads it drives, as every other cell that the flow adds
@@ -96,24 +99,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $ndr_nets nets without their non-default rule"
 
-# the whole design is routed globally again with congestion iterations, as at the global route stage (an
-# incremental route after legalizing diodes congested on route-3), the jumpers go into that route, and a
-# second round of diodes takes the gate pins that the checker still finds over the ratio on its wires; the
-# diodes of the first round were placed for the detailed route's wires, which the detailed route of this
-# stage does not keep
-proc ::mds_eco_full_route {name} {
-  global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
-    -congestion_report_file $::env(MDS_ECO_REPORTS)/congestion_$name.rpt
-  repair_antennas -iterations 5 -ratio_margin 20 -jumper_only -allow_congestion
-}
-::mds_eco_full_route first
-set ::mds_antenna_report $::env(MDS_ECO_REPORTS)/eco_antennas_grt.log
-set ::mds_antenna_prefix eco_grt_antenna
-source flow/eco_antennas.tcl
-unset ::mds_antenna_report ::mds_antenna_prefix
-source flow/domains.tcl
-detailed_placement
-::mds_eco_full_route second
+# the design is not routed globally again in full: on eco-4 a full route with jumpers and a second round of
+# diodes after the repairs moved the wires that the repairs had sized for, and the sign-off found setup
+# -2.006 ns on 352 endpoints (u_aon/u_rbuf_rd.region_read_index to fifo) against the repair's -0.580 ns, while
+# 43 of the 75 nets left over the antenna ratio carried diodes already. Only the nets that the changes
+# touched are routed again, so the detailed route starts from the guides that the repairs were timed on
 check_antennas -report_file $::env(MDS_ECO_REPORTS)/eco_antennas_final_grt.log
 
 # nets whose pins changed or moved, for the record

@@ -155,3 +155,14 @@ The sign-off command ran on the base variant with ``--only size,structure,placem
      - pass: 10 chains; 45 outputs and 1,638 always-on state elements known with the rail off and through power-up; March C- and checkerboard on all ten macros in 7,175 cycles
 
 The port skew figures show that the sign-off does not judge against the flow's mean: it counts 47 sample and 137 fabric port registers where the flow's tree step and ``flow/eco_edits.tcl`` count 42 and 134, and its means (4.379 and 2.85 ns) lie 0.25 and 0.33 ns below the flow's on the same layout (4.625 and 3.180 ns, arrivals without derates). The flow leaves out the registers behind the two reset ports, since its netlist walk would follow the test-mode bypass into every flop; which registers the sign-off adds and how it derates the mean was not taken apart here. The next tree step should balance against ``mean_clock_arrival``, the sign-off's own procedure that the constraints already use for the port budgets, and take the reset ports' registers as well.
+
+ECO stage (eco-4)
+-----------------
+
+``make eco`` on ``route-4``'s routed database, with the ECO script of commit 2029ffa and the edits of commit 8e7dbab:
+
+* Extracted from the routed wires, the flow's constraints gave setup -1.708 ns and hold -0.131 ns. ``repair_design`` found 90 slew, 8 fanout and 51 capacitance violations and inserted 78 buffers on 140 nets; ``repair_timing`` took setup from -1.426 ns on 58 endpoints to -0.580 ns on 3 (its own figure, 101 cells sized up), and hold to +0.080 ns with 114 delay cells.
+* ``flow/eco_edits.tcl`` moved ``u_sw/u_ctrl.word_valid`` to ``clknet_leaf_23_sample_clk`` behind an ``sg13g2_dlygate4sd3_1`` and ``wedge_strobe`` to ``clknet_leaf_22_sample_clk`` (0.658 ns after the flow's mean of 4.625 ns on the routed wires).
+* Antennas: 150 nets over the ratio on the routed wires, 158 diodes (4 gate pins left by the domain rule); after the full global route and its jumpers 75 nets, and 76 more diodes; the detailed route then left 75 nets. 43 of those 75 nets already carry one to three diodes (one carries 25). The kit's rules raise the allowed ratio from 200 to 3,200 once a diode of at least 0.16 um2 joins the node, so a diode that the checker counted would clear them; the likely cause, not checked wire by wire, is that the router joins the diode to the net through a branch that meets the gate's lower-layer segment only on a higher layer, where the checker no longer counts it for the lower layer. Diodes placed beside the gate before the detailed route therefore do not close this class; a repair after the detailed route that routes each diode on the gate's own segment would.
+* 351 cells added in all, the tree's non-default rule taken off 728 clock nets, 3,260 nets changed, and all 68,284 signal nets routed again. Both full global routes ended with 6 congested router cells.
+* The detailed route took 43 min 33 s at ten threads: 25,669, 7,806, 7,071, 282, 54, 39, 37, 37, 1, 1, 1 and 0 violations after rounds 0 to 11 (``route-4``: 31,338 to 10 in 1 h 41 min). The hot spot of rounds 5 to 7 sat beside L0's pins at x = 2,482 to 2,492 um, y = 975 to 984 um, where the repair's buffers crowd the macro's pins.
