@@ -312,3 +312,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 10 in the router after 12 rounds (1 h 41 min); 1 marker of the deck's main rules
      - 1,231,200 (the sign-off's cell area)
      - route-4.rst
+   * - ``eco-4``
+     - ECO stage on ``route-4``: repairs, port edits, diodes, clock nets without non-default rules, a full global route with jumpers and a second diode round, detailed route and GDS
+     - -2.006 (sign-off, every check)
+     - -157.1
+     - -1.111
+     - 6 cells in each full global route
+     - 0 in the router after 11 rounds (44 min); routing, LVS and the deck pass
+     - 1,235,700 (the sign-off's cell area)
+     - route-4.rst

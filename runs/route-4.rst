@@ -166,3 +166,16 @@ ECO stage (eco-4)
 * Antennas: 150 nets over the ratio on the routed wires, 158 diodes (4 gate pins left by the domain rule); after the full global route and its jumpers 75 nets, and 76 more diodes; the detailed route then left 75 nets. 43 of those 75 nets already carry one to three diodes (one carries 25). The kit's rules raise the allowed ratio from 200 to 3,200 once a diode of at least 0.16 um2 joins the node, so a diode that the checker counted would clear them; the likely cause, not checked wire by wire, is that the router joins the diode to the net through a branch that meets the gate's lower-layer segment only on a higher layer, where the checker no longer counts it for the lower layer. Diodes placed beside the gate before the detailed route therefore do not close this class; a repair after the detailed route that routes each diode on the gate's own segment would.
 * 351 cells added in all, the tree's non-default rule taken off 728 clock nets, 3,260 nets changed, and all 68,284 signal nets routed again. Both full global routes ended with 6 congested router cells.
 * The detailed route took 43 min 33 s at ten threads: 25,669, 7,806, 7,071, 282, 54, 39, 37, 37, 1, 1, 1 and 0 violations after rounds 0 to 11 (``route-4``: 31,338 to 10 in 1 h 41 min). The hot spot of rounds 5 to 7 sat beside L0's pins at x = 2,482 to 2,492 um, y = 975 to 984 um, where the repair's buffers crowd the macro's pins.
+
+Sign-off of eco-4 (the ECO variant, every check)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mds.toml --out build/signoff/route4_eco`` (all checks, ten jobs, 25 minutes) ended with SIGNOFF FAIL: 22 checks passed, among them bench, coverage, mutants, crossings, equiv, gatesim, exceptions (with the snapshot's false hold path), constrained, sdc, power and ir; routing, lvs and drc passed too, and failed only because their pending rows named nothing that failed. Open:
+
+* antenna: 75 nets (worst 276.95 on Metal2 at ``output1653/A``), 43 of them with diodes already;
+* slack: setup -2.006 ns on 352 endpoints in mode ``func`` (``u_aon/u_rbuf_rd.region_read_index[0]`` to ``fifo[17]``) and -1.391 ns in ``sw_off``, on wires that the full global route after the repairs had moved; hold -1.111 ns at the slow corner on 20 endpoints from ``u_sw/u_ctrl.wedge_strobe``, which the edits moved to an earlier clock net after the hold repair; removal -0.160 ns from ``sample_rst_n`` at ``u_sw/u_ctrl.reset_sticky``;
+* electrical: 60 slew pins at the slow corner (H0's ``A_DIN[36]`` at 1.52 ns against the macro's 0.595 ns) and 36 capacitance pins (``u_sw/place27603`` at 702.9 fF);
+* clocks: port skew 1.104 ns on the sample clock (``u_sw/u_ctrl.u_reset_sync.data_out`` at 5.683 ns against a mean of 4.578 ns) and 0.819 ns on the fabric clock (57 of 137 registers over), one clock pin at 186.7 ps at the typical corner. Without the non-default rules the clock nets are slower: the sign-off's means rose from 4.379 to 4.578 ns and from 2.85 to 3.046 ns, and the skew grew;
+* record (no passing run yet).
+
+The non-default rules' removal therefore cleared routing, LVS and the deck at the cost of the clock tree's skew, and the full global route after the repairs undid the timing repair. The second ECO of this pass (commit of the ECO script that follows) keeps the non-default rules off, puts the edits before the repairs and routes only the changed nets again.
