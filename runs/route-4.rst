@@ -179,3 +179,8 @@ Sign-off of eco-4 (the ECO variant, every check)
 * record (no passing run yet).
 
 The non-default rules' removal therefore cleared routing, LVS and the deck at the cost of the clock tree's skew, and the full global route after the repairs undid the timing repair. The second ECO of this pass (commit of the ECO script that follows) keeps the non-default rules off, puts the edits before the repairs and routes only the changed nets again.
+
+Repair after the full global route (grt-9, stopped)
+---------------------------------------------------
+
+To repair the nets that the full global route after the diodes moves, a trial of the global route stage (in a second checkout, not committed) added ``estimate_parasitics -global_routing``, ``repair_design_helper`` and ``repair_timing_helper``, a detailed placement and an incremental route after the full route and its jumpers. The stage repeated ``grt-8`` exactly up to the diodes (same repair figures, 200 nets and 216 diodes) and then stopped in that repair with EST-0104 after 51 min 41 s; the parasitics have to be estimated again between the jumpers' route changes and each repair call before this can be judged.
