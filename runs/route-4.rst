@@ -184,3 +184,14 @@ Repair after the full global route (grt-9, stopped)
 ---------------------------------------------------
 
 To repair the nets that the full global route after the diodes moves, a trial of the global route stage (in a second checkout, not committed) added ``estimate_parasitics -global_routing``, ``repair_design_helper`` and ``repair_timing_helper``, a detailed placement and an incremental route after the full route and its jumpers. The stage repeated ``grt-8`` exactly up to the diodes (same repair figures, 200 nets and 216 diodes) and then stopped in that repair with EST-0104 after 51 min 41 s; the parasitics have to be estimated again between the jumpers' route changes and each repair call before this can be judged.
+
+What the next pass needs
+------------------------
+
+From these figures, class by class:
+
+* **Port skew.** The sign-off's set of port registers changes with the mode (47 sample registers in ``func``, 39 in ``sw_off``) and its mean is not the flow's (4.379 against 4.625 ns on ``route-4``'s base layout). The tree step balances the flow's own 42 and 134 registers against their own mean. The clocks check can be run on the tree's database (``-D stage=4_cts -D variant=base --only clocks -v``), which gives the sign-off's figures for every port register before routing; the balancing rounds should be judged against those figures.
+* **Clock nets' non-default rules.** Taking them off all 728 clock nets cleared routing, LVS and the deck but slowed the clock nets (the sign-off's means rose by 0.2 ns) and widened the port skew. Only the few root nets that the detailed router reports in violations (three in ``route-4``) need the rule taken off.
+* **Antennas.** Diodes placed before the detailed route do not close the class, since 43 of the 75 nets left on ``eco-4`` carry diodes already. A repair after the detailed route that routes each diode on the gate's own segment (the flow's post-route antenna repair with an incremental detailed route, by the domain rule) is the next attempt.
+* **Timing after the global route.** Every full global route after the repairs undoes them (``route-4`` base: -2.528 ns; ``eco-4``: -2.006 ns). The diodes' legalization must leave the route incremental, or the repair must follow the last full route (the ``grt-9`` trial stopped with EST-0104).
+* **Hold in the ECO.** Edits that move clock pins come before the hold repair (``eco-5``).
