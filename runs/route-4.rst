@@ -190,7 +190,7 @@ What the next pass needs
 
 From these figures, class by class:
 
-* **Port skew.** The sign-off's set of port registers changes with the mode (47 sample registers in ``func``, 39 in ``sw_off``) and its mean is not the flow's (4.379 against 4.625 ns on ``route-4``'s base layout). The tree step balances the flow's own 42 and 134 registers against their own mean. The clocks check can be run on the tree's database (``-D stage=4_cts -D variant=base --only clocks -v``), which gives the sign-off's figures for every port register before routing; the balancing rounds should be judged against those figures.
+* **Port skew.** The sign-off's set of port registers changes with the mode (47 sample registers in ``func``, 39 in ``sw_off``) and its mean is not the flow's (4.379 against 4.625 ns on ``route-4``'s base layout). The tree step balances the flow's own 42 and 134 registers against their own mean. The clocks check cannot judge the tree's database (``-D stage=4_cts -D variant=base --only clocks`` stops: extraction found no routed net), so the sign-off's figures come only after detailed routing; its report of ``route-4``'s base layout (``-v``, ``build/signoff/route4_clocks_v``) lists every port register's arrival, per mode and corner, against which the tree step's own set and mean can be corrected. At the typical and fast corners the port skew passed on ``route-4``'s base layout (0.444 and 0.245 ns on the sample clock), so the slow corner's spread, not the set alone, decides.
 * **Clock nets' non-default rules.** Taking them off all 728 clock nets cleared routing, LVS and the deck but slowed the clock nets (the sign-off's means rose by 0.2 ns) and widened the port skew. Only the few root nets that the detailed router reports in violations (three in ``route-4``) need the rule taken off.
 * **Antennas.** Diodes placed before the detailed route do not close the class, since 43 of the 75 nets left on ``eco-4`` carry diodes already. A repair after the detailed route that routes each diode on the gate's own segment (the flow's post-route antenna repair with an incremental detailed route, by the domain rule) is the next attempt.
 * **Timing after the global route.** Every full global route after the repairs undoes them (``route-4`` base: -2.528 ns; ``eco-4``: -2.006 ns). The diodes' legalization must leave the route incremental, or the repair must follow the last full route (the ``grt-9`` trial stopped with EST-0104).
