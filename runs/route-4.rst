@@ -154,7 +154,7 @@ The sign-off command ran on the base variant with ``--only size,structure,placem
      - scan shift and four-state pass; memory BIST not run
      - pass: 10 chains; 45 outputs and 1,638 always-on state elements known with the rail off and through power-up; March C- and checkerboard on all ten macros in 7,175 cycles
 
-The port skew figures show that the sign-off does not judge against the flow's mean: it counts 47 sample and 137 fabric port registers where the flow's tree step and ``flow/eco_edits.tcl`` count 42 and 134, and its means (4.379 and 2.85 ns) lie 0.25 and 0.33 ns below the flow's on the same layout (4.625 and 3.180 ns, arrivals without derates). The flow leaves out the registers behind the two reset ports, since its netlist walk would follow the test-mode bypass into every flop; which registers the sign-off adds and how it derates the mean was not taken apart here. The next tree step should balance against ``mean_clock_arrival``, the sign-off's own procedure that the constraints already use for the port budgets, and take the reset ports' registers as well.
+The port skew figures show that the sign-off does not judge against the flow's mean. Its mean is the clock's mean latency over all of its registers, the figure ``clock_latency_ns`` of the same run (4.3788 ns for the sample clock, the "mean 4.379" of the port skew item), the same mean from which the port budgets count (``mean_clock_arrival`` in the constraints). The flow's tree step and ``flow/eco_edits.tcl`` balance the port registers against the mean of the port registers alone (4.625 and 3.180 ns on the same layout), which sits 0.25 and 0.33 ns later because the port registers hang deeper in the tree than the average register. The sign-off also counts a few more registers (47 and 137 against the flow's 42 and 134, with the mode's case analysis).
 
 ECO stage (eco-4)
 -----------------
@@ -190,7 +190,7 @@ What the next pass needs
 
 From these figures, class by class:
 
-* **Port skew.** The sign-off's set of port registers changes with the mode (47 sample registers in ``func``, 39 in ``sw_off``) and its mean is not the flow's (4.379 against 4.625 ns on ``route-4``'s base layout). The tree step balances the flow's own 42 and 134 registers against their own mean. The clocks check cannot judge the tree's database (``-D stage=4_cts -D variant=base --only clocks`` stops: extraction found no routed net), so the sign-off's figures come only after detailed routing; its report of ``route-4``'s base layout (``-v``, ``build/signoff/route4_clocks_v``) lists every port register's arrival, per mode and corner, against which the tree step's own set and mean can be corrected. At the typical and fast corners the port skew passed on ``route-4``'s base layout (0.444 and 0.245 ns on the sample clock), so the slow corner's spread, not the set alone, decides.
+* **Port skew.** The port registers must be balanced against the clock's mean latency over all its registers (``mean_clock_arrival``, which the constraints already use for the port budgets), not against their own mean, which lies 0.25 to 0.33 ns later. The clocks check cannot judge the tree's database (``-D stage=4_cts -D variant=base --only clocks`` stops: extraction found no routed net), so the flow has to compute the figure itself. At the typical and fast corners the port skew passed on ``route-4``'s base layout (0.444 and 0.245 ns on the sample clock), so the slow corner decides.
 * **Clock nets' non-default rules.** Taking them off all 728 clock nets cleared routing, LVS and the deck but slowed the clock nets (the sign-off's means rose by 0.2 ns) and widened the port skew. Only the few root nets that the detailed router reports in violations (three in ``route-4``) need the rule taken off.
 * **Antennas.** Diodes placed before the detailed route do not close the class, since 43 of the 75 nets left on ``eco-4`` carry diodes already. A repair after the detailed route that routes each diode on the gate's own segment (the flow's post-route antenna repair with an incremental detailed route, by the domain rule) is the next attempt.
 * **Timing after the global route.** Every full global route after the repairs undoes them (``route-4`` base: -2.528 ns; ``eco-4``: -2.006 ns). The diodes' legalization must leave the route incremental, or the repair must follow the last full route (the ``grt-9`` trial stopped with EST-0104).

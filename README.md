@@ -8,7 +8,7 @@ IR maps of the three supply nets at 1.25 times full-rate power on the base layou
 
 The picture shows the routed block of run `route-4` (runs/route-4.png, base variant; `route-3`, `route-2`, `route-1` and `route-0` in runs/route-3.png, runs/route-2.png, runs/route-1.png and runs/route-0.png): the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the datapath band between the banks, the 400 um corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge.
 
-**Status: not signed off.** The fifth pass (`route-4`, runs/route-4.rst) routes. Its detailed route ended with 10 violations after 12 rounds (`route-3`: 360), and the sign-off command on its base variant leaves 2 shorts, 1 deck marker and 7 routing markers, all at two spots where a clock root net with the tree's non-default spacing rule meets a signal net. The cause of route-3's failure was the hold repair of the short paths from the histogram unit's snapshot registers into the macros' `A_DIN`, 851 of the 1,600 delay cells in the two pin channels; those paths now have no hold check, since the snapshot never changes at an edge where a macro writes (`constraints/mds_exceptions.sdc`, with an assertion in `rtl/mds_hist.sv` that every bench run on the RTL checks and `make test-snapshot-hold` shows failing on closes 4 cycles apart). Idle power passes (13.73%), and the histogram macros' write and read paths pass. Still open on the base variant: setup -2.528 ns and 148 slew pins on nets that the full global route after the antenna diodes rerouted with no repair after it, 145 antenna nets, hold -0.079 ns on 21 scan inputs, and port skew 0.822 ns, since the tree step balances the port registers against its own mean and set, not the sign-off's. The ECO stage on it (`eco-4`) took the clock tree's non-default rules off, which left 0 router violations and let routing, LVS and the deck pass, but its full global route after the repairs moved the wires that they had sized for (setup -2.006 ns), its port-register edits came after the hold repair (hold -1.111 ns), and the slower clock nets widened the port skew to 1.104 ns; 22 checks of the sign-off command pass on it, among them gatesim, equiv, mutants and coverage. A second ECO with the edits before the repairs and no full global route was running when this was written. Every failing item stands in `signoff/pending` with its figure and cause, the project's own misses under keys without a colon. `make signoff` from a clean checkout was not run on this pass, and release 1.0 has not been made.
+**Status: not signed off.** The fifth pass (`route-4`, runs/route-4.rst) routes. Its detailed route ended with 10 violations after 12 rounds (`route-3`: 360), and the sign-off command on its base variant leaves 2 shorts, 1 deck marker and 7 routing markers, all at two spots where a clock root net with the tree's non-default spacing rule meets a signal net. The cause of route-3's failure was the hold repair of the short paths from the histogram unit's snapshot registers into the macros' `A_DIN`, 851 of the 1,600 delay cells in the two pin channels; those paths now have no hold check, since the snapshot never changes at an edge where a macro writes (`constraints/mds_exceptions.sdc`, with an assertion in `rtl/mds_hist.sv` that every bench run on the RTL checks and `make test-snapshot-hold` shows failing on closes 4 cycles apart). Idle power passes (13.73%), and the histogram macros' write and read paths pass. Still open on the base variant: setup -2.528 ns and 148 slew pins on nets that the full global route after the antenna diodes rerouted with no repair after it, 145 antenna nets, hold -0.079 ns on 21 scan inputs, and port skew 0.822 ns, since the tree step balances the port registers against their own mean, while the sign-off measures them against the clock's mean latency over all registers, 0.25 to 0.33 ns earlier. The ECO stage on it (`eco-4`) took the clock tree's non-default rules off, which left 0 router violations and let routing, LVS and the deck pass, but its full global route after the repairs moved the wires that they had sized for (setup -2.006 ns), its port-register edits came after the hold repair (hold -1.111 ns), and the slower clock nets widened the port skew to 1.104 ns; 22 checks of the sign-off command pass on it, among them gatesim, equiv, mutants and coverage. A second ECO with the edits before the repairs and no full global route was running when this was written. Every failing item stands in `signoff/pending` with its figure and cause, the project's own misses under keys without a colon. `make signoff` from a clean checkout was not run on this pass, and release 1.0 has not been made.
 
 **RTL freeze.** The RTL (`rtl/`) was frozen at commit caa4a96. Its one change since is an assertion beside the histogram unit's bank sequencer (commit cc36cb7), no logic: the constraints take no hold check from the snapshot registers to the histogram macros' write data (review T15), and the assertion checks in every bench run on the RTL the condition that this rests on, since the bench may not reach inside the design. The clock gates come from synthesis. An RTL change needs a reason from a report, a review or a failing test.
 
@@ -32,7 +32,7 @@ The sign-off command's figures are at the slow corner for setup and at every cor
 | Memory BIST on the final netlist | under 10,000 cycles | passes, 7,175 cycles on all ten macros (`make mbist-sim`) | not run on this pass | passes, 7,175 cycles on all ten macros (`make mbist-sim` on the base layout) |
 | Isolation, four-state simulation of the final netlist | no X at outputs or always-on flops | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up |
 | TopMetal2 spacing, supply domains by count | as the specification states | pass (closest TopMetal2 spacing 170 um; 56,043 switched cells all on VDD_SW; utilization 57.6% final) | pass, with the clock-tree check (fanout 8 at most on 3,639 clock nets) | pass (`make layout-checks`: TM2.bR, domains, antenna domains, clock tree at both corners) |
-| Clock tree | fanout at most 8 on clock nets, clock-pin slew at most 150 ps at typical, port registers within 500 ps of the mean | fails: 193 clock pins over 150 ps at typical (516 ps), port skew 0.547 ns on the sample clock (ECO: 184 pins, 498 ps, 0.556 ns); fanout 8 at most (`make layout-checks` passes); latency 4.95 ns sample and 3.11 ns fabric at the clock tree | clock-pin slew passes at the typical corner on every pin (279 cluster buffers on 119 nets split the long register-only nets); port skew fails: 0.860 ns on the sample clock (`bank_read_data[326]`, a scan-out port register, late on the unconverged route); fanout 8 at most | fails: port skew 0.822 ns on the sample clock (`word_valid` at 5.201 ns against the sign-off's mean of 4.379 ns) and 0.579 ns on the fabric clock, against the flow's own balancing to 0.12 ns around its own mean and set of registers; one clock pin at 178 ps at typical; fanout 8 at most; ECO: port skew 1.104 ns (sample) and 0.819 ns (fabric), slower clock nets without the non-default rules |
+| Clock tree | fanout at most 8 on clock nets, clock-pin slew at most 150 ps at typical, port registers within 500 ps of the mean | fails: 193 clock pins over 150 ps at typical (516 ps), port skew 0.547 ns on the sample clock (ECO: 184 pins, 498 ps, 0.556 ns); fanout 8 at most (`make layout-checks` passes); latency 4.95 ns sample and 3.11 ns fabric at the clock tree | clock-pin slew passes at the typical corner on every pin (279 cluster buffers on 119 nets split the long register-only nets); port skew fails: 0.860 ns on the sample clock (`bank_read_data[326]`, a scan-out port register, late on the unconverged route); fanout 8 at most | fails: port skew 0.822 ns on the sample clock (`word_valid` at 5.201 ns against the sign-off's mean of 4.379 ns) and 0.579 ns on the fabric clock, against the flow's balancing to 0.12 ns around the port registers' own mean, which lies 0.25 to 0.33 ns after the clock's mean latency that the sign-off uses; one clock pin at 178 ps at typical; fanout 8 at most; ECO: port skew 1.104 ns (sample) and 0.819 ns (fabric), slower clock nets without the non-default rules |
 | Cells | at most 93,000 after synthesis (1.5 times the 62,000 planned) | passes: 55,544 cells in the synthesized netlist as the sign-off command counts them (45,985 without buffers and ties), at most 93,000 | passes: same synthesized netlist | passes: 55,595 cells in the synthesized netlist as the sign-off command counts them (the RTL's assertion changed synthesis's result slightly) |
 | Throughput, merge, BIST in the bench | 1 word per cycle, 600 and 10,000 cycles | same RTL | same RTL | same logic; the bench passes with the assertion (14 of 14) |
 | Other sign-off checks | all pass | lock, design, size, structure, equiv, bench, crossings, placement, grid, coverage, macros, routing, parasitics, corners, power, lvs, gatesim, rtl, ir, exceptions, constrained and sdc pass | size, structure, placement, grid, macros, parasitics, corners and power pass; the function checks were not run on this pass (same RTL and netlist) | size, structure, placement, grid, macros, parasitics, corners, power and ir pass; lock, design, bench, mutants, coverage and rtl pass on the RTL with the assertion; the netlist checks were not run on this pass; ECO (every check): lock, design, size, bench, structure, placement, coverage, crossings, equiv, grid, macros, parasitics, corners, exceptions, constrained, sdc, power, gatesim, routing, rtl, ir, mutants, lvs, drc and goals pass |
