@@ -190,7 +190,7 @@ What the next pass needs
 
 From these figures, class by class:
 
-* **Port skew.** The port registers must be balanced against the clock's mean latency over all its registers (``mean_clock_arrival``, which the constraints already use for the port budgets), not against their own mean, which lies 0.25 to 0.33 ns later. The clocks check cannot judge the tree's database (``-D stage=4_cts -D variant=base --only clocks`` stops: extraction found no routed net), so the flow has to compute the figure itself. At the typical and fast corners the port skew passed on ``route-4``'s base layout (0.444 and 0.245 ns on the sample clock), so the slow corner decides.
+* **Port skew.** The port registers must be balanced against the clock's mean latency over all its registers (``mean_clock_arrival``, which the constraints already use for the port budgets), not against their own mean, which lies 0.25 to 0.33 ns later. The clocks check cannot judge the tree's database (``-D stage=4_cts -D variant=base --only clocks`` stops: extraction found no routed net), so the flow has to compute the figure itself. At the typical and fast corners the port skew passed on ``route-4``'s base layout (0.444 and 0.245 ns on the sample clock), so the slow corner decides. A trial of the tree step's rounds against that mean, with a move taken back when it left its register further away, run on ``cts-10``'s database (after its repair) in a session of its own, moved 82 registers above their leaf buffers and brought neither clock's port registers nearer: the fabric clock's stayed at a mean of 3.31 ns against the clock's 2.91 ns, and their latest grew from 3.63 to 3.82 ns, since each move saves one level at most and adds load to an upper net. The port registers sit a level or two deeper than the average register, so they need a short tree of their own from their branch's root, as the macros have, with delay cells to bring each to the clock's mean latency. The trial was not committed.
 * **Clock nets' non-default rules.** Taking them off all 728 clock nets cleared routing, LVS and the deck but slowed the clock nets (the sign-off's means rose by 0.2 ns) and widened the port skew. Only the few root nets that the detailed router reports in violations (three in ``route-4``) need the rule taken off.
 * **Antennas.** Diodes placed before the detailed route do not close the class, since 43 of the 75 nets left on ``eco-4`` carry diodes already. A repair after the detailed route that routes each diode on the gate's own segment (the flow's post-route antenna repair with an incremental detailed route, by the domain rule) is the next attempt.
 * **Timing after the global route.** Every full global route after the repairs undoes them (``route-4`` base: -2.528 ns; ``eco-4``: -2.006 ns). The diodes' legalization must leave the route incremental, or the repair must follow the last full route (the ``grt-9`` trial stopped with EST-0104).
