@@ -321,3 +321,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after 11 rounds (44 min); routing, LVS and the deck pass
      - 1,235,700 (the sign-off's cell area)
      - route-4.rst
+   * - ``eco-5``
+     - ECO stage on ``route-4`` with the edits before the repairs and only the changed nets routed again
+     - -1.691 (sign-off, every check)
+     - -106.3
+     - -0.115
+     - 
+     - 2 in the router after 12 rounds (1 h 17 min), beside L0's pins; 1 short in the routing check
+     - 
+     - route-4.rst

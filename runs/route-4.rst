@@ -185,6 +185,18 @@ Repair after the full global route (grt-9, stopped)
 
 To repair the nets that the full global route after the diodes moves, a trial of the global route stage (in a second checkout, not committed) added ``estimate_parasitics -global_routing``, ``repair_design_helper`` and ``repair_timing_helper``, a detailed placement and an incremental route after the full route and its jumpers. The stage repeated ``grt-8`` exactly up to the diodes (same repair figures, 200 nets and 216 diodes) and then stopped in that repair with EST-0104 after 51 min 41 s; the parasitics have to be estimated again between the jumpers' route changes and each repair call before this can be judged.
 
+Second ECO (eco-5)
+------------------
+
+``make eco`` again on ``route-4``'s routed database, with the ECO script of commit ff2635f: the edits before the repairs, and only the changed nets routed again:
+
+* The repairs gave the same figures as in ``eco-4`` (setup -0.580 ns on 3 endpoints by the repair's own count, hold +0.080 ns with 119 delay cells); 158 diodes; 356 cells added; the non-default rules taken off 728 clock nets; 3,281 nets changed.
+* The detailed route took 1 h 17 min: 28,690, 10,002, 9,661, 777, 139, 66, 58, 58, 5, 5, 5, 2 and 2 violations after rounds 0 to 12. The 2 left are a Metal2 short and a Metal4 spacing marker between VSS and signal nets at (2,482, 975) um, beside L0's pins, where the repair's buffers crowd. The checker found 84 nets over the antenna ratio.
+* ``signoff run signoff/mds.toml`` (every check, ``build/signoff/route4_eco5``): setup -1.691 ns on 291 endpoints in mode ``func`` (``u_aon/u_rbuf_rd.region_read_index[0]`` to ``fifo[17]``, the same path as in ``eco-4``, so not the full global route alone); hold -0.115 ns at the slow corner on 7 endpoints (``u_sw/u_ctrl.word_valid`` to ``activity[1]``) and -0.037 ns at the fast corner on 1; removal -0.168 ns from ``sample_rst_n`` at ``u_sw/u_ctrl.reset_sticky`` (and -0.329 ns at ``u_sw/u_ctrl.u_reset_sync.data_out`` in mode ``shift``); 55 slew pins (L0's ``A_WEN`` at 1.195 ns against 0.595 ns) and 32 capacitance pins (L1's ``A_DOUT[11]`` at 176.8 fF against 64 fF); port skew 1.099 ns on the sample clock (``u_sw/u_ctrl.u_reset_sync.data_out`` at 5.677 ns against 4.577 ns) and 0.684 ns on the fabric clock; one clock pin at 175.3 ps at the typical corner; 84 antenna nets; routing 1 short and 1 spacing marker at the spot above, 1 LVS short there (VSS with L0's ``A_DIN[41]`` net) and 1 deck marker (M4.b at (2,481.77, 975.24) um). The command ended with SIGNOFF FAIL (22 checks passed; routing, lvs and drc failed, since their pending rows had been removed after ``eco-4``). Lock, design, size, bench, structure, placement, coverage, crossings, equiv, grid, macros, parasitics, corners, constrained, exceptions, sdc, gatesim, power, ir, mutants and rtl pass.
+* Own checks on the ECO's layout: idle power 13.74% (passes), TM2.bR, utilization, domains and antenna domains pass, scan shift passes (10 chains); the clock-tree check fails: the clock net ``u_sw/macro_clock_1232311``, which drives the histogram macros' own clock buffers, has 14 loads after the ECO (8 at most on ``route-4``'s base layout). Four-state, memory BIST, IR maps and the damaged cases were not run on ``eco-5``.
+
+Of the three layouts of this pass, ``eco-5`` has the smallest setup miss and no hold miss beyond 0.12 ns, ``eco-4`` is the only one that routes clean, and ``route-4``'s base variant has the smallest port skew.
+
 What the next pass needs
 ------------------------
 
