@@ -192,3 +192,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The design is routed globally again in full after the diodes, and the jumpers go into that route (``grt-8``: 26 congested cells). The diodes, placed for the first route's wires, then left 127 nets over the ratio on the new route's estimate
      - ``route-4`` global route
+   * - T17
+     - The detailed route left its last violations between clock root nets with the tree's double-spacing rule and signal nets (``route-4``: all 10, 2 LVS shorts and 1 deck marker)
+     - serious
+     - Open. Taking the rule off all 728 clock nets in the ECO stage cleared routing, LVS and the deck on ``eco-4`` but slowed the clock nets (the clock's mean latency rose by 0.2 ns) and widened the port skew to 1.1 ns; only the root nets that the router reports need the rule taken off
+     - Sign-off ``routing``, ``lvs``, ``drc`` and ``clocks`` checks on ``route-4``, ``eco-4`` and ``eco-5``
+   * - T18
+     - The tree step balances the port registers against their own mean, while the sign-off measures them against the clock's mean latency over all registers, 0.25 to 0.33 ns earlier (``route-4``: port skew 0.822 ns)
+     - serious
+     - Open. Moves up the tree do not reach that mean (a trial on ``cts-10`` moved 82 registers and brought neither clock's port registers nearer); the port registers need a short tree of their own with delay cells to the clock's mean
+     - Sign-off ``clocks`` check
+   * - T19
+     - Antenna diodes placed before the detailed route often do not count: 43 of the 75 nets over the ratio on ``eco-4`` carry one to three diodes
+     - serious
+     - Open. The likely cause is a diode joined through a branch that meets the gate's lower-layer segment only on a higher layer; a repair after the detailed route that routes each diode on the gate's own segment is the next attempt
+     - Sign-off ``antenna`` check
