@@ -64,18 +64,20 @@ finish: route
 # fill and GDS as the variant eco
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/mds/eco
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/mds/eco
+include flow/eco.mk
+ECO_ENV := MDS_ECO_INPUT=$(RESULTS)/5_route.odb MDS_ECO_EDITED=$(ECO_RESULTS)/5_0_edits.odb MDS_ECO_OUTPUT=$(ECO_RESULTS)/5_1_grt.odb \
+           MDS_ECO_SDC=$(ECO_RESULTS)/5_1_grt.sdc MDS_ECO_REPORTS=$(ECO_REPORTS) MDS_ECO_EDITS=flow/eco_edits.tcl \
+           OBJECTS_DIR=$(OBJECTS) MDS_SDC=constraints/mds_flow.sdc MDS_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME)
 eco: finish
 	@if [ -f $(ECO_RESULTS)/6_final.gds ] && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh check eco; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; \
 	else \
 	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/mds/eco && \
-	  MDS_ECO_INPUT=$(RESULTS)/5_route.odb MDS_ECO_OUTPUT=$(ECO_RESULTS)/5_1_grt.odb MDS_ECO_SDC=$(ECO_RESULTS)/5_1_grt.sdc \
-	    MDS_ECO_REPORTS=$(ECO_REPORTS) MDS_ECO_EDITS=flow/eco_edits.tcl \
-	    OBJECTS_DIR=$(OBJECTS) MDS_SDC=constraints/mds_flow.sdc MDS_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco.log flow/eco.tcl > /dev/null && \
+	  $(ECO_ENV) MDS_ECO_PART=edits $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco_edits.log flow/eco.tcl > /dev/null && \
+	  $(ECO_ENV) MDS_ECO_PART=repair $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco.log flow/eco.tcl > /dev/null && \
 	  mkdir -p $(WORK)/objects/ihp-sg13g2/mds/eco && cp $(OBJECTS)/floorplan_geometry.tcl $(WORK)/objects/ihp-sg13g2/mds/eco/ && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
-	  $(ORFS) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write eco; \
 	fi
 

@@ -1,5 +1,11 @@
+# The ECO stage in two sessions (MDS_ECO_PART): 'edits' extracts the routed layout's wires, makes the clock
+# edits of flow/eco_edits.tcl against them and writes the edited database; 'repair' reads that database and
+# repairs slew, capacitance, setup, hold and antennas on the global router's estimate. The estimator marks
+# every net that a database edit touches after its first estimate, and a repair then refuses to start while
+# such marks stand (EST-0104, on the first run of these edits), so the repairs begin in a session of their own
 source flow/setup.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set part $::env(MDS_ECO_PART)
 
 set views $::env(MDS_VIEWS)
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -8,7 +14,7 @@ read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $views/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $views/${sram}_fast_1p32V_m55C.lib
-read_db $::env(MDS_ECO_INPUT)
+read_db [expr {$part eq "edits" ? $::env(MDS_ECO_INPUT) : $::env(MDS_ECO_EDITED)}]
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 # the platform's cells that the flow does not use
@@ -31,7 +37,9 @@ proc ::mds_extract {name} {
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-::mds_extract eco_before
+if {$part eq "edits"} {
+  ::mds_extract eco_before
+}
 
 # pins of every net before the change
 proc ::mds_net_pins {} {
@@ -62,18 +70,44 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# the edits come first, so that the repairs below see them: on eco-4 they came after the hold repair, and
-# the port register that they moved to an earlier clock net (wedge_strobe) missed hold by 1.11 ns at the
-# sign-off
+# the edits measure against the extracted wires, and the new nets of their clock trees on the global
+# router's estimate. The repairs then work on the global router's estimate of every net, which the resizer
+# keeps up to date for each net that it adds or changes. On eco-5 the repairs ran on the extracted wires
+# alone, where a new net had no parasitics (EST-0027, wire load models), and the repair sized a new fanout
+# buffer as an sg13g2_buf_1 that drove 338 fF at a slew of 2.1 ns on the worst path of the sign-off
+# (eco_294_fanout35864, setup -1.691 ns). On route-4's base layout the estimate read setup -1.593 ns and
+# hold -0.200 ns, against -1.708 and -0.131 ns with the extracted wires
 remove_fillers
 global_route -start_incremental
-if {[file exists $::env(MDS_ECO_EDITS)]} {
-  source $::env(MDS_ECO_EDITS)
+estimate_parasitics -global_routing
+if {$part eq "edits"} {
+  read_spef -corner slow $::env(MDS_ECO_REPORTS)/eco_before.spef
+  read_spef -corner fast $::env(MDS_ECO_REPORTS)/eco_before.spef
+  if {[file exists $::env(MDS_ECO_EDITS)]} {
+    source $::env(MDS_ECO_EDITS)
+  }
+  source flow/domains.tcl
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  write_db $::env(MDS_ECO_EDITED)
+  exit
 }
-# repair in place: slew and capacitance first, then setup, then hold
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair in place: slew and capacitance first, then setup, then hold, and slew and capacitance again after
+# the hold buffers. The repair holds every net to a 1.0 ns edge at the slow corner, tighter
+# than the cells' own limit of 2.5 ns: on eco-5's worst path four nets with edges of 0.9 to 2.5 ns took
+# 5.9 ns of the 10 ns period. The limit is the ECO's own and is not part of the sign-off constraints
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+repair_design -slew_margin 10 -cap_margin 10
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+# the diodes come last: a repair after them would refuse to start on the nets that they touch (EST-0104)
 source flow/eco_antennas.tcl
 # the resizer names a new cell after its driver's hierarchy; without that prefix the cell joins a domain by
 # the loads it drives, as every other cell that the flow adds
@@ -87,17 +121,21 @@ source flow/domains.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# the clock tree's non-default rules (double spacing on 728 clock nets of route-4) are taken off: 41 of the 45
-# violations that route-4's detailed route left after 12 rounds were Metal2 spacing and shorts between such a
-# clock net and a signal or supply net, in a few crowded spots of the always-on region
+# the clock tree's non-default rules (double spacing) are taken off the root nets of the always-on region's
+# clock branches: the 10 violations that route-4's detailed route left after 12 rounds were all Metal2
+# spacing and shorts between such a net (clknet_0_u_aon/_4364_, clknet_0_u_aon/_4354_,
+# clknet_0_u_aon/merge_clock) and a signal net. Taken off all 728 clock nets (eco-4, eco-5), the rule's loss
+# slowed the clock nets by 0.2 ns at the sign-off and widened the port skew, so the other nets keep it
+set fence [lindex [[$block findRegion sw_region] getBoundaries] 0]
 set ndr_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
+  if {[$net getNonDefaultRule] eq "NULL" || ![string match clknet_0_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getBBox] xMin] < [$fence xMax]} continue
+  $net setNonDefaultRule NULL
+  incr ndr_nets
 }
-puts "eco: $ndr_nets nets without their non-default rule"
+puts "eco: $ndr_nets root nets of the always-on region without their non-default rule"
 
 # the design is not routed globally again in full: on eco-4 a full route with jumpers and a second round of
 # diodes after the repairs moved the wires that the repairs had sized for, and the sign-off found setup

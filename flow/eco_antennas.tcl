@@ -84,7 +84,24 @@ foreach entry [::mds_antenna_pins $report] {
   }
   set diode [odb::dbInst_create $block $diode_master ${::mds_antenna_prefix}_[incr diodes]]
   [$diode findITerm A] connect $net
-  lassign [$inst getLocation] x y
+  # at the gate pin itself, so that the router joins the diode to the gate's own lowest wires; a macro pin's
+  # diode goes just outside the macro's nearest edge. At the gate cell's origin (to eco-5), a macro's diodes
+  # sat at a corner of the macro, up to its length of 784 um from the pin, and the router joined them through Metal5, so
+  # that they did not count for the gate's lower layers (L0's A_ADDR[8] at a ratio of 394.87 on Metal4)
+  set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  if {$gate eq "NULL"} {
+    utl::error FLW 921 "antenna report names pin $pin_name, which the database does not hold"
+  }
+  lassign [$gate getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin - [[$diode getMaster] getWidth]}] $y] \
+                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+                    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin - [[$diode getMaster] getHeight]}]] \
+                    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  }
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   if {$side eq "sw"} {

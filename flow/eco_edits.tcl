@@ -1,18 +1,23 @@
-# Edits of the ECO stage (flow/eco.tcl sources this file after its repairs, with the routed layout's
-# parasitics loaded): port registers far from their clock's mean arrival are brought back.
+# Edits of the ECO stage (flow/eco.tcl sources this file in its 'edits' session, with the routed layout's
+# extracted wires loaded): port registers far from their clock's mean latency are brought back, and clock
+# pins with a slow edge get a stronger driver.
 #
-# The sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival (with macros).
-# The tree stage balances them to 0.12 ns with placement-estimated wires, but on route-4 two sample-clock
-# registers (u_sw/u_ctrl.word_valid and wedge_strobe) came out of a move above their leaf buffer later than
-# before (5.63 ns against a mean of 5.01 ns), where the upper buffer stands far from them and its net was
-# then full. Here a register more than 0.35 ns after the mean moves to the net of a tree buffer within
-# 200 um that hangs on the same clock gate (or none), drives fewer than eight loads and arrives nearest to
-# the mean, the trunk's first levels left out, behind a delay cell where that net would leave it over 0.25 ns
-# early; a register more than 0.35 ns before the mean gets a delay cell ahead of its clock pin. With
-# MDS_ECO_DRY set, the file only reports.
+# The sign-off holds every register on a port path within 0.5 ns of its clock's mean latency over all of its
+# registers (with macros), at every corner. On route-4's base layout the sample clock's late port registers
+# sat four tree levels below the end of the tree builder's latency chain, 0.77 to 0.82 ns after that mean,
+# and every port register of the fabric clock was later than its mean (0.13 to 0.58 ns), since the ungated
+# registers of each clock hang below the chain while the mean also counts the earlier gated branches, and
+# two clock gates of the bus slave sat 0.42 ns late with all their registers. Moves to a nearby tree net saved
+# one level at most (runs/route-4.rst). Here the late ungated port registers of each clock get a short tree
+# of their own, and a late clock gate a feed of its own, each fed from the tap of the latency chain whose
+# extracted arrival, plus the new tree's delay on the global router's estimate, meets the clock's mean; the
+# tap is chosen again once that delay is measured. An early port register gets a delay cell ahead of its
+# clock pin. With MDS_ECO_DRY set, the file only reports.
 set dry [info exists ::env(MDS_ECO_DRY)]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# a port register further than this from its clock's mean is moved; the sign-off allows 0.5 ns
+set ::mds_port_window 0.25
 
 proc ::mds_pin_of {iterm} {
   return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
@@ -33,150 +38,375 @@ proc ::mds_branch_root {net} {
   }
   return $net
 }
+proc ::mds_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival > 1e6} {
+    return ""
+  }
+  return $arrival
+}
 
-# registers behind the data ports of the read channel, the bus and the scan chains, as in flow/cts.tcl
-set port_cells [dict create]
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  if {![regexp {^(rc_|ahb_|irq|scan_(sw|aon)_(in|out))} $name] || [$term getNet] eq "NULL"} continue
-  set queue [list [$term getNet]]
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen $net]} continue
-    dict set seen $net 1
-    if {[$term getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[::mds_is_register $inst]} {
-          dict set port_cells [$inst getName] 1
-        } elseif {![[$inst getMaster] isBlock]} {
-          foreach other [$inst getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-              lappend queue [$other getNet]
-            }
-          }
-        }
-      }
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
-      if {[::mds_is_register $inst]} {
-        dict set port_cells [$inst getName] 1
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach other [$inst getITerms] {
-          if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-            lappend queue [$other getNet]
-          }
-        }
+# registers on port paths, as the sign-off's clocks check counts them: the endpoints of the timed paths from
+# each input but the clocks (data, scan and reset pins, with the constraints' case analysis) and the
+# startpoints of the timed paths to each output. test_mode and scan_en, which every mode of the sign-off holds
+# constant, are left out
+proc ::mds_port_registers {} {
+  set block [ord::get_db_block]
+  set sources {test_mode scan_en}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set found [dict create]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $sources} continue
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [::mds_is_register $inst]} {
+        dict set found [$inst getName] 1
       }
     }
   }
-}
-
-# arrivals and means per clock
-set arrivals [dict create]
-foreach cell [dict keys $port_cells] {
-  set clock_pin [get_pins -of_objects [get_cells $cell] -filter "name == CLK"]
-  set clocks [get_property $clock_pin clocks]
-  if {[llength $clocks] != 1} continue
-  set arrival [get_property $clock_pin arrival_max_rise]
-  if {![string is double -strict $arrival] || $arrival > 1e6} continue
-  dict lappend arrivals [get_full_name $clocks] [list $cell $clock_pin $arrival]
-}
-set means [dict create]
-foreach {clock entries} $arrivals {
-  set values [lmap entry $entries {lindex $entry 2}]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  dict set means $clock $mean
-  puts [format "eco edits: %s port registers %d, arrival mean %.3f min %.3f max %.3f ns" $clock [llength $values] $mean \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
-# the tree buffers' nets that may take a register
-set tree_nets {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf_|gate_clock_buffer_)} [$inst getName]] || [regexp {^clkbuf_(regs_|0_)} [$inst getName]]} continue
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set out [$inst findITerm X]
-  if {[$out getNet] eq "NULL"} continue
-  lappend tree_nets [list [$out getNet] [[::mds_branch_root [$out getNet]] getName] $out]
-}
-
-set moved 0
-set delayed 0
-set moves {}
-foreach {clock entries} $arrivals {
-  set mean [dict get $means $clock]
-  foreach entry $entries {
-    lassign $entry cell clock_pin arrival
-    set inst [$block findInst $cell]
-    set iterm [$inst findITerm CLK]
-    lassign [$iterm getAvgXY] found x y
-    if {$arrival > $mean + 0.35} {
-      set own [$iterm getNet]
-      set root [[::mds_branch_root $own] getName]
-      set best ""
-      set best_score 1e9
-      foreach candidate $tree_nets {
-        lassign $candidate net net_root out
-        if {$net_root ne $root || $net eq $own || [llength [$net getITerms]] - 1 >= 8} continue
-        lassign [$out getAvgXY] found dx dy
-        if {abs($dx - $x) + abs($dy - $y) > 200 * $dbu} continue
-        set driver_arrival [get_property [::mds_pin_of $out] arrival_max_rise]
-        if {![string is double -strict $driver_arrival]} continue
-        set score [expr {abs($driver_arrival + 0.05 - $mean)}]
-        if {$score < $best_score} {
-          set best_score $score
-          set best [list $net $out $driver_arrival]
-        }
-      }
-      if {$best eq ""} {
-        puts [format "eco edits: %s at %.3f ns, %.3f after the mean, no tree net within 200 um" $cell $arrival [expr {$arrival - $mean}]]
-        continue
-      }
-      lassign $best net out driver_arrival
-      # a register that the nearest net would leave more than 0.25 ns early gets a delay cell ahead of its
-      # clock pin as well, whose input then moves to that net
-      set deficit [expr {$mean - $driver_arrival - 0.05}]
-      set buffer ""
-      if {$deficit > 0.25} {
-        set buffer [expr {$deficit > 0.6 ? "sg13g2_dlygate4sd3_1" : ($deficit > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1")}]
-      }
-      puts [format "eco edits: %s at %.3f ns, %.3f after the mean, to %s (driver at %.3f ns)%s" $cell $arrival \
-        [expr {$arrival - $mean}] [$net getName] $driver_arrival [expr {$buffer eq "" ? "" : " behind $buffer"}]]
-      if {$buffer ne "" && !$dry} {
-        incr delayed
-        insert_buffer -buffer_cell $buffer -load_pins $clock_pin \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name eco_port_clock_buffer_$delayed -net_name eco_port_clock_$delayed
-        set buffer_inst [[[$iterm getNet] getFirstOutput] getInst]
-        lappend moves [list [::mds_pin_of [$buffer_inst findITerm A]] $out]
-      } else {
-        lappend moves [list $clock_pin $out]
-      }
-    } elseif {$arrival < $mean - 0.35} {
-      set deficit [expr {$mean - $arrival}]
-      set buffer [expr {$deficit > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-      puts [format "eco edits: %s at %.3f ns, %.3f before the mean, behind %s" $cell $arrival $deficit $buffer]
-      if {!$dry} {
-        incr delayed
-        insert_buffer -buffer_cell $buffer -load_pins $clock_pin \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name eco_port_clock_buffer_$delayed -net_name eco_port_clock_$delayed
+  foreach port [all_outputs] {
+    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
+      set pin [get_property $end startpoint]
+      if {[get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [::mds_is_register $inst]} {
+        dict set found [$inst getName] 1
       }
     }
   }
+  return [dict keys $found]
 }
-# the moves come after every inserted delay cell: a buffer inserted after a reconnect stopped the tree stage
-# with EST-0104
-foreach move $moves {
-  lassign $move clock_pin out
+
+# each clock's mean latency over all of its registers
+proc ::mds_clock_means {} {
+  set sums [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set arrival [::mds_arrival $pin]
+    if {$arrival eq ""} continue
+    set name [get_full_name $clocks]
+    dict incr counts $name
+    if {![dict exists $sums $name]} {
+      dict set sums $name 0.0
+    }
+    dict set sums $name [expr {[dict get $sums $name] + $arrival}]
+  }
+  set means [dict create]
+  foreach name [dict keys $sums] {
+    dict set means $name [expr {[dict get $sums $name] / [dict get $counts $name]}]
+  }
+  return $means
+}
+
+# the port registers' arrivals against the means, printed, as {clock cell arrival}
+proc ::mds_port_arrivals {cells means label} {
+  set block [ord::get_db_block]
+  set entries {}
+  set spread [dict create]
+  foreach cell $cells {
+    set pin [::mds_pin_of [[$block findInst $cell] findITerm CLK]]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set arrival [::mds_arrival $pin]
+    if {$arrival eq ""} continue
+    set clock [get_full_name $clocks]
+    lappend entries [list $clock $cell $arrival]
+    dict lappend spread $clock [expr {$arrival - [dict get $means $clock]}]
+  }
+  foreach clock [dict keys $spread] {
+    set offsets [dict get $spread $clock]
+    set over [llength [lmap offset $offsets {if {abs($offset) <= 0.5} continue; set offset}]]
+    set outside [llength [lmap offset $offsets {if {abs($offset) <= $::mds_port_window} continue; set offset}]]
+    puts [format "eco edits, %s: %s mean %.3f ns, %d port registers from %+.3f to %+.3f ns, %d beyond %.2f ns, %d beyond 0.5 ns" \
+      $label $clock [dict get $means $clock] [llength $offsets] [tcl::mathfunc::min {*}$offsets] \
+      [tcl::mathfunc::max {*}$offsets] $outside $::mds_port_window $over]
+  }
+  return $entries
+}
+
+set port_cells [::mds_port_registers]
+set means [::mds_clock_means]
+set entries [::mds_port_arrivals $port_cells $means before]
+
+# the latency chains of each clock: the tree builder's delaybuf_N_CLOCK cells above every clock gate, as taps
+proc ::mds_chain_taps {clock} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![regexp "^delaybuf_\[0-9\]+_${clock}\$" [$inst getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set root [::mds_branch_root [$out getNet]]
+    if {[$root getBTerms] eq ""} continue
+    set arrival [::mds_arrival [::mds_pin_of $out]]
+    if {$arrival eq ""} continue
+    lappend taps [list $inst $arrival]
+  }
+  return $taps
+}
+proc ::mds_location {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+# the tap whose arrival is nearest the target, among those within reach of the new tree
+proc ::mds_pick_tap {taps target x y} {
+  set best ""
+  set best_score 1e9
+  foreach tap $taps {
+    lassign $tap inst arrival
+    lassign [::mds_location $inst] tx ty
+    # each 100 um of distance costs about 0.06 ns of wire and buffer on the feed
+    set score [expr {abs($arrival - $target) + 0.0006 * (abs($tx - $x) + abs($ty - $y))}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $tap
+    }
+  }
+  return $best
+}
+# clusters of at most eight registers, by location: split the longer side at the median until each fits
+proc ::mds_clusters {cells} {
+  if {[llength $cells] <= 8} {
+    return [list $cells]
+  }
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach cell $cells {
+    lassign [::mds_location [$block findInst $cell]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap cell $cells {list $cell [lindex [::mds_location [$block findInst $cell]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [::mds_clusters $first] [::mds_clusters $second]]
+}
+proc ::mds_centroid {insts} {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    lassign [::mds_location $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+proc ::mds_new_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# the short trees: a feed buffer beside the tap, a root buffer among the leaves, a leaf buffer per cluster.
+# Every cell is an sg13g2_buf_8 but the feed (sg13g2_buf_2), so that the tap's chain slows little
+set trees {}
+set late [dict create]
+set early {}
+set gates [dict create]
+foreach entry $entries {
+  lassign $entry clock cell arrival
+  set offset [expr {$arrival - [dict get $means $clock]}]
+  set inst [$block findInst $cell]
+  set root [::mds_branch_root [[$inst findITerm CLK] getNet]]
+  if {[$root getBTerms] eq ""} {
+    # below a clock gate: the gate moves as a whole, by the mean offset of its port registers
+    dict lappend gates [$root getName] [list $clock $cell $offset]
+  } elseif {$offset > $::mds_port_window} {
+    dict lappend late $clock $cell
+  } elseif {$offset < -$::mds_port_window} {
+    lappend early [list $cell $offset]
+  }
+}
+set tree_count 0
+foreach clock [dict keys $late] {
+  set cells [dict get $late $clock]
+  set taps [::mds_chain_taps $clock]
+  if {[llength $taps] == 0} {
+    puts "eco edits: $clock has no latency chain to feed a port tree from"
+    continue
+  }
+  set clusters [::mds_clusters $cells]
+  puts "eco edits: $clock, [llength $cells] late port registers in [llength $clusters] clusters, [llength $taps] taps"
   if {$dry} continue
-  disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
-  connect_pin [get_nets -of_objects [::mds_pin_of $out]] $clock_pin
-  incr moved
+  # at most eight leaves on a root; more roots share the feed
+  set leaves {}
+  set index 0
+  set tree_index [expr {$tree_count + 1}]
+  foreach cluster $clusters {
+    set insts [lmap cell $cluster {$block findInst $cell}]
+    lassign [::mds_centroid $insts] x y
+    set leaf [::mds_new_buffer sg13g2_buf_8 eco_port_leaf_${clock}_${tree_index}_[incr index] $x $y]
+    set leaf_net [odb::dbNet_create $block eco_port_leaf_${clock}_${tree_index}_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm X] connect $leaf_net
+    foreach inst $insts {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend leaves $leaf
+  }
+  set groups {}
+  for {set i 0} {$i < [llength $leaves]} {incr i 8} {
+    lappend groups [lrange $leaves $i [expr {$i + 7}]]
+  }
+  set roots {}
+  set index 0
+  foreach group $groups {
+    lassign [::mds_centroid $group] x y
+    set root [::mds_new_buffer sg13g2_buf_8 eco_port_root_${clock}_${tree_index}_[incr index] $x $y]
+    set root_net [odb::dbNet_create $block eco_port_root_${clock}_${tree_index}_$index]
+    $root_net setSigType CLOCK
+    [$root findITerm X] connect $root_net
+    foreach leaf $group {
+      [$leaf findITerm A] connect $root_net
+    }
+    lappend roots $root
+  }
+  lassign [::mds_centroid $roots] x y
+  # first guess of the new tree's delay: three buffers and the feed's wire
+  set tap [::mds_pick_tap $taps [expr {[dict get $means $clock] - 0.45}] $x $y]
+  lassign $tap tap_inst tap_arrival
+  lassign [::mds_location $tap_inst] tx ty
+  set index [incr tree_count]
+  set feed [::mds_new_buffer sg13g2_buf_2 eco_port_feed_${clock}_$index $tx [expr {$ty + 4}]]
+  set feed_net [odb::dbNet_create $block eco_port_feed_${clock}_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm X] connect $feed_net
+  foreach root $roots {
+    [$root findITerm A] connect $feed_net
+  }
+  [$feed findITerm A] connect [[$tap_inst findITerm X] getNet]
+  lappend trees [list $clock $feed $cells $taps]
+  puts [format "eco edits: %s port tree fed from %s at %.3f ns, %d leaves, %d roots" $clock [$tap_inst getName] $tap_arrival \
+    [llength $leaves] [llength $roots]]
 }
-puts "eco edits: $moved port registers moved to another tree net, $delayed delayed"
+
+# a clock gate whose port registers arrive late on average gets a feed of its own from an earlier tap, which
+# moves its whole branch; one that is early keeps its place, and its early registers get delay cells
+foreach root_name [dict keys $gates] {
+  set members [dict get $gates $root_name]
+  set offsets [lmap member $members {lindex $member 2}]
+  set shift [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  set clock [lindex $members 0 0]
+  set cells [lmap member $members {lindex $member 1}]
+  set gate [[[$block findNet $root_name] getFirstOutput] getInst]
+  if {$shift <= $::mds_port_window} {
+    foreach member $members {
+      lassign $member clock cell offset
+      if {$offset < -$::mds_port_window} {
+        lappend early [list $cell $offset]
+      }
+    }
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set gate_arrival [::mds_arrival [::mds_pin_of $clock_pin]]
+  set taps [::mds_chain_taps $clock]
+  lassign [::mds_location $gate] x y
+  puts [format "eco edits: clock gate %s at %.3f ns, its %d port registers %+.3f ns from the mean on average" \
+    [$gate getName] $gate_arrival [llength $cells] $shift]
+  if {$dry} continue
+  # first guess: the feed's buffer and wire take 0.25 ns
+  lassign [::mds_pick_tap $taps [expr {$gate_arrival - $shift - 0.25}] $x $y] tap_inst tap_arrival
+  lassign [::mds_location $tap_inst] tx ty
+  set index [incr tree_count]
+  set feed [::mds_new_buffer sg13g2_buf_4 eco_port_feed_${clock}_$index $tx [expr {$ty + 4}]]
+  set feed_net [odb::dbNet_create $block eco_port_feed_${clock}_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm X] connect $feed_net
+  $clock_pin disconnect
+  $clock_pin connect $feed_net
+  [$feed findITerm A] connect [[$tap_inst findITerm X] getNet]
+  lappend trees [list $clock $feed $cells $taps]
+  puts [format "eco edits: clock gate %s fed from %s at %.3f ns" [$gate getName] [$tap_inst getName] $tap_arrival]
+}
+
+# early port registers: a delay cell ahead of the clock pin
+set delayed 0
+foreach item $early {
+  lassign $item cell offset
+  set inst [$block findInst $cell]
+  set iterm [$inst findITerm CLK]
+  set buffer [expr {$offset < -0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  puts [format "eco edits: %s at %+.3f ns, behind %s" $cell $offset $buffer]
+  if {$dry} continue
+  lassign [::mds_location $inst] x y
+  insert_buffer -buffer_cell $buffer -load_pins [::mds_pin_of $iterm] -location [list $x $y] \
+    -buffer_name eco_port_delay_[incr delayed] -net_name eco_port_delay_$delayed
+}
+
+# the new trees' delay, measured with the global router's estimate of every net (which puts the clocks'
+# arrivals 10 to 15% later than the extracted wires do), sets each feed's tap again: the tap's extracted
+# arrival plus that delay meets the clock's mean
+if {!$dry && [llength $trees] > 0} {
+  source flow/domains.tcl
+  detailed_placement
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set changed 0
+    foreach tree $trees {
+      lassign $tree clock feed cells taps
+      set feed_input [::mds_pin_of [$feed findITerm A]]
+      set start [::mds_arrival $feed_input]
+      set sum 0.0
+      foreach cell $cells {
+        set sum [expr {$sum + [::mds_arrival [::mds_pin_of [[$block findInst $cell] findITerm CLK]]]}]
+      }
+      set delay [expr {$sum / [llength $cells] - $start}]
+      set target [expr {[dict get $means $clock] - $delay}]
+      lassign [::mds_location $feed] x y
+      lassign [::mds_pick_tap $taps $target $x $y] tap_inst tap_arrival
+      puts [format "eco edits: %s, round %d: %.3f ns from the tap to the port registers, tap %s at %.3f ns for a target of %.3f ns" \
+        [$feed getName] $round $delay [$tap_inst getName] $tap_arrival $target]
+      set net [[$tap_inst findITerm X] getNet]
+      if {$net ne [[$feed findITerm A] getNet]} {
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+        lassign [::mds_location $tap_inst] tx ty
+        $feed setLocation [mds_dbu $tx] [mds_dbu [expr {$ty + 4}]]
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+    source flow/domains.tcl
+    detailed_placement
+  }
+  estimate_parasitics -global_routing
+  ::mds_port_arrivals $port_cells [::mds_clock_means] "port trees, global route estimate"
+}
+puts "eco edits: [llength $trees] port trees and gate feeds, $delayed port registers delayed"
+
+# clock pins with a slow edge: the sign-off allows 150 ps at the typical corner; a slow-corner edge over
+# 0.2 ns gets its driving tree buffer one size up
+set resized 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew] || $slew <= 0.2} continue
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set bigger [expr {[dict exists $sizes $master] ? [dict get $sizes $master] : ""}]
+  puts [format "eco edits: clock pin %s at %.3f ns, driver %s %s to %s" [get_full_name $pin] $slew [get_full_name $cell] $master \
+    [expr {$bigger eq "" ? "none" : $bigger}]]
+  if {$dry || $bigger eq ""} continue
+  replace_cell $cell $bigger
+  incr resized
+}
+puts "eco edits: $resized clock drivers resized"

@@ -38,7 +38,8 @@ case $stage in
     files="flow/finish_*.tcl"
     sections="finishing" ;;
   eco)
-    files="flow/eco.tcl constraints/mds_exceptions.sdc flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl"
+    files="flow/eco.tcl constraints/mds_exceptions.sdc flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl
+           flow/eco.mk"
     sections="finishing" ;;
   *)
     echo "stage_key: unknown stage $stage" >&2

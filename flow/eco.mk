@@ -1,0 +1,10 @@
+# settings of the ECO variant's detailed route (Makefile, target eco); the ECO stage's key (scripts/stage_key.sh)
+# reads this file.
+#
+# 20 rounds against the flow's 12 (DETAILED_ROUTE_END_ITERATION in flow/config.mk): eco-5's route stood at 2
+# violations from its 11th round to its 12th (a Metal2 short and a Metal4 spacing marker beside L0's pins),
+# which the sign-off found again as the layout-versus-schematic short between VSS and L0's A_DIN[41] and as a
+# marker of the deck; the last rounds, with few violations, take a minute or two each. A second
+# detailed_route call on the routed result, tried instead on route-4's base layout after a round of antenna
+# diodes, began again from a full first round and found 8,153 violations there (runs/route-4.rst, eco-6)
+ECO_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=20
