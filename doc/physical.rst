@@ -269,12 +269,14 @@ Every flop is swapped for its scan twin at the floorplan, before the power grid,
 Antenna repair
 --------------
 
-The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` beside each gate pin over the ratio, in the gate's own group, and routes the net again. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. The incremental global route of the nets that the diodes' legalization moved congested on ``route-3`` (1,994 router cells against 47 at the stage's first route), so from ``route-4`` the global route stage routes the whole design again after the diodes, with its congestion iterations, and puts jumpers into that route (26 congested cells on ``grt-8``). The diodes then no longer match the wires: 127 nets stayed over the ratio on the new route's estimate and 145 after detailed routing. The ECO stage routes globally in full as well after its repairs and its first diodes, puts in jumpers, and adds a second round of diodes for what the checker finds on those wires before the detailed route. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
+The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` at each gate pin over the ratio, in the gate's own group, and routes the net again. A macro pin's diode goes just outside the macro's nearest edge: placed at the macro's corner, up to the macro's length of 784 um from the pin (to ``eco-5``), such diodes were joined to the net through Metal5 and did not count for the gate's lower layers. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. The incremental global route of the nets that the diodes' legalization moved congested on ``route-3`` (1,994 router cells against 47 at the stage's first route), so from ``route-4`` the global route stage routes the whole design again after the diodes, with its congestion iterations, and puts jumpers into that route (26 congested cells on ``grt-8``). The diodes then no longer match the wires: 127 nets stayed over the ratio on the new route's estimate and 145 after detailed routing. The ECO stage does not route globally in full after its repairs, since on ``eco-4`` that moved the wires that the repairs had sized for; its diodes serve what the checker finds on the routed wires, before every wire is routed again. A round of diodes after the detailed route, in the route stage's own process, was tried on ``route-4``'s layout and is not used: the second detailed route that it takes began again with a full first round and left 5,606 violations after three (runs/route-4.rst). ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
 
 Routing
 -------
 
-Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) repairs slew, capacitance, setup and hold, moves port registers far from their clock's mean (``flow/eco_edits.tcl``) and places diodes on the routed database in a session of its own, with the global router's layer capacities of the flow, takes the clock tree's non-default rules off (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against clock root nets with the double-spacing rule), removes every signal wire, and writes the result as its variant's global route; the flow's own detailed route stage then routes it in a new process, followed by filler, finish and GDS. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
+Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) works on the routed database in two sessions of its own, with the global router's layer capacities of the flow. The first (``edits``) extracts the routed wires and brings the port registers to their clock's mean latency (``flow/eco_edits.tcl``, below); the second (``repair``) repairs slew, capacitance, setup and hold on the global router's estimate of every net, which the resizer keeps current for each net that it adds or changes, holds every net to a 1.0 ns edge during the repair (the ECO's own limit, not a sign-off constraint), places diodes last, takes the non-default rule off the root nets of the always-on region's clock branches (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against those nets), removes every signal wire, and writes the result as its variant's global route. A repair in the session of the edits stopped with EST-0104, since the estimator marks every net that a database edit touches after its first estimate and a repair refuses to start while such marks stand. The flow's own detailed route stage then routes the result in a new process, with 20 rounds (``flow/eco.mk``), followed by filler, finish and GDS.
+
+The port registers, as the sign-off counts them (the registers on timed paths from every input but the clocks, ``test_mode`` and ``scan_en``, and to every output: 47 of the sample clock and 137 of the fabric clock in mode ``func``), are measured in the ECO against their clock's mean latency over all of its registers on the extracted wires. On ``route-4``'s layout the late ones were ungated registers below the end of the tree builder's latency chain and the registers of two clock gates of the bus slave. Each clock's late ungated port registers get a short tree of their own: a feed buffer (``sg13g2_buf_2``) beside a tap of the latency chain, a root and a leaf ``sg13g2_buf_8`` for each cluster of up to eight registers. A clock gate whose port registers are late on average gets a feed buffer of its own from an earlier tap, which moves its whole branch. The tap is chosen so that its extracted arrival plus the new tree's delay, measured on the global router's estimate after legalization, meets the clock's mean, and chosen again once in a second round. An early port register gets a delay cell ahead of its clock pin. The target is the mean itself, with 0.25 ns allowed before a register is moved, since the sign-off allows 0.5 ns and measures on its own extraction, whose means lay 0.03 to 0.09 ns before the ECO's on ``route-4``. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 
 Make targets
 ------------

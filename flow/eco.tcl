@@ -71,16 +71,15 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # the edits measure against the extracted wires, and the new nets of their clock trees on the global
-# router's estimate. The repairs then work on the global router's estimate of every net, which the resizer
-# keeps up to date for each net that it adds or changes. On eco-5 the repairs ran on the extracted wires
+# router's estimate. The repairs then work on the placement's estimate of every net, which the resizer keeps
+# up to date for each net that it adds or changes. On eco-5 the repairs ran on the extracted wires
 # alone, where a new net had no parasitics (EST-0027, wire load models), and the repair sized a new fanout
 # buffer as an sg13g2_buf_1 that drove 338 fF at a slew of 2.1 ns on the worst path of the sign-off
-# (eco_294_fanout35864, setup -1.691 ns). On route-4's base layout the estimate read setup -1.593 ns and
-# hold -0.200 ns, against -1.708 and -0.131 ns with the extracted wires
+# (eco_294_fanout35864, setup -1.691 ns)
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
 if {$part eq "edits"} {
+  estimate_parasitics -global_routing
   read_spef -corner slow $::env(MDS_ECO_REPORTS)/eco_before.spef
   read_spef -corner fast $::env(MDS_ECO_REPORTS)/eco_before.spef
   if {[file exists $::env(MDS_ECO_EDITS)]} {
@@ -92,6 +91,10 @@ if {$part eq "edits"} {
   write_db $::env(MDS_ECO_EDITED)
   exit
 }
+# the repairs' estimate is the placement's: with the global router's, the resizer legalized its new buffers
+# while it updated the parasitics, outside the switched group, and the hold repair stopped on 330 buffers
+# without a legal site (DPL-0036, eco-6's first repair session)
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -350,6 +350,16 @@ foreach item $early {
     -buffer_name eco_port_delay_[incr delayed] -net_name eco_port_delay_$delayed
 }
 
+# the incremental route holds no route for a net that the edits created until it ends, and the estimate
+# then leaves such a net without parasitics: on eco-6's edits the new sample-clock tree measured 0.35 ns
+# from its tap this way, and 0.67 ns in a new session on the written database, which left the sample clock's
+# port registers 0.54 ns after its mean. The route ends and starts again before each estimate
+proc ::mds_estimate_new_nets {} {
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+
 # the new trees' delay, measured with the global router's estimate of every net (which puts the clocks'
 # arrivals 10 to 15% later than the extracted wires do), sets each feed's tap again: the tap's extracted
 # arrival plus that delay meets the clock's mean
@@ -357,7 +367,7 @@ if {!$dry && [llength $trees] > 0} {
   source flow/domains.tcl
   detailed_placement
   for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -global_routing
+    ::mds_estimate_new_nets
     set changed 0
     foreach tree $trees {
       lassign $tree clock feed cells taps
@@ -386,7 +396,7 @@ if {!$dry && [llength $trees] > 0} {
     source flow/domains.tcl
     detailed_placement
   }
-  estimate_parasitics -global_routing
+  ::mds_estimate_new_nets
   ::mds_port_arrivals $port_cells [::mds_clock_means] "port trees, global route estimate"
 }
 puts "eco edits: [llength $trees] port trees and gate feeds, $delayed port registers delayed"
