@@ -202,7 +202,7 @@ Third ECO (eco-6)
 
 What ``eco-5``'s sign-off showed, class by class, and what the ECO stage does about it since:
 
-* **Setup.** The worst path (``region_read_index[0]`` to ``fifo[17]``, -1.691 ns) ran through a buffer that the ECO's own repair had added, ``eco_294_fanout35864``, an ``sg13g2_buf_1`` driving 338 fF at a slew of 2.13 ns (1.61 ns of delay), and through three nets of the route with edges of 0.8 to 2.5 ns, under the cells' own limit of 2.51 ns. The repair had run on the extracted wires alone: every net that it added or changed had no parasitics (EST-0027, wire load models), so it sized new buffers for no wire at all. The repairs now run on the global router's estimate of every net, which the resizer keeps current for each net that it changes (on ``route-4``'s base layout the estimate read setup -1.593 ns and hold -0.200 ns against -1.708 and -0.131 ns extracted), and hold every net to a 1.0 ns edge (``set_max_transition`` in the ECO session only, not in the sign-off constraints). ``repair_design`` runs again after the hold repair, and the diodes come last.
+* **Setup.** The worst path (``region_read_index[0]`` to ``fifo[17]``, -1.691 ns) ran through a buffer that the ECO's own repair had added, ``eco_294_fanout35864``, an ``sg13g2_buf_1`` driving 338 fF at a slew of 2.13 ns (1.61 ns of delay), and through three nets of the route with edges of 0.8 to 2.5 ns, under the cells' own limit of 2.51 ns. The repair had run on the extracted wires alone: every net that it added or changed had no parasitics (EST-0027, wire load models), so it sized new buffers for no wire at all. The repairs now run on an estimate of every net, which the resizer keeps current for each net that it changes, and hold every net to a 1.0 ns edge (``set_max_transition`` in the ECO session only, not in the sign-off constraints). ``repair_design`` runs again after the hold repair, and the diodes come last.
 * **Port skew.** The ECO's own list of port registers, from the timed paths of every input but the clocks, ``test_mode`` and ``scan_en`` and to every output, now matches the sign-off's (47 sample and 137 fabric registers in mode ``func``); the old list missed the registers that the resets reach. Measured against each clock's mean latency over all registers (4.469 and 2.881 ns on the extracted wires, against the sign-off's 4.379 and 2.850 ns): every fabric port register is late (+0.137 to +0.575 ns, 59 beyond 0.25 ns), and 7 sample registers (the reset synchronizer, ``reset_sticky``, ``word_valid``, ``wedge_strobe``) at +0.81 ns, all of them ungated registers below the end of the tree builder's latency chain, or registers behind two clock gates of the bus slave (``u_aon/_8954_`` and ``_8956_``, 34 registers at +0.42 to +0.44 ns). ``flow/eco_edits.tcl`` now builds the late ungated registers a short tree of their own (a feed buffer beside a tap of the latency chain, a root and a leaf buffer for each cluster of up to eight), and gives each late clock gate a feed of its own from an earlier tap; the tap is chosen again from the new tree's delay measured on the global router's estimate, whose clock arrivals lie 10 to 15% after the extracted ones, so the tap's extracted arrival plus that delay meets the mean. The move to a nearby tree net, which put 14 loads on the histogram macros' clock net in ``eco-5``, is gone.
 * **Antennas.** A diode was placed at the gate cell's origin; for a macro pin that is a corner of the macro, up to its length of 784 um from the pin, and the router joined such diodes through Metal5, where they do not count for the gate's lower layers (L0's ``A_ADDR[8]`` at a cumulative ratio of 394.87 on Metal4, with the diode counted only from Metal5 on). ``flow/eco_antennas.tcl`` now places each diode at the gate pin, and a macro pin's diode just outside the macro's nearest edge. This file also serves the global route stage, whose key it changes; ``eco-6`` runs on ``route-4``'s databases as they stand.
 * **Routing.** The non-default rules come off only the root nets of the always-on region's clock branches, where ``route-4``'s 10 violations lay; the other clock nets keep them (taken off all 728, the clocks slowed by 0.2 ns). The ECO variant's detailed route takes 20 rounds (``flow/eco.mk``) against the flow's 12, since ``eco-5`` stood at 2 violations in its last two rounds.
