@@ -213,6 +213,13 @@ Trials of this ECO on ``route-4``'s base layout, in sessions of their own:
 * A repair after the edits in the same session stopped with EST-0104 (inconsistent parasitics state), on each of two tries: the estimator marks every net that a database edit touches after its first estimate, a repair refuses to start while such marks stand, and a new estimate does not clear them. The stage therefore runs in two sessions: ``edits`` (extraction and edits, then the edited database) and ``repair``.
 * A round of antenna diodes after the detailed route, in the route stage's own process (148 diodes legalized among the routed cells, the nets of the diodes and of 172 moved cells routed again by a second ``detailed_route``): the router found 8,153 violations in its first round, 5,642 in its second and 5,606 in its third (four threads, stopped there). A second ``detailed_route`` begins again from a full first round, so this is not used; nor is a second call to clear the last few violations.
 
+The run (``eco-6``), on ``route-4``'s base databases as they stand, with the ECO stage of commit 920b8c3 run step by step in this checkout (the edits and repair sessions, then the flow's detailed route with 20 rounds, filler, finish and GDS), except that its edits ran with the measurement of commit de13542 (below):
+
+* Edits: the figures of the trial above; four feeds (a tree of one leaf for the sample clock's 7 late registers from ``delaybuf_249_sample_clk``, a tree of four leaves for 23 fabric registers from ``delaybuf_60_fabric_clk``, and feeds for the gates ``u_aon/_8956_`` and ``_8954_`` from ``delaybuf_88_fabric_clk``); one clock driver sized up (``port_clock_buffer_3532737``, ``sg13g2_buf_1`` to ``sg13g2_buf_4``, whose ``list_overflow[12]`` clock pin read 0.25 ns).
+* A first repair session on the global router's estimate: ``repair_design`` found 589 slew, 8 fanout and 12 capacitance violations (599 buffers, 328 cells sized); the hold repair then stopped with DPL-0036 on 330 new buffers, which the resizer legalized outside the switched group while it updated the parasitics. The repair session runs on the placement's estimate since: 759 slew, 8 fanout and 14 capacitance violations (901 buffers, 468 cells sized); setup from -1.270 to -1.015 ns (the worst endpoint an antenna diode's pin on the ``scan_en`` net, under the flow's ``set_max_delay -from scan_en``, which no mode of the sign-off times); hold from -0.282 ns on 65 endpoints to +0.083 ns with 52 delay cells; 248 nets over the antenna ratio on the routed wires and 272 diodes at the gate pins (7 pins left by the domain rule).
+* The edits' measurement was wrong: a new session on the edited database read the sample clock's port registers at 5.719 ns against a mean of 5.179 ns on the global router's estimate (+0.54 ns), where the edits had measured +0.201 ns, since the incremental route held no route for the new nets and the estimate left them without parasitics (the new tree 0.35 ns from its tap, against 0.67 ns). With the route ended and started again before each estimate (commit 920b8c3), the same edits, run again in a session of their own, chose ``delaybuf_145_sample_clk`` and ``delaybuf_59_fabric_clk`` and put the port registers at -0.226 to +0.199 ns (sample) and -0.109 to +0.339 ns (fabric) of the mean; a new session on that database read the sample registers at 5.101 ns (-0.08 ns). ``eco-6`` itself went on with the first edits.
+* A timing report of the ECO's database in mode ``func`` on the global router's estimate (``report_checks``, not the sign-off): setup -0.916 ns on 43 endpoints, the worst at H5's ``A_DIN[62]`` through three hold delay cells of the tree and global route stages (``hold33875``, ``hold33876``, ``hold35403``, 0.75 to 0.85 ns each) on the increment's adder, and -0.118 ns in the merge unit (``u_aon/u_merge.old_fifo_count[2]``); hold -0.139 ns.
+
 What the next pass needs
 ------------------------
 
