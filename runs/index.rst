@@ -330,3 +330,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 2 in the router after 12 rounds (1 h 17 min), beside L0's pins; 1 short in the routing check
      - 
      - route-4.rst
+   * - ``eco-6``
+     - ECO stage on ``route-4`` in two sessions: port registers fed from the latency chain at the clock's mean, repairs on the placement's estimate with a 1.0 ns edge limit, diodes at the gate pins, non-default rules off the always-on root nets only, 20 detailed-route rounds
+     - -1.015 (the repair's own figure, placement estimate, flow constraints; an antenna diode's pin on ``scan_en``); -0.916 in mode ``func`` on the global router's estimate (``report_checks``)
+     - 
+     - +0.083 (the repair's own figure)
+     - 
+     - 45,637, 21,387, 20,141, 2,263, 541, 249, 180 and 146 after rounds 0 to 6 (of 20)
+     - 
+     - route-4.rst
