@@ -195,15 +195,15 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T17
      - The detailed route left its last violations between clock root nets with the tree's double-spacing rule and signal nets (``route-4``: all 10, 2 LVS shorts and 1 deck marker)
      - serious
-     - Open. Taking the rule off all 728 clock nets in the ECO stage cleared routing, LVS and the deck on ``eco-4`` but slowed the clock nets (the clock's mean latency rose by 0.2 ns) and widened the port skew to 1.1 ns; only the root nets that the router reports need the rule taken off
+     - Open. Taking the rule off all 728 clock nets in the ECO stage cleared routing, LVS and the deck on ``eco-4`` but slowed the clock nets (the clock's mean latency rose by 0.2 ns) and widened the port skew to 1.1 ns. From ``eco-6`` the ECO takes it off only the root nets of the always-on region's clock branches, where ``route-4``'s violations lay, and its detailed route takes 20 rounds
      - Sign-off ``routing``, ``lvs``, ``drc`` and ``clocks`` checks on ``route-4``, ``eco-4`` and ``eco-5``
    * - T18
      - The tree step balances the port registers against their own mean, while the sign-off measures them against the clock's mean latency over all registers, 0.25 to 0.33 ns earlier (``route-4``: port skew 0.822 ns)
      - serious
-     - Open. Moves up the tree do not reach that mean (a trial on ``cts-10`` moved 82 registers and brought neither clock's port registers nearer); the port registers need a short tree of their own with delay cells to the clock's mean
+     - Open. Moves up the tree do not reach that mean (a trial on ``cts-10`` moved 82 registers and brought neither clock's port registers nearer). From ``eco-6`` the ECO stage measures the port registers as the sign-off counts them against the clock's mean latency, and feeds the late ungated ones through a short tree of their own, and late clock gates through a feed of their own, from the tap of the tree builder's latency chain that meets the mean; with the route of the new nets ended before each estimate (commit 920b8c3) a trial on ``route-4``'s layout put them at -0.226 to +0.199 ns (sample) and -0.109 to +0.339 ns (fabric) of the mean on the global router's estimate. The tree step (``flow/cts.tcl``) still balances against the port registers' own mean
      - Sign-off ``clocks`` check
    * - T19
      - Antenna diodes placed before the detailed route often do not count: 43 of the 75 nets over the ratio on ``eco-4`` carry one to three diodes
      - serious
-     - Open. The likely cause is a diode joined through a branch that meets the gate's lower-layer segment only on a higher layer; a repair after the detailed route that routes each diode on the gate's own segment is the next attempt
+     - Open. A macro pin's diode sat at the macro's corner, up to 784 um from the pin, and was joined through Metal5 (L0's ``A_ADDR[8]`` on ``eco-5``); from ``eco-6`` each diode goes to the gate pin, a macro pin's just outside the macro's nearest edge. A round of diodes after the detailed route, with a second detailed route, left 5,606 router violations after three rounds on ``route-4``'s layout and is not used
      - Sign-off ``antenna`` check
