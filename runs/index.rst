@@ -336,6 +336,6 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 
      - +0.083 (the repair's own figure)
      - 
-     - 45,637, 21,387, 20,141, 2,263, 541, 249, 180 and 146 after rounds 0 to 6 (of 20)
+     - 1 in the router after 20 rounds (2 h 14 min), a Metal2 short in the always-on region; 128 antenna nets
      - 
      - route-4.rst

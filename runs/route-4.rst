@@ -220,6 +220,9 @@ The run (``eco-6``), on ``route-4``'s base databases as they stand, with the ECO
 * The edits' measurement was wrong: a new session on the edited database read the sample clock's port registers at 5.719 ns against a mean of 5.179 ns on the global router's estimate (+0.54 ns), where the edits had measured +0.201 ns, since the incremental route held no route for the new nets and the estimate left them without parasitics (the new tree 0.35 ns from its tap, against 0.67 ns). With the route ended and started again before each estimate (commit 920b8c3), the same edits, run again in a session of their own, chose ``delaybuf_145_sample_clk`` and ``delaybuf_59_fabric_clk`` and put the port registers at -0.226 to +0.199 ns (sample) and -0.109 to +0.339 ns (fabric) of the mean; a new session on that database read the sample registers at 5.101 ns (-0.08 ns). ``eco-6`` itself went on with the first edits.
 * A timing report of the ECO's database in mode ``func`` on the global router's estimate (``report_checks``, not the sign-off): setup -0.916 ns on 43 endpoints, the worst at H5's ``A_DIN[62]`` through three hold delay cells of the tree and global route stages (``hold33875``, ``hold33876``, ``hold35403``, 0.75 to 0.85 ns each) on the increment's adder, and -0.118 ns in the merge unit (``u_aon/u_merge.old_fifo_count[2]``); hold -0.139 ns.
 
+* The detailed route took 2 h 14 min at ten threads: 45,637, 21,387, 20,141, 2,263, 541, 249, 180, 146, 136, 106, 62, 25, 11, 11, 3, 2, 2, 1, 1 and 1 violations after rounds 0 to 19 (``eco-5``: 28,690 to 2 in 12 rounds). The one left is a Metal2 short at (2,305.3, 589.5) um in the always-on region. After round 5 the 249 violations lay mostly on Metal2 around the root nets of the switched region's clock gates, which keep their non-default rule (``clknet_0_u_sw/_39615_``, ``_39579_``, ``_39635_``, ``_39629_``, and ``clknet_1_0_0_u_sw/_39591_``, at x = 1,150 to 1,250 um, y = 900 um), beside L0's pins (x = 2,450 um, y = 950 um, Metal2 to Metal5) and at (2,450, 650) um: the 901 buffers of the repair crowd those spots. The root nets of the switched region's gates need the rule taken off as well.
+* The checker found 128 nets over the antenna ratio after the detailed route (``eco-5``: 84): 91 on Metal4, 68 on Metal3 and 10 on Metal2 by pin, 13 of them at macro pins (``eco-5``: most of its worst were L0's). The diodes at the gate pins did not bring the count down: the repair's 901 buffers and the new routes made more nets over the ratio than the diodes of the routed wires cleared.
+
 What the next pass needs
 ------------------------
 
