@@ -202,6 +202,8 @@ proc ::mds_centroid {insts} {
   }
   return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
 }
+# a new net's name differs from its driver's: the written Verilog may not use one name for a cell and a wire
+# (eco-6's own checks stopped on eco_port_leaf_fabric_clk_1_4 in Verilator and Icarus)
 proc ::mds_new_buffer {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -250,7 +252,7 @@ foreach clock [dict keys $late] {
     set insts [lmap cell $cluster {$block findInst $cell}]
     lassign [::mds_centroid $insts] x y
     set leaf [::mds_new_buffer sg13g2_buf_8 eco_port_leaf_${clock}_${tree_index}_[incr index] $x $y]
-    set leaf_net [odb::dbNet_create $block eco_port_leaf_${clock}_${tree_index}_$index]
+    set leaf_net [odb::dbNet_create $block eco_port_leaf_net_${clock}_${tree_index}_$index]
     $leaf_net setSigType CLOCK
     [$leaf findITerm X] connect $leaf_net
     foreach inst $insts {
@@ -269,7 +271,7 @@ foreach clock [dict keys $late] {
   foreach group $groups {
     lassign [::mds_centroid $group] x y
     set root [::mds_new_buffer sg13g2_buf_8 eco_port_root_${clock}_${tree_index}_[incr index] $x $y]
-    set root_net [odb::dbNet_create $block eco_port_root_${clock}_${tree_index}_$index]
+    set root_net [odb::dbNet_create $block eco_port_root_net_${clock}_${tree_index}_$index]
     $root_net setSigType CLOCK
     [$root findITerm X] connect $root_net
     foreach leaf $group {
@@ -284,7 +286,7 @@ foreach clock [dict keys $late] {
   lassign [::mds_location $tap_inst] tx ty
   set index [incr tree_count]
   set feed [::mds_new_buffer sg13g2_buf_2 eco_port_feed_${clock}_$index $tx [expr {$ty + 4}]]
-  set feed_net [odb::dbNet_create $block eco_port_feed_${clock}_$index]
+  set feed_net [odb::dbNet_create $block eco_port_feed_net_${clock}_$index]
   $feed_net setSigType CLOCK
   [$feed findITerm X] connect $feed_net
   foreach root $roots {
@@ -326,7 +328,7 @@ foreach root_name [dict keys $gates] {
   lassign [::mds_location $tap_inst] tx ty
   set index [incr tree_count]
   set feed [::mds_new_buffer sg13g2_buf_4 eco_port_feed_${clock}_$index $tx [expr {$ty + 4}]]
-  set feed_net [odb::dbNet_create $block eco_port_feed_${clock}_$index]
+  set feed_net [odb::dbNet_create $block eco_port_feed_net_${clock}_$index]
   $feed_net setSigType CLOCK
   [$feed findITerm X] connect $feed_net
   $clock_pin disconnect
