@@ -69,7 +69,13 @@ foreach clock {sample_clk fabric_clk} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
     lassign $entry net branch
-    dict set fanouts $net [list $clock [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]]
+    # antenna diodes are no load of the fanout limit, as in the sign-off's electrical check ("antenna diodes
+    # aside"): eco-6 put six on the histogram macros' clock net u_sw/macro_clock_1232311, with its 8 buffers
+    set diodes [llength [lmap iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+      set iterm
+    }]]
+    dict set fanouts $net [list $clock [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 - $diodes}]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
