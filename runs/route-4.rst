@@ -223,6 +223,19 @@ The run (``eco-6``), on ``route-4``'s base databases as they stand, with the ECO
 * The detailed route took 2 h 14 min at ten threads: 45,637, 21,387, 20,141, 2,263, 541, 249, 180, 146, 136, 106, 62, 25, 11, 11, 3, 2, 2, 1, 1 and 1 violations after rounds 0 to 19 (``eco-5``: 28,690 to 2 in 12 rounds). The one left is a Metal2 short at (2,305.3, 589.5) um in the always-on region. After round 5 the 249 violations lay mostly on Metal2 around the root nets of the switched region's clock gates, which keep their non-default rule (``clknet_0_u_sw/_39615_``, ``_39579_``, ``_39635_``, ``_39629_``, and ``clknet_1_0_0_u_sw/_39591_``, at x = 1,150 to 1,250 um, y = 900 um), beside L0's pins (x = 2,450 um, y = 950 um, Metal2 to Metal5) and at (2,450, 650) um: the 901 buffers of the repair crowd those spots. The root nets of the switched region's gates need the rule taken off as well.
 * The checker found 128 nets over the antenna ratio after the detailed route (``eco-5``: 84): 91 on Metal4, 68 on Metal3 and 10 on Metal2 by pin, 13 of them at macro pins (``eco-5``: most of its worst were L0's). The diodes at the gate pins did not bring the count down: the repair's 901 buffers and the new routes made more nets over the ratio than the diodes of the routed wires cleared.
 
+Sign-off of eco-6 (the ECO variant, every check)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mds.toml -j 10 --out build/signoff/route4_eco6``, with ``signoff/pending`` still holding ``eco-5``'s rows:
+
+* The final netlist names a cell and a net alike: each new net of the port trees took the name of the buffer that drives it (``eco_port_feed_fabric_clk_1`` and 10 more). Yosys refuses that netlist, so rtl, structure, crossings, equiv, power and ir stopped with an error and gatesim's final build failed (its other 10 items passed); the extraction annotated none of the 11 nets (parasitics fails: 11 of 69,117 loaded nets without parasitics). The project's own scan shift, idle power, four-state and IR maps stopped in Icarus and Verilator on the same names. Commit ebba936 names the new nets apart; ``eco-6`` was not run again.
+* slack: setup -1.303 ns on 152 endpoints at the slow corner in modes ``func`` and ``mbist`` (``u_sw/u_hist.bank_read_data[369]`` to H5's ``A_DIN[62]``, through three hold delay cells of the tree and global route stages on the increment's adder; ``eco-5``: -1.691 ns on 291 endpoints through the ECO's own ``sg13g2_buf_1``); hold -0.073 ns at the fast corner on 47 endpoints and -0.040 ns at the typical corner on 3 (``u_sw/u_region.region_entry[0]`` to ``u_sw/u_rbuf.region_store[3535]``), and none at the slow corner; no removal miss in any mode (``eco-5``: -0.329 ns in ``shift``).
+* clocks: the port skew passes in every mode and corner, but the 11 nets of the new trees had no parasitics, so the figure leaves their wires out and does not close the item; one clock pin at 164.4 ps at the typical corner (``u_aon/u_merge.h_offset[12]``, ``eco-5``: 175.3 ps).
+* electrical: 40 slew pins at the slow corner (``u_sw/_46494_/C`` at 2.967 ns, L0's ``A_DIN[46]`` at 1.036 ns against 0.595 ns) and 14 capacitance pins (``u_sw/place27603/X`` at 712.9 fF against 600 fF); ``eco-5``: 55 and 32.
+* antenna: 128 nets.
+* Passed: lock, design, size, bench, coverage, placement, corners, grid, macros, exceptions, constrained and sdc.
+* Own checks: ``make layout-checks`` passes (TM2.bR, utilization 59.27%, domains, antenna domains, and the clock tree at both corners once antenna diodes are left out of the fanout, as the sign-off's electrical check leaves them: the 6 diodes that the ECO put on the histogram macros' clock net, beside its 8 buffers, made the fanout 14 on ``eco-5`` and ``eco-6``); ``make test-clock-tree`` rejects its damaged input.
+
 What the next pass needs
 ------------------------
 
