@@ -332,9 +332,9 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - route-4.rst
    * - ``eco-6``
      - ECO stage on ``route-4`` in two sessions: port registers fed from the latency chain at the clock's mean, repairs on the placement's estimate with a 1.0 ns edge limit, diodes at the gate pins, non-default rules off the always-on root nets only, 20 detailed-route rounds
-     - -1.015 (the repair's own figure, placement estimate, flow constraints; an antenna diode's pin on ``scan_en``); -0.916 in mode ``func`` on the global router's estimate (``report_checks``)
-     - 
-     - +0.083 (the repair's own figure)
+     - -1.303 (sign-off, every check; the 11 nets of the new port trees without parasitics)
+     - -41.11
+     - -0.073
      - 
      - 1 in the router after 20 rounds (2 h 14 min), a Metal2 short in the always-on region; 128 antenna nets
      - 
