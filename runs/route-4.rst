@@ -239,7 +239,9 @@ Sign-off of eco-6 (the ECO variant, every check)
 What the next pass needs
 ------------------------
 
-From these figures, class by class:
+From ``eco-6``, before the items below: the ECO again with the new nets named apart (commit ebba936) and the edits' routes for new nets (commit 920b8c3), so that the netlist checks, the own checks and the port trees' wires are judged; the non-default rule off the root nets of the switched region's clock gates as well; the setup path into H5's ``A_DIN`` through three hold delay cells of the earlier stages (-1.303 ns, against a pass on ``route-4``'s base layout) traced; and the antenna class, which 272 diodes at the gate pins did not bring down, taken up where the routes are made.
+
+From the figures before ``eco-6``, class by class:
 
 * **Port skew.** The port registers must be balanced against the clock's mean latency over all its registers (``mean_clock_arrival``, which the constraints already use for the port budgets), not against their own mean, which lies 0.25 to 0.33 ns later. The clocks check cannot judge the tree's database (``-D stage=4_cts -D variant=base --only clocks`` stops: extraction found no routed net), so the flow has to compute the figure itself. At the typical and fast corners the port skew passed on ``route-4``'s base layout (0.444 and 0.245 ns on the sample clock), so the slow corner decides. A trial of the tree step's rounds against that mean, with a move taken back when it left its register further away, run on ``cts-10``'s database (after its repair) in a session of its own, moved 82 registers above their leaf buffers and brought neither clock's port registers nearer: the fabric clock's stayed at a mean of 3.31 ns against the clock's 2.91 ns, and their latest grew from 3.63 to 3.82 ns, since each move saves one level at most and adds load to an upper net. The port registers sit a level or two deeper than the average register, so they need a short tree of their own from their branch's root, as the macros have, with delay cells to bring each to the clock's mean latency. The trial was not committed.
 * **Clock nets' non-default rules.** Taking them off all 728 clock nets cleared routing, LVS and the deck but slowed the clock nets (the sign-off's means rose by 0.2 ns) and widened the port skew. Only the few root nets that the detailed router reports in violations (three in ``route-4``) need the rule taken off.
