@@ -233,7 +233,8 @@ Sign-off of eco-6 (the ECO variant, every check)
 * clocks: the port skew passes in every mode and corner, but the 11 nets of the new trees had no parasitics, so the figure leaves their wires out and does not close the item; one clock pin at 164.4 ps at the typical corner (``u_aon/u_merge.h_offset[12]``, ``eco-5``: 175.3 ps).
 * electrical: 40 slew pins at the slow corner (``u_sw/_46494_/C`` at 2.967 ns, L0's ``A_DIN[46]`` at 1.036 ns against 0.595 ns) and 14 capacitance pins (``u_sw/place27603/X`` at 712.9 fF against 600 fF); ``eco-5``: 55 and 32.
 * antenna: 128 nets.
-* Passed: lock, design, size, bench, coverage, placement, corners, grid, macros, exceptions, constrained and sdc.
+* routing: 1 Metal2 short between VSS and ``u_aon/_4365_`` (the output net of the clock gate ``u_aon/_8950_``) at (2,305.4, 589.7) um, the router's last violation; lvs: the same short; drc: the deck's main rules find no marker (the check failed only on ``eco-5``'s pending row, now removed). The command ended with SIGNOFF FAIL: 14 checks passed, 9 failed (gatesim, equiv, rtl, structure, crossings, power, ir and parasitics on the netlist's names, drc on its stale pending row) and 7 were open. The layout picture is runs/eco-6.png (``make image STAGE=6_final VARIANT=eco``).
+* Passed: lock, design, size, bench, coverage, mutants, placement, corners, grid, macros, exceptions, constrained, sdc and goals.
 * Own checks: ``make layout-checks`` passes (TM2.bR, utilization 59.27%, domains, antenna domains, and the clock tree at both corners once antenna diodes are left out of the fanout, as the sign-off's electrical check leaves them: the 6 diodes that the ECO put on the histogram macros' clock net, beside its 8 buffers, made the fanout 14 on ``eco-5`` and ``eco-6``); ``make test-clock-tree`` rejects its damaged input.
 
 What the next pass needs
