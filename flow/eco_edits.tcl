@@ -213,6 +213,99 @@ proc ::mds_new_buffer {master name x y} {
   return $inst
 }
 
+# the macros' clocks. The tree step sets each macro's clock 0.5 ns before the mean of its read registers on
+# the placement's estimate, but on the extracted wires of route-4's base layout the histogram macros' clock
+# pins arrive 1.1 to 1.2 ns before the bank registers that launch their write data (H5: 3.605 against
+# 4.731 ns at the slow corner), and the write data into H5's A_DIN missed setup by 0.52 ns there (1.30 ns on
+# eco-6) while the read data out of the macros kept 1.07 ns or more. Each macro whose inputs miss setup gets
+# buffers ahead of the driver of its clock pin, by half the difference between its outputs' and inputs'
+# worst setup slack, so that both sides keep the same margin; the fast corner's hold slack at its inputs
+# bounds the delay (a buffer there takes about 0.55 of its slow-corner delay), so that 0.15 ns of it stays.
+# An sg13g2_buf_1 driving the next one takes about 0.11 ns at the slow corner (the tree's delaybuf chains)
+proc ::mds_pin_slack {pin kind} {
+  set slack [get_property $pin $kind]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return ""
+  }
+  return $slack
+}
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_iterm [$inst findITerm A_CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+  set s_in ""
+  set h_in ""
+  set s_out ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set name [get_property $pin lib_pin_name]
+    set direction [get_property $pin direction]
+    if {[string match A_BIST_* $name] || $name in {A_CLK A_DLY} || [llength [get_nets -quiet -of_objects $pin]] == 0} continue
+    if {$direction eq "input"} {
+      foreach {kind var} {slack_max s_in slack_min h_in} {
+        set value [::mds_pin_slack $pin $kind]
+        if {$value ne "" && ([set $var] eq "" || $value < [set $var])} {
+          set $var $value
+        }
+      }
+    } elseif {$direction eq "output"} {
+      set value [::mds_pin_slack $pin slack_max]
+      if {$value ne "" && ($s_out eq "" || $value < $s_out)} {
+        set s_out $value
+      }
+    }
+  }
+  if {$s_in eq "" || $s_out eq "" || $h_in eq ""} {
+    puts "eco edits: macro [$inst getName] has no timed inputs or outputs"
+    continue
+  }
+  set delay [expr {min(($s_out - $s_in) / 2.0, ($h_in - 0.15) / 0.55, 1.2)}]
+  set count [expr {$s_in < 0 && $delay > 0 ? int($delay / 0.11) : 0}]
+  puts [format "eco edits: macro %s, setup slack %.3f ns at its inputs and %.3f ns at its outputs, hold slack %.3f ns at its inputs: %d buffers on its clock" \
+    [$inst getName] $s_in $s_out $h_in $count]
+  if {$dry || $count == 0} continue
+  # ahead of the buffer that drives the clock pin alone (antenna diodes aside), so that the pin's edge
+  # stays as it is; at the pin itself where that buffer drives more
+  set clock_net [$clock_iterm getNet]
+  set driver [$clock_net getFirstOutput]
+  set sinks 0
+  foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr sinks
+    }
+  }
+  set target $clock_iterm
+  if {$driver ne "NULL" && $sinks == 1 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set target [[$driver getInst] findITerm A]
+    lassign [::mds_location [$target getInst]] x y
+    set last sg13g2_buf_1
+  } else {
+    # at the macro's pin (on its edge; the detailed placement moves the cells off the macro), where the last
+    # cell drives the pin as the tree's own macro buffers do (on the first run of this edit H2's pin was
+    # left behind an sg13g2_buf_1 placed at the macro's centre, with an edge of 1.9 ns)
+    lassign [$target getAvgXY] found px py
+    set x [expr {$px / double($dbu)}]
+    set y [expr {$py / double($dbu) - 6}]
+    set last sg13g2_buf_8
+  }
+  # a chain of new cells and nets in the database (insert_buffer stopped the session here on its first
+  # call, with the incremental route open)
+  set upstream [$target getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    incr macro_buffers
+    set master [expr {$i == $count - 1 ? $last : "sg13g2_buf_1"}]
+    set buffer [::mds_new_buffer $master eco_macro_delay_$macro_buffers $x [expr {$y + 4}]]
+    set net [odb::dbNet_create $block eco_macro_delay_net_$macro_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $net
+    set upstream $net
+  }
+  $target disconnect
+  $target connect $upstream
+}
+puts "eco edits: $macro_buffers buffers on the macros' clocks"
+
 # the short trees: a feed buffer beside the tap, a root buffer among the leaves, a leaf buffer per cluster.
 # Every cell is an sg13g2_buf_8 but the feed (sg13g2_buf_2), so that the tap's chain slows little
 set trees {}
