@@ -194,7 +194,7 @@ The clock tree is built per clock of ``sg13g2_buf_8`` (``CTS_ARGS``) with cluste
 * Every cluster of up to eight registers that the tree builder left on a gate's output, on an inner net beside the buffers, or on a net of registers alone that spreads over more than 200 um gets an ``sg13g2_buf_4``; the clusters are at most 80 um across. The clock slew limit of 150 ps at the typical corner was missed on such nets: 356 ps in ``route-0`` at a gate's output, and in ``route-2`` 193 pins up to 516 ps, on 53 register-only nets of 253 to 677 um (almost all the region buffer's) and on one cluster net of 1,157 um. Where the cluster buffers and the tree's own loads would give a net more than eight loads (three nets at 16 in ``route-1``), they are grouped again behind buffers of their own. ``route-3`` put 279 buffers on 119 nets (``route-2``: 41 on 35).
 * The ``test_mode`` net, which the flow's constraints hold constant, gets a buffer tree (see Constraints).
 * Port registers, those one or more gates behind a read-channel, bus or scan port, are balanced to within 0.12 ns of their clock's mean arrival, in up to six rounds. An early one gets a buffer or a delay cell ahead of its clock pin, and a late one moves to the net above its leaf buffer, at most eight loads on that net. Sign-off allows 0.5 ns with macros (1.5 ns in shift mode, where the scan ports' registers spread over 1.54 ns in ``route-1``), but it compares early-derated arrivals with the late-derated mean, which costs 5% of the latency on each side, and routing moved one register 0.15 ns further than placement estimated.
-* Each histogram macro's clock is delayed by a chain of ``sg13g2_buf_2`` ahead of its own clock buffer until it arrives 0.5 ns before the mean arrival of the 64 registers that its ``A_DOUT`` pins reach directly or through one cell (the bank's read registers). On ``route-2``, clocked by the short tree alone, the macros were 1.5 ns before the bank registers on the routed layout, and the write data, computed from those registers through the increment's adder in one cycle, missed setup by 1.43 ns at H0's ``A_DIN``, while the read path into the same registers kept 1.58 ns. The 0.5 ns are left for the hold of the short paths into ``A_DIN``: at 0.2 ns (``cts-8``) hold repair put 593 more delay cells into the pin channel of H0 to H3, and the first global route overflowed in 2,273 router cells (runs/route-3.rst). Most of those cells sat on the paths from the snapshot registers, whose datapath branch arrives about 1.1 ns before the bank branch; from ``route-4`` those paths have no hold check (below), and the 0.5 ns serve the bank registers' own paths into ``A_DIN``: with the chain of ``sg13g2_buf_2``, which is slower in proportion at the fast corner, the macros and the bank registers arrive together there (2.08 and 2.06 ns on ``cts-9``), and those paths keep 0.10 ns of hold without delay cells.
+* Each histogram macro's clock is delayed by a chain of ``sg13g2_buf_2`` ahead of its own clock buffer until it arrives 0.5 ns before the mean arrival of the 64 registers that its ``A_DOUT`` pins reach directly or through one cell (the bank's read registers). On ``route-2``, clocked by the short tree alone, the macros were 1.5 ns before the bank registers on the routed layout, and the write data, computed from those registers through the increment's adder in one cycle, missed setup by 1.43 ns at H0's ``A_DIN``, while the read path into the same registers kept 1.58 ns. The 0.5 ns are left for the hold of the short paths into ``A_DIN``: at 0.2 ns (``cts-8``) hold repair put 593 more delay cells into the pin channel of H0 to H3, and the first global route overflowed in 2,273 router cells (runs/route-3.rst). Most of those cells sat on the paths from the snapshot registers, whose datapath branch arrives about 1.1 ns before the bank branch; from ``route-4`` those paths have no hold check (below), and the 0.5 ns serve the bank registers' own paths into ``A_DIN``: with the chain of ``sg13g2_buf_2``, which is slower in proportion at the fast corner, the macros and the bank registers arrive together there (2.08 and 2.06 ns on ``cts-9``), and those paths keep 0.10 ns of hold without delay cells. On the routed wires the chain does not hold its aim: the tree step measures on the placement's estimate, which puts the macros' long clock net later than its extracted wires do, and on ``route-4``'s base layout the histogram macros' clock pins arrive 1.1 to 1.2 ns before the bank registers at the slow corner (H5: 3.605 against 4.731 ns), so that the write data into H5's ``A_DIN`` misses setup by 0.52 ns while the read data keep 1.07 ns or more. The ECO's edits therefore measure each macro on the extracted wires and put ``sg13g2_buf_1`` cells (about 0.11 ns each at the slow corner) ahead of the buffer that drives its clock pin, by half the difference between the worst setup slack of its outputs and of its inputs, so that both sides keep the same margin; the fast corner's hold slack at the macro's inputs bounds the delay, with 0.15 ns of it kept, and binds first on ``route-4``: H2 gets two cells and H4 and H5 one each, with 0.21 to 0.39 ns of hold at the histogram macros' inputs.
 * The snapshot registers of the histogram unit change only when a wedge closes, and no histogram macro writes at that edge, since strobes come at least 32 cycles apart and a flush writes its row 4 cycles after the close (7 behind a histogram read). ``constraints/mds_exceptions.sdc`` therefore takes no hold check from the snapshot to the macros' ``A_DIN``, the constraints' one false path inside a clock. An assertion beside the bank sequencer checks the condition in every bench run on the RTL, and ``make test-snapshot-hold`` shows it failing with closes 4 cycles apart. The file is read by the sign-off modes and by ``flow/cts.tcl`` after the flow's SDC, since the floorplan's scan replacement destroys the synthesized flops that it names. On ``cts-9``'s database 851 of the 1,600 delay cells in the two pin channels lay on these paths (runs/route-4.rst).
 * ``clock_tree_built`` is set and the SDC is read again, so that the port budgets refer to the mean arrival of the built tree. Setup and hold are then repaired at the slow and fast corners, hold with a margin of 0.1 ns, and the cells are legalized.
 
@@ -274,7 +274,7 @@ The kit's antenna diode cell has a diode to its own supply rail as well as one t
 Routing
 -------
 
-Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) works on the routed database in two sessions of its own, with the global router's layer capacities of the flow. The first (``edits``) extracts the routed wires and brings the port registers to their clock's mean latency (``flow/eco_edits.tcl``, below); the second (``repair``) repairs slew, capacitance, setup and hold on the placement's estimate of every net, which the resizer keeps current for each net that it adds or changes (with the global router's estimate it legalized its new buffers while it updated the parasitics, outside the switched group, and the hold repair stopped on 330 of them, DPL-0036), holds every net to a 1.0 ns edge during the repair (the ECO's own limit, not a sign-off constraint), places diodes last, takes the non-default rule off the root nets of the always-on region's clock branches (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against those nets), removes every signal wire, and writes the result as its variant's global route. A repair in the session of the edits stopped with EST-0104, since the estimator marks every net that a database edit touches after its first estimate and a repair refuses to start while such marks stand. The flow's own detailed route stage then routes the result in a new process, with 20 rounds (``flow/eco.mk``), followed by filler, finish and GDS.
+Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) works on the routed database in two sessions of its own, with the global router's layer capacities of the flow. Both read the routed wires as the sign-off reads them: the stage's own extraction, with the capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast corner (max and min RC, the scale of the sign-off's parasitics files), and the placement's estimate with the same scale for every net that it adds or changes. With that scale the ECO's extraction of ``route-4``'s base layout gives setup -2.528 ns, the sign-off's own figure; at one capacitance for both corners (to ``eco-6``) the repair met a hold margin that the sign-off then missed by 0.073 ns. The first session (``edits``) extracts the routed wires, delays the clock of each macro whose inputs miss setup (below), brings the port registers to their clock's mean latency (``flow/eco_edits.tcl``, below) and places the antenna diodes of the routed wires (``flow/eco_antennas.tcl``), so that the repairs time the nets with the diodes' load: placed after the repairs (``eco-6``), the diodes added 4 to 9 fF to nets of the histogram increment's adder and the write data into H5's ``A_DIN[62]`` reached the sign-off 0.73 ns later than on the base layout. The second session (``repair``) repairs slew, capacitance, setup and hold on the extracted wires of every net that the edits left alone and on the placement's estimate of the others, which the resizer keeps current for each net that it adds or changes. On the placement's estimate alone (``eco-6``) the write data into H5's ``A_DIN[62]`` read +0.357 ns where the extracted wires give -0.159 ns, since the estimate puts the macros' long clock net later than its wires do; with the global router's estimate the resizer legalized its new buffers while it updated the parasitics, outside the switched group, and the hold repair stopped on 330 of them (DPL-0036). An antenna diode's pin is no timing endpoint in either session (``set_false_path -to`` the diodes' pins): a diode has no arc and no function, and under the flow's unclocked ``set_max_delay`` from ``scan_en``, which no sign-off mode times, a diode on that net was the worst endpoint of ``eco-6``'s setup repair, which stopped after 42 moves. The repair holds every net to a 1.0 ns edge (the ECO's own limit, not a sign-off constraint), takes the non-default rule off the root net of every clock branch (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against such nets of the always-on region, and on ``eco-6``, where only those had lost the rule, the router's hot spots lay around the root nets of the switched region's gates), removes every signal wire, and writes the result as its variant's global route. A repair in the session of the edits stopped with EST-0104, since the estimator marks every net that a database edit touches after its first estimate and a repair refuses to start while such marks stand. The flow's own detailed route stage then routes the result in a new process, with 20 rounds (``flow/eco.mk``), followed by filler, finish and GDS.
 
 The port registers, as the sign-off counts them (the registers on timed paths from every input but the clocks, ``test_mode`` and ``scan_en``, and to every output: 47 of the sample clock and 137 of the fabric clock in mode ``func``), are measured in the ECO against their clock's mean latency over all of its registers on the extracted wires. On ``route-4``'s layout the late ones were ungated registers below the end of the tree builder's latency chain and the registers of two clock gates of the bus slave. Each clock's late ungated port registers get a short tree of their own: a feed buffer (``sg13g2_buf_2``) beside a tap of the latency chain, a root and a leaf ``sg13g2_buf_8`` for each cluster of up to eight registers. A clock gate whose port registers are late on average gets a feed buffer of its own from an earlier tap, which moves its whole branch. The tap is chosen so that its extracted arrival plus the new tree's delay, measured on the global router's estimate after legalization, meets the clock's mean, and chosen again once in a second round. The incremental route holds no route for a new net until it ends, so it ends and starts again before each estimate; without that the new trees measured with no wire (0.35 against 0.67 ns on the sample clock's tree in ``eco-6``). An early port register gets a delay cell ahead of its clock pin. The target is the mean itself, with 0.25 ns allowed before a register is moved, since the sign-off allows 0.5 ns and measures on its own extraction, whose means lay 0.03 to 0.09 ns before the ECO's on ``route-4``. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 
