@@ -195,15 +195,30 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T17
      - The detailed route left its last violations between clock root nets with the tree's double-spacing rule and signal nets (``route-4``: all 10, 2 LVS shorts and 1 deck marker)
      - serious
-     - Open. Taking the rule off all 728 clock nets in the ECO stage cleared routing, LVS and the deck on ``eco-4`` but slowed the clock nets (the clock's mean latency rose by 0.2 ns) and widened the port skew to 1.1 ns. From ``eco-6`` the ECO takes it off only the root nets of the always-on region's clock branches, where ``route-4``'s violations lay, and its detailed route takes 20 rounds
-     - Sign-off ``routing``, ``lvs``, ``drc`` and ``clocks`` checks on ``route-4``, ``eco-4`` and ``eco-5``
+     - Closed on the ECO variant. Taking the rule off all 728 clock nets in the ECO stage cleared routing, LVS and the deck on ``eco-4`` but slowed the clock nets (the clock's mean latency rose by 0.2 ns) and widened the port skew to 1.1 ns. ``eco-6`` took it off the always-on region's root nets only, and its router's hot spots then lay around the switched region's root nets; from ``eco-7`` the ECO takes it off the root net of every clock branch (252 nets) and keeps it below them: the router ended with 0 violations after 16 rounds, routing, LVS and the deck pass, and the port skew passes in every mode and corner
+     - Sign-off ``routing``, ``lvs``, ``drc`` and ``clocks`` checks on ``route-4``, ``eco-4``, ``eco-5`` and ``eco-7``
    * - T18
      - The tree step balances the port registers against their own mean, while the sign-off measures them against the clock's mean latency over all registers, 0.25 to 0.33 ns earlier (``route-4``: port skew 0.822 ns)
      - serious
-     - Open. Moves up the tree do not reach that mean (a trial on ``cts-10`` moved 82 registers and brought neither clock's port registers nearer). From ``eco-6`` the ECO stage measures the port registers as the sign-off counts them against the clock's mean latency, and feeds the late ungated ones through a short tree of their own, and late clock gates through a feed of their own, from the tap of the tree builder's latency chain that meets the mean; with the route of the new nets ended before each estimate (commit 920b8c3) a trial on ``route-4``'s layout put them at -0.226 to +0.199 ns (sample) and -0.109 to +0.339 ns (fabric) of the mean on the global router's estimate. The tree step (``flow/cts.tcl``) still balances against the port registers' own mean
+     - Closed on the ECO variant, open in the tree step. Moves up the tree do not reach that mean (a trial on ``cts-10`` moved 82 registers and brought neither clock's port registers nearer). From ``eco-6`` the ECO stage measures the port registers as the sign-off counts them against the clock's mean latency, and feeds the late ungated ones through a short tree of their own, and late clock gates through a feed of their own, from the tap of the tree builder's latency chain that meets the mean; with the route of the new nets ended before each estimate (commit 920b8c3) a trial on ``route-4``'s layout put them at -0.226 to +0.199 ns (sample) and -0.109 to +0.339 ns (fabric) of the mean on the global router's estimate. The tree step (``flow/cts.tcl``) still balances against the port registers' own mean On ``eco-7``, with every net of the new trees annotated, the sign-off's port skew is at most 0.339 ns on the fabric clock and 0.214 ns on the sample clock (slow corner, ``func``) and passes in every mode and corner.
      - Sign-off ``clocks`` check
    * - T19
      - Antenna diodes placed before the detailed route often do not count: 43 of the 75 nets over the ratio on ``eco-4`` carry one to three diodes
      - serious
-     - Open. A macro pin's diode sat at the macro's corner, up to 784 um from the pin, and was joined through Metal5 (L0's ``A_ADDR[8]`` on ``eco-5``); from ``eco-6`` each diode goes to the gate pin, a macro pin's just outside the macro's nearest edge. A round of diodes after the detailed route, with a second detailed route, left 5,606 router violations after three rounds on ``route-4``'s layout and is not used
+     - Open. A macro pin's diode sat at the macro's corner, up to 784 um from the pin, and was joined through Metal5 (L0's ``A_ADDR[8]`` on ``eco-5``); from ``eco-6`` each diode goes to the gate pin, a macro pin's just outside the macro's nearest edge. A round of diodes after the detailed route, with a second detailed route, left 5,606 router violations after three rounds on ``route-4``'s layout and is not used From ``eco-7`` the ECO's diodes go in before its repairs, on the routed wires of the layout before the ECO, and the detailed route after the repairs left 117 nets (``eco-6``: 128); a round on ``eco-7``'s own routed wires is the attempt that follows (runs/route-4.rst).
      - Sign-off ``antenna`` check
+   * - T20
+     - The sign-off's slow and fast corners read the extracted capacitance 12% higher and 12% lower (max and min RC over the kit's nominal rules), while the flow and the ECO read one extraction at both corners; the ECO's repair met a hold margin of 0.08 ns that the sign-off then missed by 0.073 ns (``eco-6``)
+     - serious
+     - From ``eco-7`` the ECO scales its extraction and its estimate per corner as the sign-off does; its extraction of ``route-4``'s base layout then gives the sign-off's setup figure, -2.528 ns. The flow's tree and global route stages still read one capacitance (open, runs/route-4.rst)
+     - ``eco-7``'s edits session against the sign-off of ``route-4``'s base variant
+   * - T21
+     - The ECO's repair ran on the placement's estimate of every net, which put the histogram macros' clock net later than its routed wires (H5's ``A_DIN[62]``: +0.357 ns on the estimate, -0.159 ns on the extracted wires, -1.303 ns at the sign-off of ``eco-6``), and it stopped after 42 moves on an antenna diode's pin under the flow's unclocked bound on ``scan_en``
+     - serious
+     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages (open, ``mds:slack``)
+     - Sign-off ``slack`` check on ``eco-6`` and ``eco-7``
+   * - T22
+     - The tree step sets each histogram macro's clock 0.5 ns before its read registers on the placement's estimate, but on the routed wires the macros arrive 1.1 to 1.2 ns before the bank registers (``route-4`` base: H5 at 3.605 against 4.731 ns), so the write data into ``A_DIN`` misses setup (-0.52 ns) while the read data keep 1.07 ns
+     - serious
+     - From ``eco-7`` the ECO's edits delay each macro's clock by half the difference between its outputs' and inputs' setup slack on the extracted wires, bounded by its inputs' hold slack at the fast corner, which binds first (H2 two buffers, H4 and H5 one each). Open while the hold delay cells of the earlier stages stay on the write-data paths (``mds:slack``)
+     - Sign-off ``slack`` check on ``eco-7``; ``eco-7``'s edits log

@@ -339,3 +339,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 1 in the router after 20 rounds (2 h 14 min), a Metal2 short in the always-on region; 128 antenna nets
      - 
      - route-4.rst
+   * - ``eco-7``
+     - ECO stage on ``route-4`` with the extraction scaled per corner as the sign-off scales it, repairs on the extracted wires, diodes before the repairs, no timing endpoint at a diode, non-default rules off every clock root net, macro clocks delayed by their slack
+     - -0.954 (sign-off, every check)
+     - -19.22
+     - -0.043
+     - 
+     - 0 in the router after 16 rounds (2 h 6 min); routing, LVS and the deck pass; 117 antenna nets
+     - 1,257,599 (the sign-off's cell area)
+     - route-4.rst

@@ -1,5 +1,5 @@
 Fifth full pass (route-4): the snapshot's hold exception and a full global route after the diodes
-===============================================================================================
+=================================================================================================
 
 Run ``route-4`` takes the gated netlist from synthesis through the floorplan and placement of ``route-2`` and ``route-3`` (unchanged scripts) with the clock tree step of ``route-3`` and three changes that follow from route-3's figures. The RTL gains one assertion and no logic. Synthesis removes the assertion's formal cell, but the netlist is not the same as route-3's: the sign-off command counts 55,595 synthesized cells (route-3: 55,544), and synthesis's own net and cell names are numbered anew, so placement was run again.
 
@@ -237,10 +237,52 @@ Sign-off of eco-6 (the ECO variant, every check)
 * Passed: lock, design, size, bench, coverage, mutants, placement, corners, grid, macros, exceptions, constrained, sdc and goals.
 * Own checks: ``make layout-checks`` passes (TM2.bR, utilization 59.27%, domains, antenna domains, and the clock tree at both corners once antenna diodes are left out of the fanout, as the sign-off's electrical check leaves them: the 6 diodes that the ECO put on the histogram macros' clock net, beside its 8 buffers, made the fanout 14 on ``eco-5`` and ``eco-6``); ``make test-clock-tree`` rejects its damaged input.
 
+Fourth ECO (eco-7)
+------------------
+
+What ``eco-6``'s sign-off showed, traced on its databases and on ``route-4``'s base layout (``openroad`` sessions with the sign-off's own database, parasitics and constraints, and trials of the ECO's repair session on ``eco-6``'s edited database):
+
+* **The sign-off's corners scale the capacitance.** Its parasitics files for the slow and fast corners carry ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF`` over one extraction (its corners check notes that the kit's rules are nominal only, with max and min RC as the capacitance times 1.12 and 0.88). The ECO extracted once and read the same wires at both corners, so its slow corner was 12% light and its fast corner 12% heavy: its repair met a hold margin of 0.08 ns where the sign-off found -0.073 ns. With the scale, the ECO's extraction of ``route-4``'s base layout gives setup -2.528 ns, the sign-off's figure for that layout.
+* **The repair's estimate.** ``eco-6``'s repair ran on the placement's estimate of every net. On ``eco-6``'s edited database that estimate gave +0.357 ns at H5's ``A_DIN[62]``, the extracted wires -0.159 ns (before the diodes and the new route) and the sign-off -1.303 ns: the estimate puts the macros' long clock net (``macro_clock_buffer_12``, 443 to 451 fF over the histogram banks) later than its wires do. Reading the extraction after the estimate (the resizer then keeps the estimate only for the nets that it adds or changes) gave setup -1.708 ns at the bounded crossing into ``access_read_data[45]`` and -1.662 ns at ``u_sw/u_mbist.mismatch[2]``, paths that the estimate had not shown, and ``repair_design`` then ran without an estimator error.
+* **The repair stopped early.** ``repair_timing`` stopped after 42 moves with 722 endpoints left; its worst endpoint was ``grt_antenna_177/A``, an antenna diode on the ``scan_en`` net, under the flow's unclocked ``set_max_delay`` from ``scan_en`` (constraints/mds_flow.sdc), where a diode pin gets no capture latency while the registers on the same net do. No sign-off mode times ``scan_en``.
+* **The diodes after the repair.** The 272 diodes that ``eco-6`` put in after its repairs added 4 to 9 fF to nets of the histogram increment's adder (``u_sw/_48357_`` 16.3 to 25.0 fF, ``_48376_`` 19 to 27 fF), and the write data into H5's ``A_DIN[62]`` arrived 0.73 ns later than on the base layout (13.97 against 13.23 ns).
+* **The macros' clocks.** On the base layout the histogram macros' clock pins arrive 1.1 to 1.2 ns before the bank registers that launch their write data (H5: 3.605 against 4.731 ns), where the tree step aimed at 0.5 ns on its estimate; the write data into H5 missed setup there by 0.52 ns while the read data kept 1.07 ns or more. The path into ``A_DIN[62]`` carries three hold delay cells of the tree and global route stages (``hold35403`` after the bank register, ``hold33875`` after the carry chain and ``hold33876`` at the pin, 2.4 ns at the slow corner), although its hold slack at the fast corner is 0.55 ns on the base layout.
+
+Changes (commit dedde89): the ECO reads its extraction per corner with the sign-off's scale and sets the estimate's layer capacitance the same way; the repair session reads the extraction after the placement's estimate; the diodes go in at the end of the edits session, so that the repairs time their load; a diode's pin is no timing endpoint in either session (``set_false_path -to``); the non-default rule comes off the root net of every clock branch (252 nets), not only the always-on region's; and the edits delay the clock of each macro whose inputs miss setup by half the difference of its outputs' and inputs' worst setup slack, bounded by its inputs' hold slack at the fast corner (``flow/eco_edits.tcl``). A first edits session stopped in ``insert_buffer`` on the first macro, with no message in the log, and the chain is now made of new cells and nets in the database; on the second, H2's chain went to the macro's pin behind an ``sg13g2_buf_1`` placed at the macro's centre (an edge of 1.9 ns on the global router's estimate), so a chain at a pin now starts at the pin's position and ends in an ``sg13g2_buf_8``. Both sessions were stopped and the stage run again.
+
+The run (``eco-7``), on ``route-4``'s base databases, with the ECO stage of commit dedde89 run step by step in this checkout (the recipe of ``make eco``: the two sessions, the flow's detailed route with 20 rounds, filler, finish and GDS):
+
+* Edits (24 min): the macros' slacks on the extracted wires, inputs against outputs, were H2 -0.086 against 1.353 ns, H4 -0.169 against 1.306 ns and H5 -0.523 against 1.416 ns, with 0.21 to 0.39 ns of hold at the histogram macros' inputs; the hold bound gave H2 two cells and H4 and H5 one each (H5's at the macro's pin, since the tree's buffer there drives one more pin than ``A_CLK``). The port trees as in ``eco-6``: a tree of four leaves for 23 fabric registers from ``delaybuf_59_fabric_clk``, one leaf for 7 sample registers from ``delaybuf_145_sample_clk``, feeds for ``u_aon/_8956_`` and ``_8954_`` from ``delaybuf_87_fabric_clk``; on the global router's estimate the port registers then lay from -0.019 to +0.407 ns (fabric) and -0.206 to +0.177 ns (sample) of their means. The checker found 145 nets over the antenna ratio on the routed wires, and 148 diodes went in (4 gate pins left by the domain rule).
+* Repair (11 min): on the scaled extraction setup -2.528 ns and hold -0.906 ns; ``repair_design`` found 1,177 slew, 16 fanout and 33 capacitance violations (1,177 buffers, 780 cells sized); ``repair_timing`` took setup from -0.438 ns on 90 endpoints (the worst H5's ``A_DIN[62]``) to +0.103 ns in 130 moves (29 cells sized up, 11 buffers); the hold repair from -0.906 ns on 285 endpoints to +0.080 ns with 25 delay cells, and setup then read -0.289 ns. 1,339 cells added, 13,276 nets changed.
+* Detailed route (2 h 6 min, ten threads): 44,403, 20,124, 19,347, 1,648, 535, 209, 151, 147, 136, 112, 32, 32, 14, 14, 8, 8 and 0 violations after rounds 0 to 16 (``eco-6``: 45,637 to 1 after 20 rounds). After round 5 the 209 violations (147 shorts, 62 Metal spacing) lay in the always-on region at (2,400, 900) um (105) and (2,200, 500) um (81), on signal nets of the register file and the merge unit, and 3 in the switched region; ``eco-6``'s hot spots around the switched region's clock roots were gone.
+* The checker found 117 nets over the antenna ratio after the route (``eco-6``: 128).
+
+Sign-off of eco-7 (the ECO variant, every check)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mds.toml -j 10 --out build/signoff/route4_eco7``, with ``signoff/pending`` still holding ``eco-6``'s rows, ended with SIGNOFF FAIL: 15 checks passed; gatesim, equiv, rtl, structure, crossings, routing, power, ir, lvs and parasitics failed only because their pending rows named nothing that failed (the rows are removed since); open:
+
+* slack: setup -0.954 ns on 87 endpoints at the slow corner in modes ``func``, ``sw_off`` and ``mbist`` (``eco-6``: -1.303 ns on 152), still ``bank_read_data[368]`` to H5's ``A_DIN[62]``: the bank register at 4.822 ns, the three hold delay cells (``hold33663``, ``hold33875``, ``hold33876``, 2.29 ns), the carry chain of 24 single-drive gates on nets of 12 to 28 fF, and the macro's clock at 3.696 ns behind the new ``eco_macro_delay_4`` (0.095 ns); hold -0.043 ns at the fast corner on 4 endpoints and -0.023 ns at the slow corner on 1 (``u_sw/u_region.region_entry[11]`` to ``u_sw/u_rbuf.region_store[4141]``; ``eco-6``: -0.073 ns on 47); no removal miss;
+* electrical: 41 slew pins at the slow corner, the worst at the list macros' ``A_DIN`` (L1's ``A_DIN[26]`` at 0.971 ns against the macro's 0.595 ns), and 11 capacitance pins (L1's ``A_DOUT[14]`` at 90.95 fF against 64 fF); ``eco-6``: 40 and 14;
+* clocks: one clock pin at 170.65 ps at the typical corner (``u_aon/u_merge.h_offset[12]``, as in every run of this pass); the port skew passes in every mode and corner with every net annotated, at most 0.339 ns on the fabric clock and 0.214 ns on the sample clock in ``func`` at the slow corner;
+* antenna: 117 nets (worst ``access_write_data[1]`` at ``place28572/A``, ratio 274.70 on Metal4);
+* record (no passing run yet).
+
+Passed besides: lock, design, size, bench, coverage, mutants, placement, grid, macros, corners, exceptions, constrained, sdc, goals and drc (the deck's main rules: no marker); routing (the router left none), LVS and parasitics (every loaded net annotated) passed their items, and the netlist checks (rtl, structure, crossings, equiv, gatesim, power, ir) judged the final netlist, which now reads. The figures: 70,211 placed cells, 59.46% utilization, 5.37 m of wire, router violations 0, IR drop 0.232%.
+
+The project's own checks on the same database (``STAGE=6_final VARIANT=eco``) all pass: ``make layout-checks`` (TM2.bR, utilization 59.42%, domains, antenna domains, clock tree at both corners), ``make scan-shift`` (10 chains, 9,773 scan flops), ``make idle-power`` (13.95%: 3.56 of 26.35 mW with the macros), ``make four-state`` (45 outputs and 1,638 always-on state elements known with the rail off and through power-up) and ``make ir-maps`` (0.21% on VDD, 0.49% on VDD_SW and 0.45% on VSS at 1.25 times full-rate power; during BIST 0.462%, 0.458% and 2.154%).
+
 What the next pass needs
 ------------------------
 
-From ``eco-6``, before the items below: the ECO again with the new nets named apart (commit ebba936) and the edits' routes for new nets (commit 920b8c3), so that the netlist checks, the own checks and the port trees' wires are judged; the non-default rule off the root nets of the switched region's clock gates as well; the setup path into H5's ``A_DIN`` through three hold delay cells of the earlier stages (-1.303 ns, against a pass on ``route-4``'s base layout) traced; and the antenna class, which 272 diodes at the gate pins did not bring down, taken up where the routes are made.
+From ``eco-7``, class by class:
+
+* **Setup into the histogram macros.** The ECO's own view and the sign-off's now start from the same figure, but they part over the ECO's full detailed route: the repair left H5's ``A_DIN[62]`` at +0.103 ns after its setup repair and the whole design at -0.289 ns after its hold repair, and the sign-off found -0.954 ns, with the adder's nets rerouted (12 to 28 fF). The path carries 2.29 ns of hold delay cells from the tree and global route stages, placed while the tree step's estimate put the histogram macros' clocks at 4.43 to 4.54 ns, where the routed wires of the base layout put H5's at 3.61 ns; two of them sit after the carry chain, where every path into the pin shares them. The next ECO should take out, on the extracted wires, each delay cell whose paths keep their hold without it, or move its delay before the point where the short and long paths meet, before it delays the macros' clocks further, and its repair should keep a margin for the reroute (or keep the wires of the nets that it does not touch).
+* **Hold.** Four endpoints of the region buffer at -0.043 ns at the fast corner after the reroute, against the repair's +0.080 ns: the same margin question.
+* **Electrical.** 41 slew pins, most at the list macros' ``A_DIN`` in the always-on region beside the congested router cells (0.971 ns against 0.595 ns), and 11 ``A_DOUT`` nets of the list macros over 64 fF: the repair met them on its own wires (33 capacitance violations found and repaired), and the reroute around the congestion at (2,400, 900) um lengthened them.
+* **Antennas.** 117 nets after diodes on the pre-ECO wires; a round of diodes on the ECO's own routed wires, with the router again (``flow/eco_route_antennas.tcl``), was tried on ``eco-7``'s routed database (below).
+* **Clock pin.** ``u_aon/u_merge.h_offset[12]`` at 170.65 ps has been the one clock pin over the limit in every run of this pass.
+* **The flow's own stages.** The tree and global route stages still time one capacitance for both corners and the placement's estimate of the macros' clock nets; with the sign-off's scale there, their repairs would see what the ECO now sees.
 
 From the figures before ``eco-6``, class by class:
 
