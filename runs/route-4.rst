@@ -277,7 +277,7 @@ What the next pass needs
 
 From ``eco-7``, class by class:
 
-* **Setup into the histogram macros.** The ECO's own view and the sign-off's now start from the same figure, but they part over the ECO's full detailed route: the repair left H5's ``A_DIN[62]`` at +0.103 ns after its setup repair and the whole design at -0.289 ns after its hold repair, and the sign-off found -0.954 ns, with the adder's nets rerouted (12 to 28 fF). The path carries 2.29 ns of hold delay cells from the tree and global route stages, placed while the tree step's estimate put the histogram macros' clocks at 4.43 to 4.54 ns, where the routed wires of the base layout put H5's at 3.61 ns; two of them sit after the carry chain, where every path into the pin shares them. The next ECO should take out, on the extracted wires, each delay cell whose paths keep their hold without it, or move its delay before the point where the short and long paths meet, before it delays the macros' clocks further, and its repair should keep a margin for the reroute (or keep the wires of the nets that it does not touch).
+* **Setup into the histogram macros.** The ECO's own view and the sign-off's now start from the same figure, but they part over the ECO's full detailed route: the repair left H5's ``A_DIN[62]`` at +0.103 ns after its setup repair and the whole design at -0.289 ns after its hold repair, and the sign-off found -0.954 ns, with the adder's nets rerouted (12 to 28 fF). The path carries 2.29 ns of hold delay cells from the tree and global route stages, placed while the tree step's estimate put the histogram macros' clocks at 4.43 to 4.54 ns, where the routed wires of the base layout put H5's at 3.61 ns; two of them sit after the carry chain, where every path into the pin shares them. On ``eco-7``'s sign-off parasitics (an ``openroad`` session with its database, its slow and fast parasitics and the ``func`` constraints) only these three delay cells lie on the 200 worst failing setup paths, with a hold slack through them at the fast corner of 0.451, 0.990 and 0.571 ns and a delay there of 0.293, 0.277 and 0.253 ns: without ``hold33875`` and ``hold33876`` (0.755 and 0.744 ns at the slow corner) the path would gain 1.50 ns of setup, and every path through them would keep at least 0.318 ns of hold (every path through ``hold33875`` also runs through ``hold33876``). The next ECO should take out, on the extracted wires, each delay cell whose paths keep their hold without it, or move its delay before the point where the short and long paths meet, before it delays the macros' clocks further, and its repair should keep a margin for the reroute (or keep the wires of the nets that it does not touch).
 * **Hold.** Four endpoints of the region buffer at -0.043 ns at the fast corner after the reroute, against the repair's +0.080 ns: the same margin question.
 * **Electrical.** 41 slew pins, most at the list macros' ``A_DIN`` in the always-on region beside the congested router cells (0.971 ns against 0.595 ns), and 11 ``A_DOUT`` nets of the list macros over 64 fF: the repair met them on its own wires (33 capacitance violations found and repaired), and the reroute around the congestion at (2,400, 900) um lengthened them.
 * **Antennas.** 117 nets after diodes on the pre-ECO wires; a round of diodes on the ECO's own routed wires, with the router again (``flow/eco_route_antennas.tcl``), was tried on ``eco-7``'s routed database (below).
