@@ -270,6 +270,10 @@ Sign-off of eco-7 (the ECO variant, every check)
 
 Passed besides: lock, design, size, bench, coverage, mutants, placement, grid, macros, corners, exceptions, constrained, sdc, goals and drc (the deck's main rules: no marker); routing (the router left none), LVS and parasitics (every loaded net annotated) passed their items, and the netlist checks (rtl, structure, crossings, equiv, gatesim, power, ir) judged the final netlist, which now reads. The figures: 70,211 placed cells, 59.46% utilization, 5.37 m of wire, router violations 0, IR drop 0.232%.
 
+A second run of the command on the same layout with ``eco-7``'s pending rows (``build/signoff/route4_eco7b``, eight jobs) ended with SIGNOFF OPEN: 25 checks passed, and open are antenna, slack, clocks, electrical and record, each with its row in ``signoff/pending``.
+
+The hand-off views, built by ``make handoff`` from ``eco-7``'s final database (``HANDOFF=build/handoff_eco7``, 14 minutes at three threads beside the sign-off), all built and passed their checks: the GDS without fill shapes (no fill on any layer), the abstract read back with 146 pins matching the routed block's names, layers and boxes, obstructions on Metal1 to TopMetal1; the SPEF per corner (the slow and fast files at 1.120 and 0.880 of typical); the stand-alone SDC of the four modes at each corner, with the port budgets written as numbers at the sign-off's mean arrivals (sample clock 4.417, 2.728 and 1.791 ns, fabric clock 2.841, 1.744 and 1.124 ns at the slow, typical and fast corners); the Liberty models, each within 0.020 ns of the block's own timing on 13 port checks at its corner; the UPF (58,350 switched cells, 149 clamps from ``clamp_enable``); and the pin order (143 pins on their layer, edge and position).
+
 The project's own checks on the same database (``STAGE=6_final VARIANT=eco``) all pass: ``make layout-checks`` (TM2.bR, utilization 59.42%, domains, antenna domains, clock tree at both corners), ``make scan-shift`` (10 chains, 9,773 scan flops), ``make idle-power`` (13.95%: 3.56 of 26.35 mW with the macros), ``make four-state`` (45 outputs and 1,638 always-on state elements known with the rail off and through power-up) and ``make ir-maps`` (0.21% on VDD, 0.49% on VDD_SW and 0.45% on VSS at 1.25 times full-rate power; during BIST 0.462%, 0.458% and 2.154%).
 
 What the next pass needs
