@@ -272,7 +272,7 @@ Passed besides: lock, design, size, bench, coverage, mutants, placement, grid, m
 
 A second run of the command on the same layout with ``eco-7``'s pending rows (``build/signoff/route4_eco7b``, eight jobs) ended with SIGNOFF OPEN: 25 checks passed, and open are antenna, slack, clocks, electrical and record, each with its row in ``signoff/pending``.
 
-The hand-off views, built by ``make handoff`` from ``eco-7``'s final database (``HANDOFF=build/handoff_eco7``, 14 minutes at three threads beside the sign-off), all built and passed their checks: the GDS without fill shapes (no fill on any layer), the abstract read back with 146 pins matching the routed block's names, layers and boxes, obstructions on Metal1 to TopMetal1; the SPEF per corner (the slow and fast files at 1.120 and 0.880 of typical); the stand-alone SDC of the four modes at each corner, with the port budgets written as numbers at the sign-off's mean arrivals (sample clock 4.417, 2.728 and 1.791 ns, fabric clock 2.841, 1.744 and 1.124 ns at the slow, typical and fast corners); the Liberty models, each within 0.020 ns of the block's own timing on 13 port checks at its corner; the UPF (58,350 switched cells, 149 clamps from ``clamp_enable``); and the pin order (143 pins on their layer, edge and position).
+The hand-off views, built by ``make handoff`` from ``eco-7``'s final database (``HANDOFF=build/handoff_eco7``, 14 minutes at three threads beside the sign-off), all built and passed their checks: the GDS without fill shapes (no fill on any layer), the abstract read back with 146 pins matching the routed block's names, layers and boxes, obstructions on Metal1 to TopMetal1; the SPEF per corner (the slow and fast files at 1.120 and 0.880 of typical); the stand-alone SDC of the four modes at each corner, with the port budgets written as numbers at the sign-off's mean arrivals (sample clock 4.417, 2.728 and 1.791 ns, fabric clock 2.841, 1.744 and 1.124 ns at the slow, typical and fast corners); the Liberty models, each within 0.020 ns of the block's own timing on 13 port checks at its corner; the UPF (58,350 switched cells, 149 clamps from ``clamp_enable``); and the pin order (143 pins on their layer, edge and position). ``make test-handoff`` on the same views then saw each view's check reject its damaged input (an abstract without ``irq``, the mode's own SDC that counts from the sign-off's procedures, the fast model against the slow block, a switched flop on VDD, ``rc_data[3]`` moved 7.56 um north).
 
 The project's own checks on the same database (``STAGE=6_final VARIANT=eco``) all pass: ``make layout-checks`` (TM2.bR, utilization 59.42%, domains, antenna domains, clock tree at both corners), ``make scan-shift`` (10 chains, 9,773 scan flops), ``make idle-power`` (13.95%: 3.56 of 26.35 mW with the macros), ``make four-state`` (45 outputs and 1,638 always-on state elements known with the rail off and through power-up) and ``make ir-maps`` (0.21% on VDD, 0.49% on VDD_SW and 0.45% on VSS at 1.25 times full-rate power; during BIST 0.462%, 0.458% and 2.154%).
 
