@@ -77,7 +77,11 @@ eco: finish
 	  $(ECO_ENV) MDS_ECO_PART=repair $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco.log flow/eco.tcl > /dev/null && \
 	  mkdir -p $(WORK)/objects/ihp-sg13g2/mds/eco && cp $(OBJECTS)/floorplan_geometry.tcl $(WORK)/objects/ihp-sg13g2/mds/eco/ && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
-	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && \
+	  $(ECO_ROUTE_SETTINGS) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb REPORTS_DIR=$(ECO_REPORTS) \
+	    OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
+	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_antenna_round.log flow/eco_antenna_round.tcl > /dev/null && \
+	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write eco; \
 	fi
 

@@ -205,8 +205,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T19
      - Antenna diodes placed before the detailed route often do not count: 43 of the 75 nets over the ratio on ``eco-4`` carry one to three diodes
      - serious
-     - Open. A macro pin's diode sat at the macro's corner, up to 784 um from the pin, and was joined through Metal5 (L0's ``A_ADDR[8]`` on ``eco-5``); from ``eco-6`` each diode goes to the gate pin, a macro pin's just outside the macro's nearest edge. A round of diodes after the detailed route, with a second detailed route, left 5,606 router violations after three rounds on ``route-4``'s layout and is not used From ``eco-7`` the ECO's diodes go in before its repairs, on the routed wires of the layout before the ECO, and the detailed route after the repairs left 117 nets (``eco-6``: 128); a round on ``eco-7``'s own routed wires is the attempt that follows (runs/route-4.rst).
-     - Sign-off ``antenna`` check
+     - Open. A macro pin's diode sat at the macro's corner, up to 784 um from the pin, and was joined through Metal5 (L0's ``A_ADDR[8]`` on ``eco-5``); from ``eco-6`` each diode goes to the gate pin, a macro pin's just outside the macro's nearest edge. A round of diodes after the detailed route, with a second detailed route, left 5,606 router violations after three rounds on ``route-4``'s layout and is not used From ``eco-7`` the ECO's diodes go in before its repairs, on the routed wires of the layout before the ECO, and the detailed route after the repairs left 117 nets (``eco-6``: 128); a round of diodes on the ECO's own routed wires, with an incremental global route so that the changed nets get guides, took ``eco-7``'s 117 nets to 9 with the router at 0 violations, and ``make eco`` runs it from ``eco-8`` (runs/route-4.rst). The 5 nets that the domain rule leaves without a diode stay open.
+     - Sign-off ``antenna`` check; the trial's checker report on ``eco-7``
    * - T20
      - The sign-off's slow and fast corners read the extracted capacitance 12% higher and 12% lower (max and min RC over the kit's nominal rules), while the flow and the ECO read one extraction at both corners; the ECO's repair met a hold margin of 0.08 ns that the sign-off then missed by 0.073 ns (``eco-6``)
      - serious

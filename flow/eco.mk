@@ -8,3 +8,8 @@
 # detailed_route call on the routed result, tried instead on route-4's base layout after a round of antenna
 # diodes, began again from a full first round and found 8,153 violations there (runs/route-4.rst, eco-6)
 ECO_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=20
+
+# the round of antenna diodes on the ECO's own detailed route (flow/eco_antenna_round.tcl) runs at five
+# threads, as its trial on eco-7's routed database did (117 nets over the ratio to 9, the router at 0
+# violations after 14 rounds, 46 minutes); the router's result depends on its thread count
+ANTENNA_ROUND_CORES := 5

@@ -39,7 +39,7 @@ case $stage in
     sections="finishing" ;;
   eco)
     files="flow/eco.tcl constraints/mds_exceptions.sdc flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl
-           flow/eco.mk"
+           flow/eco.mk flow/eco_antenna_round.tcl flow/eco_route_antennas.tcl"
     sections="finishing" ;;
   *)
     echo "stage_key: unknown stage $stage" >&2
