@@ -348,3 +348,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after 16 rounds (2 h 6 min); routing, LVS and the deck pass; 117 antenna nets
      - 1,257,599 (the sign-off's cell area)
      - route-4.rst
+   * - ``eco-8``
+     - ``eco-7`` with the ECO's round of antenna diodes on its own detailed route (an incremental global route around the diodes, the router again)
+     - -0.944 (sign-off, every check)
+     - -18.87
+     - -0.045
+     - 
+     - 0 in the router after 14 more rounds (46 min at five threads); routing, LVS and the deck pass; 9 antenna nets
+     - 1,258,274 (the sign-off's cell area)
+     - route-4.rst
