@@ -60,27 +60,40 @@ route: grt
 finish: route
 	$(call stage,finish,6_final.odb,do-finish do-gds)
 
-# repair of what routing left, on the routed database, then the flow's detailed route stage, filler, metal
-# fill and GDS as the variant eco
+# repair of what routing left, on the routed database, then the flow's detailed route stage, a round of
+# antenna diodes and the closing round on the variant's own routed wires, filler, metal fill and GDS as the
+# variant eco
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/mds/eco
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/mds/eco
 include flow/eco.mk
 ECO_ENV := MDS_ECO_INPUT=$(RESULTS)/5_route.odb MDS_ECO_EDITED=$(ECO_RESULTS)/5_0_edits.odb MDS_ECO_OUTPUT=$(ECO_RESULTS)/5_1_grt.odb \
            MDS_ECO_SDC=$(ECO_RESULTS)/5_1_grt.sdc MDS_ECO_REPORTS=$(ECO_REPORTS) MDS_ECO_EDITS=flow/eco_edits.tcl \
            OBJECTS_DIR=$(OBJECTS) MDS_SDC=constraints/mds_flow.sdc MDS_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME)
+ANTENNA_ENV := $(ECO_ROUTE_SETTINGS) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb REPORTS_DIR=$(ECO_REPORTS) \
+               OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco
+CLOSE_ENV := $(ECO_ROUTE_SETTINGS) $(CLOSE_SETTINGS) $(ECO_ENV) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb REPORTS_DIR=$(ECO_REPORTS) \
+             OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco
+# the closing round $(1): its extraction in a process of its own, then the round
+close_round = $(CLOSE_ENV) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=extract $(OPENROAD) \
+	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_close$(1)_extract.log flow/eco_close.tcl > /dev/null && \
+	  $(CLOSE_ENV) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=round openroad -no_init -no_splash -threads $(CLOSE_ROUND_CORES) -exit \
+	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_close$(1)_round.log flow/eco_close.tcl > /dev/null
 eco: finish
 	@if [ -f $(ECO_RESULTS)/6_final.gds ] && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh check eco; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; \
 	else \
 	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/mds/eco && \
+	  $(ECO_ENV) MDS_ECO_PART=extract $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco_extract.log flow/eco.tcl > /dev/null && \
 	  $(ECO_ENV) MDS_ECO_PART=edits $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco_edits.log flow/eco.tcl > /dev/null && \
 	  $(ECO_ENV) MDS_ECO_PART=repair $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco.log flow/eco.tcl > /dev/null && \
 	  mkdir -p $(WORK)/objects/ihp-sg13g2/mds/eco && cp $(OBJECTS)/floorplan_geometry.tcl $(WORK)/objects/ihp-sg13g2/mds/eco/ && \
 	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
 	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && \
-	  $(ECO_ROUTE_SETTINGS) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb REPORTS_DIR=$(ECO_REPORTS) \
-	    OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
+	  $(ANTENNA_ENV) MDS_ANTENNA_ROUND=1 openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
 	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_antenna_round.log flow/eco_antenna_round.tcl > /dev/null && \
+	  $(call close_round,1) && \
+	  $(ANTENNA_ENV) MDS_ANTENNA_ROUND=2 openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
+	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_antenna_round2.log flow/eco_antenna_round.tcl > /dev/null && \
 	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write eco; \
 	fi

@@ -13,3 +13,11 @@ ECO_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=20
 # threads, as its trial on eco-7's routed database did (117 nets over the ratio to 9, the router at 0
 # violations after 14 rounds, 46 minutes); the router's result depends on its thread count
 ANTENNA_ROUND_CORES := 5
+
+# the closing round on the ECO's routed database (flow/eco_close.tcl), after the round of antenna diodes, at ten
+# threads: a clock pin over 0.20 ns at the slow corner gets its own buffer (eco-8's 0.241 ns there read 170 ps
+# at the typical corner, where the limit is 150 ps; the other pins of the same net, 0.19 ns at the slow corner,
+# read 0.11 ns at the typical one), and a hold delay cell on a failing setup path goes when its hold slack
+# exceeds 2.5 times its earliest delay plus 0.1 ns
+CLOSE_ROUND_CORES := 10
+CLOSE_SETTINGS := MDS_CLOSE_CLOCK_SLEW=0.20 MDS_CLOSE_HOLD_KEEP=2.5 MDS_CLOSE_BUFFERING=0

@@ -1,130 +1,43 @@
-# The ECO stage in two sessions (MDS_ECO_PART): 'edits' extracts the routed layout's wires, makes the clock
-# edits of flow/eco_edits.tcl against them, puts the antenna diodes in (flow/eco_antennas.tcl) and writes the
+# The ECO stage in three sessions (MDS_ECO_PART): 'extract' extracts the routed layout's wires (in a process
+# of its own, see ::mds_extract in flow/eco_session.tcl); 'edits' reads them, makes the clock edits of
+# flow/eco_edits.tcl against them, puts the antenna diodes in (flow/eco_antennas.tcl) and writes the
 # edited database; 'repair' reads that database and repairs slew, capacitance, setup and hold on the
 # extracted wires, with the placement's estimate for each net that the edits or the repairs change. The
 # estimator marks every net that a database edit touches after its first estimate, and a repair then refuses
 # to start while such marks stand (EST-0104, on the first run of these edits), so the repairs begin in a
 # session of their own
-source flow/setup.tcl
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set part $::env(MDS_ECO_PART)
-
-set views $::env(MDS_VIEWS)
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $views/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $views/${sram}_fast_1p32V_m55C.lib
-read_db [expr {$part eq "edits" ? $::env(MDS_ECO_INPUT) : $::env(MDS_ECO_EDITED)}]
+set ::mds_session_db [expr {$part eq "repair" ? $::env(MDS_ECO_EDITED) : $::env(MDS_ECO_INPUT)}]
+source flow/eco_session.tcl
 set block [ord::get_db_block]
-source $platform/setRC.tcl
-# the sign-off times its slow corner with the extracted capacitance 12% higher and its fast corner 12% lower
-# (max and min RC: the C_UNIT of its parasitics files, 1.12 and 0.88 pF). The ECO reads its own extraction
-# and estimates the same way; at one capacitance for both corners (to eco-6) the repair saw the slow corner's
-# wires 12% light and the fast corner's 12% heavy, and the sign-off found setup and hold misses that the
-# repair had reported met (hold -0.073 ns at the fast corner against the repair's margin of 0.08 ns)
-set ::mds_cap_scale [dict create slow 1.12 fast 0.88]
-set rc_in [open $platform/setRC.tcl]
-set rc_lines [split [read $rc_in] \n]
-close $rc_in
-foreach line $rc_lines {
-  if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)(.*)$} $line -> command head cap tail]} continue
-  dict for {corner scale} $::mds_cap_scale {
-    $command -corner $corner {*}$head -capacitance [expr {$cap * $scale}] {*}$tail
-  }
-}
-# the platform's cells that the flow does not use
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-set ::clock_tree_built 1
-read_sdc $::env(MDS_SDC)
-read_sdc constraints/mds_exceptions.sdc
-set_propagated_clock [all_clocks]
-# an antenna diode has no timing arc and no function, so no path ends at its pin. Under the flow's unclocked
-# set_max_delay from scan_en (constraints/mds_flow.sdc; every sign-off mode holds scan_en by case analysis)
-# the diode grt_antenna_177 on the scan_en net was the worst endpoint of eco-6's setup repair, at -1.27 ns
-# without the capture clock's latency that the registers on the same net get, and the repair stopped after
-# 42 moves with 722 endpoints left
-proc ::mds_diode_pins {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-      lappend names [$inst getName]/A
-    }
-  }
-  return [get_pins -quiet $names]
-}
-set diode_pins [::mds_diode_pins]
-if {[llength $diode_pins] > 0} {
-  set_false_path -to $diode_pins
-}
-puts "eco: [llength $diode_pins] antenna diode pins are no timing endpoints"
-
-# wires from the routed layout; the kit's extraction rules have one corner, so both corners read the same
-# parasitics and the repair keeps margins
-proc ::mds_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $::env(MDS_ECO_REPORTS)/$name.spef
-  ::mds_corner_spefs $name
-  ::mds_read_spefs $name
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-# a copy of the extraction for each corner, with the capacitance unit scaled as the sign-off scales it
-proc ::mds_corner_spefs {name} {
-  set in [open $::env(MDS_ECO_REPORTS)/$name.spef]
-  set text [read $in]
-  close $in
-  dict for {corner scale} $::mds_cap_scale {
-    set scaled $text
-    if {[regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled] != 1} {
-      utl::error FLW 930 "$name.spef has no capacitance unit of 1 pF to scale"
-    }
-    set out [open $::env(MDS_ECO_REPORTS)/${name}_$corner.spef w]
-    puts -nonewline $out $scaled
-    close $out
-  }
-}
-proc ::mds_read_spefs {name} {
-  foreach corner [dict keys $::mds_cap_scale] {
-    read_spef -corner $corner $::env(MDS_ECO_REPORTS)/${name}_$corner.spef
-  }
+if {$part eq "extract"} {
+  ::mds_extract eco_before
+  exit
 }
 if {$part eq "edits"} {
-  ::mds_extract eco_before
+  ::mds_read_spefs eco_before
+  ::mds_report_limits
 }
 
-# pins of every net before the change
-proc ::mds_net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
+# the nets' pins on the routed layout: the edits write them down, and the repairs compare with them, so that
+# a net that either session changes counts as changed
+set pins_file $::env(MDS_ECO_REPORTS)/eco_net_pins_before.txt
+if {$part eq "edits"} {
+  set before [::mds_net_pins]
+  set out [open $pins_file w]
+  puts -nonewline $out $before
+  close $out
+} else {
+  set in [open $pins_file]
+  set before [read $in]
+  close $in
 }
-set before [::mds_net_pins]
 set old_cells [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] 1
 }
 
-# the global router's layers and capacities of the flow's global route stage (flow/global_route.tcl), which
-# a session of its own does not inherit from the database
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source flow/grt_layers.tcl
 
 # the edits measure against the extracted wires, and the new nets of their clock trees on the global
 # router's estimate. The repairs then work on the placement's estimate of every net, which the resizer keeps
@@ -213,25 +126,23 @@ puts "eco: $ndr_nets root nets of the clock branches without their non-default r
 check_antennas -report_file $::env(MDS_ECO_REPORTS)/eco_antennas_final_grt.log
 
 # nets whose pins changed or moved, for the record
-set after [::mds_net_pins]
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  incr changed
-}
+set changed_nets [::mds_changed_nets $before]
+set changed [llength $changed_nets]
 # every signal wire is routed again from the global route's guides. Kept wires did not serve: in trials on
 # route-1's database the detailed router read some of them back with diagonal steps at off-track macro and
 # port pins and stopped (DRT-1010), and with the nets at those pins routed again as well it reported 674,092
 # violations in its first round, against the kept wires
+# With MDS_ECO_KEEP_WIRES set to 1 (a trial on route-4's base layout, runs/route-4.rst), only the nets whose
+# pins changed or moved lose their wires, as the ECO's closing round (flow/eco_close.tcl) and its round of
+# antenna diodes do on the variant's own routed wires
+set keep_wires [expr {[info exists ::env(MDS_ECO_KEEP_WIRES)] && $::env(MDS_ECO_KEEP_WIRES) eq "1"}]
 set rerouted 0
-foreach net [$block getNets] {
+foreach net [expr {$keep_wires ? $changed_nets : [$block getNets]}] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "eco: $changed nets changed, all $rerouted routed nets to route again"
+puts "eco: $changed nets changed, $rerouted routed nets to route again"
 
 # the detailed route is the flow's own route stage, in a process of its own, on this database written as the
 # global route's result of the variant. On route-2 a detailed_route called here, in the session of the

@@ -7,52 +7,8 @@
 # fence, whose group the diode does not belong to (DPL-0036 on 33 of 39 diodes on route-1's database)
 set block [ord::get_db_block]
 set fence [lindex [[$block findRegion sw_region] getBoundaries] 0]
-set group [$block findGroup sw_domain]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
-proc ::mds_inside_fence {inst fence} {
-  return [expr {[[$inst getBBox] xMin] < [$fence xMax]}]
-}
-
-# the side of a net's drivers: sw when every driver sits inside the fence, aon when none does, mixed else
-proc ::mds_driver_side {net fence} {
-  set inside 0
-  set outside [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    if {[::mds_inside_fence [$iterm getInst] $fence]} {
-      incr inside
-    } else {
-      incr outside
-    }
-  }
-  if {$inside > 0 && $outside == 0} {
-    return sw
-  }
-  if {$inside == 0 && $outside > 0} {
-    return aon
-  }
-  return mixed
-}
-
-# the gate pins over the ratio, from the checker's report
-proc ::mds_antenna_pins {report} {
-  set found [dict create]
-  set in [open $report]
-  set net ""
-  set pin ""
-  while {[gets $in line] >= 0} {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      set net $name
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
-      dict set found "$net $pin" [list $net $pin]
-    }
-  }
-  close $in
-  return [dict values $found]
-}
+source flow/antenna_rule.tcl
 
 # the caller names the checker's report and the diodes' prefix: the global route stage (grt_antenna) or the ECO
 # stage (eco_antenna)
@@ -76,37 +32,15 @@ foreach entry [::mds_antenna_pins $report] {
   }
   set side [expr {[::mds_inside_fence $inst $fence] ? "sw" : "aon"}]
   set drivers [::mds_driver_side $net $fence]
-  # a diode on VDD beside an always-on gate may also sit on a net that the switched side drives, since such
-  # a net never rises above VDD and the diode cannot conduct; the converse would feed VDD_SW from the net
-  if {$drivers ne $side && !($side eq "aon" && $drivers eq "sw")} {
+  if {![::mds_diode_allowed $side $drivers]} {
     lappend skipped "$pin_name on $net_name (gate $side, drivers $drivers)"
     continue
   }
-  set diode [odb::dbInst_create $block $diode_master ${::mds_antenna_prefix}_[incr diodes]]
-  [$diode findITerm A] connect $net
-  # at the gate pin itself, so that the router joins the diode to the gate's own lowest wires; a macro pin's
-  # diode goes just outside the macro's nearest edge. At the gate cell's origin (to eco-5), a macro's diodes
-  # sat at a corner of the macro, up to its length of 784 um from the pin, and the router joined them through Metal5, so
-  # that they did not count for the gate's lower layers (L0's A_ADDR[8] at a ratio of 394.87 on Metal4)
   set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
   if {$gate eq "NULL"} {
     utl::error FLW 921 "antenna report names pin $pin_name, which the database does not hold"
   }
-  lassign [$gate getAvgXY] found x y
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin - [[$diode getMaster] getWidth]}] $y] \
-                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
-                    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin - [[$diode getMaster] getHeight]}]] \
-                    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
-  }
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  if {$side eq "sw"} {
-    $group addInst $diode
-  }
+  ::mds_put_diode $net $gate ${::mds_antenna_prefix}_[incr diodes] $side
 }
 puts "$::mds_antenna_prefix: $violations nets over the ratio, $diodes diodes inserted, [llength $skipped] gate pins left for the domain rule"
 foreach entry $skipped {

@@ -9,19 +9,14 @@
 # so that the diodes find free sites beside their gates, and put back before the router runs
 set block [ord::get_db_block]
 remove_fillers
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source flow/grt_layers.tcl
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-set ::mds_antenna_report $::env(REPORTS_DIR)/drt_antennas_before_diodes.log
-set ::mds_antenna_prefix drt_antenna
+set ::mds_antenna_report $::env(REPORTS_DIR)/drt_antennas_before_diodes${::mds_round_suffix}.log
+set ::mds_antenna_prefix drt${::mds_round_suffix}_antenna
 source flow/eco_antennas.tcl
 unset ::mds_antenna_report ::mds_antenna_prefix
 detailed_placement

@@ -29,7 +29,7 @@ case $stage in
     files="flow/pre_cts.tcl flow/cts.tcl constraints/mds_exceptions.sdc"
     sections="clock" ;;
   grt)
-    files="flow/fastroute.tcl flow/global_route.tcl flow/route_antennas.tcl flow/eco_antennas.tcl"
+    files="flow/fastroute.tcl flow/global_route.tcl flow/grt_layers.tcl flow/route_antennas.tcl flow/eco_antennas.tcl flow/antenna_rule.tcl"
     sections="routing" ;;
   route)
     files="flow/route_fill.tcl"
@@ -38,7 +38,7 @@ case $stage in
     files="flow/finish_*.tcl"
     sections="finishing" ;;
   eco)
-    files="flow/eco.tcl constraints/mds_exceptions.sdc flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl
+    files="flow/eco.tcl flow/eco_session.tcl flow/grt_layers.tcl flow/eco_close.tcl flow/antenna_rule.tcl constraints/mds_exceptions.sdc flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl
            flow/eco.mk flow/eco_antenna_round.tcl flow/eco_route_antennas.tcl"
     sections="finishing" ;;
   *)

@@ -1,0 +1,392 @@
+# The ECO variant's closing round on its own routed database (Makefile, target eco, after the round of antenna
+# diodes): the misses that the detailed route leaves are repaired on the extraction of the routed wires, and
+# only the nets whose pins change or move are routed again; every other wire stays as it is. It reads and
+# writes the variant's 5_2_route.odb (MDS_ECO_ROUTED). The edits before the repairs:
+# - delay cells of the hold repair that stand on a failing setup path and whose paths keep their hold margin
+#   without them are taken out (eco-8: two such cells of the tree stage on the write data of H5 cost 0.53 ns
+#   at the fast corner and 1.5 ns at the slow corner, on paths with 0.57 and 0.99 ns of hold slack);
+# - a clock pin whose edge at the slow corner is over MDS_CLOSE_CLOCK_SLEW gets a buffer of its own halfway
+#   from its driver (eco-8: u_aon/u_merge.h_offset[12], 120 um from its leaf buffer, 0.241 ns at the slow
+#   corner and 170 ps at the typical, where the sign-off's limit is 150 ps);
+# - a gate over the antenna ratio gets a buffer between it and the driver (see ::mds_split_antenna).
+# The repairs then run on the extraction of the routed wires for every net that the edits leave alone and on
+# the placement's estimate for the others, without setup violations from the hold repair. The placement moves
+# only new and resized cells; their nets get new guides from an incremental global route, lose their wires and
+# are routed again with the detailed route stage's arguments. The round ends with an extraction of the final
+# wires, their timing and the antenna check, for the record.
+# The round runs in two processes (MDS_CLOSE_PART): 'extract' extracts the routed wires and writes the
+# parasitics (see ::mds_extract in flow/eco_session.tcl), 'round' reads them and does the rest. MDS_CLOSE_ROUND
+# numbers the round: its cells, nets and reports are named close_ in the first and close2_ in a second, since
+# a name that a first round used cannot be given again (ODB-0440 on the first buffer of a second round tried
+# on eco-9's database). The ECO stage runs one round (runs/route-4.rst: a second one on eco-9 left the setup
+# misses as they were, since sizing alone does not reach them, and put one net over the antenna ratio)
+set ::mds_close [expr {$::env(MDS_CLOSE_ROUND) eq "1" ? "close" : "close$::env(MDS_CLOSE_ROUND)"}]
+set ::mds_session_db $::env(MDS_ECO_ROUTED)
+source flow/eco_session.tcl
+set block [ord::get_db_block]
+if {$::env(MDS_CLOSE_PART) eq "extract"} {
+  ::mds_extract ${::mds_close}_before
+  exit
+}
+set dbu [$block getDbUnitsPerMicron]
+set clock_slew_limit $::env(MDS_CLOSE_CLOCK_SLEW)
+set hold_keep $::env(MDS_CLOSE_HOLD_KEEP)
+::mds_read_spefs ${::mds_close}_before
+::mds_report_limits
+set before [::mds_net_pins]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+remove_fillers
+source flow/grt_layers.tcl
+global_route -start_incremental
+
+# a new buffer of the platform on net 'in', driving the pins 'loads' (dbITerms) on a new net, at x y (dbu)
+proc ::mds_close_buffer {name master_name in loads x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  [$inst findITerm A] connect $in
+  [$inst findITerm X] connect $out
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# --- clock pins over the edge limit ------------------------------------------------------------------------
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "INF" || $slew <= $clock_slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 940 "clock pin [get_full_name $pin] at [format %.3f $slew] ns has no driver to split from"
+  }
+  lassign [$iterm getAvgXY] found sx sy
+  lassign [$driver getAvgXY] found dx dy
+  set buffer [::mds_close_buffer ${::mds_close}_clock_[incr clock_buffers] sg13g2_buf_4 $net [list $iterm] \
+                [expr {($sx + $dx) / 2.0}] [expr {($sy + $dy) / 2.0}]]
+  # the tree's own rule stays on the part from the leaf buffer
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  puts [format "close: clock pin %s at %.3f ns gets %s" [get_full_name $pin] $slew [$buffer getName]]
+}
+
+# --- pins over their slew or capacitance limit ----------------------------------------------------------------
+# The repairs size and buffer by their own estimate of a net's wire, which the routed wire can exceed: on
+# eco-8 the list macros' write data came to their pins at up to 0.953 ns (limit 0.595 ns) over 550 um of wire
+# from buffers that the estimate found strong enough, and their read data drove up to 84 fF (limit 64 fF).
+# Each load pin over its slew limit on the extracted wires gets a buffer of its own beside it, and each
+# driver pin over its capacitance limit a buffer beside it for all its loads; beside a macro's pin means just
+# outside the macro's nearest edge
+source flow/antenna_rule.tcl
+set buf4 [[ord::get_db] findMaster sg13g2_buf_4]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set section ""
+set electrical 0
+foreach line [split $limits \n] {
+  if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+    set section $kind
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 944 "the limit report names $pin_name, which the timing graph does not hold"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$section eq "slew" && [$iterm isInputSignal]} {
+    set loads [list $iterm]
+  } elseif {$section eq "capacitance" && [$iterm isOutputSignal]} {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+  } else {
+    puts "close: $pin_name over its $section limit is left to the repair"
+    continue
+  }
+  lassign [::mds_beside_pin $iterm [$buf4 getWidth] [$buf4 getHeight]] x y
+  set buffer [::mds_close_buffer ${::mds_close}_limit_[incr electrical] sg13g2_buf_4 $net $loads $x $y]
+  puts "close: $pin_name over its $section limit gets [$buffer getName] for [llength $loads] pins"
+}
+puts "close: $electrical buffers for pins over their limits"
+
+# --- gates over the antenna ratio ----------------------------------------------------------------------------
+# The checker's gate pins on the routed wires get a diode by the domain rule (flow/antenna_rule.tcl) where the
+# net has none beside the gate yet. Two kinds need a cut instead, since the ratio is the gate's own wire
+# against its gate area and a buffer between the gate and its driver cuts the wire:
+# - gates of the switched region on nets that the always-on side or a port drives, where the domain rule
+#   allows no diode. Every switched gate of the net moves behind a switched buffer just inside the fence,
+#   where the straight line from the driver to the gate crosses it, fed from an always-on buffer just outside
+#   the fence, so that the wire into a switched gate is short or driven inside the switched domain; the
+#   always-on buffer's input gets a diode on the always-on side, and each switched gate that was over the
+#   ratio gets a diode, which its new driver now allows. A port's net gets the switched buffer beside the
+#   port. On eco-8 a switched buffer alone at the fence left its own input over the ratio, 265 um from its
+#   always-on driver (access_write_data[24]);
+# - gates with a diode beside them already, which the router joined only on a higher layer than the long
+#   wire (eco-8: net1594 at 403.63 on Metal2, its diode joined on Metal3): a buffer halfway from the driver
+#   to the gate, for that gate alone.
+set fence [lindex [[$block findRegion sw_region] getBoundaries] 0]
+set antenna_report $::env(MDS_ECO_REPORTS)/${::mds_close}_antennas_before.log
+set antenna_nets [check_antennas -report_file $antenna_report]
+set by_net [dict create]
+foreach entry [::mds_antenna_pins $antenna_report] {
+  lassign $entry net_name pin_name
+  dict lappend by_net $net_name $pin_name
+}
+proc ::mds_gate_of {pin_name} {
+  set block [ord::get_db_block]
+  set cut [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+  set gate [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]}]
+  if {$gate eq "NULL"} {
+    utl::error FLW 941 "antenna report names pin $pin_name, which the database does not hold"
+  }
+  return $gate
+}
+proc ::mds_diode_beside {net gate} {
+  lassign [$gate getAvgXY] found gx gy
+  set reach [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$iterm getAvgXY] found dx dy
+    if {abs($dx - $gx) + abs($dy - $gy) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+set gap [mds_dbu [expr {$::mds(boundary_gap) + 2.0}]]
+set split 0
+set diodes 0
+dict for {net_name pins} $by_net {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 942 "antenna report names net $net_name, which the database does not hold"
+  }
+  set drivers [::mds_driver_side $net $fence]
+  set ports [$net getBTerms]
+  set driver [$net getFirstOutput]
+  set cross {}
+  foreach pin_name $pins {
+    set gate [::mds_gate_of $pin_name]
+    set side [expr {[::mds_inside_fence [$gate getInst] $fence] ? "sw" : "aon"}]
+    if {![::mds_diode_allowed $side $drivers]} {
+      lappend cross $gate
+    } elseif {![::mds_diode_beside $net $gate]} {
+      ::mds_put_diode $net $gate ${::mds_close}_diode_[incr diodes] $side
+      puts "close: antenna pin $pin_name on $net_name gets a diode"
+    } elseif {$driver ne "NULL"} {
+      lassign [$gate getAvgXY] found gx gy
+      lassign [$driver getAvgXY] found dx dy
+      set buffer [::mds_close_buffer ${::mds_close}_antenna_[incr split] sg13g2_buf_2 $net [list $gate] \
+                    [expr {($gx + $dx) / 2.0}] [expr {($gy + $dy) / 2.0}]]
+      puts "close: antenna pin $pin_name on $net_name, with a diode beside it, behind [$buffer getName] halfway to its driver"
+    } else {
+      puts "close: antenna pin $pin_name on $net_name, with a diode beside it and a port as driver, is left"
+    }
+  }
+  if {[llength $cross] == 0} continue
+  # the switched gates of the net, behind a switched buffer at the boundary (or beside the port)
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [::mds_inside_fence [$iterm getInst] $fence]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [[lindex $cross 0] getAvgXY] found gx gy
+  if {[llength $ports] > 0} {
+    set box [lindex [[lindex [[lindex $ports 0] getBPins] 0] getBoxes] 0]
+    set sw [::mds_close_buffer ${::mds_close}_antenna_[incr split] sg13g2_buf_2 $net $loads \
+              [expr {max([$box xMin], [$fence xMin]) + 5 * $dbu}] [$box yMin]]
+    set kind "beside port [[lindex $ports 0] getName]"
+  } else {
+    lassign [$driver getAvgXY] found dx dy
+    set x_sw [expr {[$fence xMax] - 5 * $dbu}]
+    set x_aon [expr {[$fence xMax] + $gap}]
+    set y [expr {$gy + ($dy - $gy) * double($x_sw - $gx) / max(1, $dx - $gx)}]
+    # named into u_aon, so that the domain step keeps it on the always-on side: a new cell without a hierarchy
+    # name joins the switched domain when it drives only switched cells
+    set aon [::mds_close_buffer u_aon/${::mds_close}_antenna_[incr split] sg13g2_buf_2 $net {} $x_aon $y]
+    set sw [::mds_close_buffer ${::mds_close}_antenna_[incr split] sg13g2_buf_2 [[$aon findITerm X] getNet] $loads $x_sw $y]
+    ::mds_put_diode $net [$aon findITerm A] ${::mds_close}_diode_[incr diodes] aon
+    set kind "inside the fence, fed by [$aon getName] outside it"
+  }
+  set inner [[$sw findITerm X] getNet]
+  foreach gate $cross {
+    ::mds_put_diode $inner $gate ${::mds_close}_diode_[incr diodes] sw
+  }
+  puts [format "close: antenna pins %s on %s: %d switched gate pins behind %s %s" [join $pins ", "] $net_name \
+          [llength $loads] [$sw getName] $kind]
+}
+puts "close: $antenna_nets nets over the antenna ratio, $split buffers and $diodes diodes put in"
+# the new diodes are no timing endpoints either (flow/eco_session.tcl): on the second trial of eco-9's round
+# close_diode_9, beside the always-on buffer on access_write_data[24], was the setup repair's worst endpoint
+if {$diodes > 0} {
+  set_false_path -to [::mds_diode_pins]
+}
+
+# --- delay cells of the hold repair on failing setup paths ---------------------------------------------------
+# A delay cell is taken out when the setup slack through it is negative and the hold slack through it, the
+# least over both corners, exceeds MDS_CLOSE_HOLD_KEEP times its delay on the earliest path plus 0.1 ns: the
+# factor covers its delay at the slow corner, about twice that at the fast one. One cell at a time, worst
+# setup first, with the timing updated after each, since cells in series share their paths. This edit comes
+# after the database edits above, since it is the resizer's own edit
+proc ::mds_delay_cells {} {
+  return [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_dlygate*"]
+}
+# the cell's loads move to its input net and the cell goes, by database edits: the resizer's remove_buffers
+# merges the two nets, and the global router's incremental update then stopped on the routed database
+# (GRT-0703, no segment of the routing at the pin position)
+proc ::mds_bypass {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  if {[llength [$out getBTerms]] > 0} {
+    utl::error FLW 943 "delay cell [$inst getName] drives a port"
+  }
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  if {[$out getWire] ne "NULL"} {
+    odb::dbWire_destroy [$out getWire]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+set removed_delay 0
+while {1} {
+  set best ""
+  set best_setup 0.0
+  foreach cell [::mds_delay_cells] {
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    set in [get_pins -of_objects $cell -filter "direction == input"]
+    set setup [get_property $out slack_max]
+    if {$setup eq "INF" || $setup >= 0.0 || $setup >= $best_setup} continue
+    set hold [get_property $out slack_min]
+    set delay [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+    if {$hold eq "INF" || $hold < $hold_keep * $delay + 0.1} continue
+    set best $cell
+    set best_setup $setup
+    set best_line [format "%s %s: setup %.3f, hold %.3f, earliest delay %.3f ns" [get_full_name $cell] \
+                     [get_property $cell ref_name] $setup $hold $delay]
+  }
+  if {$best eq ""} break
+  puts "close: delay cell taken out, $best_line"
+  ::mds_bypass [sta::sta_to_db_inst $best]
+  incr removed_delay
+}
+puts "close: $removed_delay delay cells of the hold repair taken out"
+
+# --- repairs on the extracted wires ----------------------------------------------------------------------------
+# the nets whose pins the edits changed lose their extracted wires and take the placement's estimate
+set changed [dict create]
+foreach net [::mds_changed_nets $before] {
+  dict set changed [string map {\\ {}} [$net getName]] 1
+}
+proc ::mds_spef_without {name changed} {
+  foreach corner [dict keys $::mds_cap_scale] {
+    set in [open $::env(MDS_ECO_REPORTS)/${name}_$corner.spef]
+    set out [open $::env(MDS_ECO_REPORTS)/${name}_edited_$corner.spef w]
+    set keep 1
+    set names [dict create]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*([0-9]+)\s+(\S+)$} $line -> index net]} {
+        dict set names *$index [string map {\\ {}} $net]
+      } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> ref]} {
+        set net [expr {[dict exists $names $ref] ? [dict get $names $ref] : [string map {\\ {}} $ref]}]
+        set keep [expr {![dict exists $changed $net]}]
+      }
+      if {$keep} {
+        puts $out $line
+      }
+      if {[string match {\*END*} $line]} {
+        set keep 1
+      }
+    }
+    close $in
+    close $out
+  }
+}
+puts "close: [dict size $changed] nets changed by the edits take the placement's estimate"
+::mds_spef_without ${::mds_close}_before $changed
+estimate_parasitics -placement
+::mds_read_spefs ${::mds_close}_before_edited
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the setup repair removes no buffer, for the reason of ::mds_bypass, and inserts none: on the first trial
+# (eco-9's first closing round) it strung 47 sg13g2_buf_1 on the side path of an o21ai_1 that drives the
+# region buffer's drop counters and the bus read data, and the read data then missed setup by 1.96 ns on the
+# routed wires. It sizes cells only, with 0.15 ns of margin (0.05 ns left 0.074 ns of misses on the routed
+# wires of the changed nets); the hold repair keeps 0.06 ns (0.05 ns gave 0.049 ns on the routed wires)
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_buffer_removal -skip_buffering
+# With MDS_CLOSE_BUFFERING at 1 (a trial; flow/eco.mk keeps it at 0), a second setup repair may also split a
+# driver's loads behind one buffer (the move sequence sizeup and split, without the rebuffering move that
+# strung the chain): on eco-9 sizing alone left the region buffer's drop counters at -0.164 ns
+if {[info exists ::env(MDS_CLOSE_BUFFERING)] && $::env(MDS_CLOSE_BUFFERING) eq "1"} {
+  repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_buffer_removal -sequence "sizeup,split"
+}
+repair_timing -hold -hold_margin 0.06
+repair_design -slew_margin 10 -cap_margin 10
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]] || [regexp "^(u_aon/)?${::mds_close}_" [$inst getName]]} continue
+  $inst rename ${::mds_close}_[incr added]_[regsub {^.*[/.]} [$inst getName] {}]
+}
+puts "close: $added cells added by the repairs"
+source flow/domains.tcl
+
+# only new, resized and moved cells move in the legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $placed_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set rerouted 0
+foreach net [::mds_changed_nets $before] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "close: $rerouted nets routed again"
+global_route -end_incremental -allow_congestion
+source flow/route_fill.tcl
+set d $::env(REPORTS_DIR)
+detailed_route -output_drc $d/5_route_${::mds_close}_drc.rpt -output_maze $d/maze_${::mds_close}.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+write_db $::env(MDS_ECO_ROUTED)
+# the final wires' timing and antennas, for the record, after the database is written
+::mds_extract ${::mds_close}_after
+report_tns -digits 3
+check_antennas -report_file $d/${::mds_close}_antennas_after.log
