@@ -205,8 +205,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T19
      - Antenna diodes placed before the detailed route often do not count: 43 of the 75 nets over the ratio on ``eco-4`` carry one to three diodes
      - serious
-     - Open. A macro pin's diode sat at the macro's corner, up to 784 um from the pin, and was joined through Metal5 (L0's ``A_ADDR[8]`` on ``eco-5``); from ``eco-6`` each diode goes to the gate pin, a macro pin's just outside the macro's nearest edge. A round of diodes after the detailed route, with a second detailed route, left 5,606 router violations after three rounds on ``route-4``'s layout and is not used From ``eco-7`` the ECO's diodes go in before its repairs, on the routed wires of the layout before the ECO, and the detailed route after the repairs left 117 nets (``eco-6``: 128); a round of diodes on the ECO's own routed wires, with an incremental global route so that the changed nets get guides, took ``eco-7``'s 117 nets to 9 with the router at 0 violations, and ``make eco`` runs it from ``eco-8`` (runs/route-4.rst). The 5 nets that the domain rule leaves without a diode stay open.
-     - Sign-off ``antenna`` check; the trial's checker report on ``eco-7``
+     - Open. A macro pin's diode sat at the macro's corner, up to 784 um from the pin, and was joined through Metal5 (L0's ``A_ADDR[8]`` on ``eco-5``); from ``eco-6`` each diode goes to the gate pin, a macro pin's just outside the macro's nearest edge. A round of diodes after the detailed route, with a second detailed route, left 5,606 router violations after three rounds on ``route-4``'s layout and is not used From ``eco-7`` the ECO's diodes go in before its repairs, on the routed wires of the layout before the ECO, and the detailed route after the repairs left 117 nets (``eco-6``: 128); a round of diodes on the ECO's own routed wires, with an incremental global route so that the changed nets get guides, took ``eco-7``'s 117 nets to 9 with the router at 0 violations, and ``make eco`` runs it from ``eco-8`` (runs/route-4.rst). The 5 nets that the domain rule leaves without a diode are cut by the closing round (T25), and a second round of diodes follows it: closed on ``eco-9``, where the sign-off's antenna check passes.
+     - Sign-off ``antenna`` check on ``eco-8`` and ``eco-9``; the trial's checker report on ``eco-7``
    * - T20
      - The sign-off's slow and fast corners read the extracted capacitance 12% higher and 12% lower (max and min RC over the kit's nominal rules), while the flow and the ECO read one extraction at both corners; the ECO's repair met a hold margin of 0.08 ns that the sign-off then missed by 0.073 ns (``eco-6``)
      - serious
@@ -215,10 +215,25 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T21
      - The ECO's repair ran on the placement's estimate of every net, which put the histogram macros' clock net later than its routed wires (H5's ``A_DIN[62]``: +0.357 ns on the estimate, -0.159 ns on the extracted wires, -1.303 ns at the sign-off of ``eco-6``), and it stopped after 42 moves on an antenna diode's pin under the flow's unclocked bound on ``scan_en``
      - serious
-     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages (open, ``mds:slack``)
+     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages. From ``eco-9`` the closing round repairs on the extraction of the final wires and routes again only the nets that it changes; its final wires gave -0.163 ns, and the sign-off -0.164 ns on 28 endpoints (open, ``mds:slack``)
      - Sign-off ``slack`` check on ``eco-6`` and ``eco-7``
    * - T22
      - The tree step sets each histogram macro's clock 0.5 ns before its read registers on the placement's estimate, but on the routed wires the macros arrive 1.1 to 1.2 ns before the bank registers (``route-4`` base: H5 at 3.605 against 4.731 ns), so the write data into ``A_DIN`` misses setup (-0.52 ns) while the read data keep 1.07 ns
      - serious
-     - From ``eco-7`` the ECO's edits delay each macro's clock by half the difference between its outputs' and inputs' setup slack on the extracted wires, bounded by its inputs' hold slack at the fast corner, which binds first (H2 two buffers, H4 and H5 one each). Open while the hold delay cells of the earlier stages stay on the write-data paths (``mds:slack``)
-     - Sign-off ``slack`` check on ``eco-7``; ``eco-7``'s edits log
+     - From ``eco-7`` the ECO's edits delay each macro's clock by half the difference between its outputs' and inputs' setup slack on the extracted wires, bounded by its inputs' hold slack at the fast corner, which binds first (H2 two buffers, H4 and H5 one each). The closing round takes a hold delay cell off a failing setup path where the hold slack through it allows (``hold33875`` on H5's write data on ``eco-9``): on ``eco-9`` H5's write data pass at the sign-off and H0's ``A_DIN`` miss by 0.010 ns on 2 endpoints (open, ``mds:slack``)
+     - Sign-off ``slack`` check on ``eco-7`` and ``eco-9``; ``eco-7``'s edits log
+   * - T23
+     - The extractor puts the wires that it reads into its own order, and the detailed router then reads such wires back with diagonal steps at off-track macro and port pins and stops (DRT-1010 on 62 nets, the first closing round on ``eco-8``'s routed database), so a database whose wires are kept and routed again cannot be extracted in the same session
+     - serious
+     - The ECO's sessions and its closing round extract in a process of their own that writes nothing but the parasitics (``MDS_ECO_PART=extract``, ``MDS_CLOSE_PART=extract``), and the closing round extracts its final wires only after it has written its database; the second trial of the closing round on ``eco-8`` routed with no DRT-1010
+     - The closing round's logs on ``eco-8`` (runs/route-4.rst)
+   * - T24
+     - The setup repair strung 47 ``sg13g2_buf_1`` on a side path of an ``sg13g2_o21ai_1`` in the region buffer, and the bus read data behind it missed setup by 1.96 ns on the routed wires
+     - serious
+     - The closing round's setup repair sizes cells only (``-skip_buffering``) and removes no buffer; new antenna diodes are no timing endpoints in its session (a diode beside the always-on buffer on ``access_write_data[24]`` was its repair's worst endpoint on the second trial)
+     - The closing round's trials on ``eco-8`` (runs/route-4.rst)
+   * - T25
+     - A switched gate on a net that the always-on side or a port drives can take no diode by the domain rule, and 5 such nets stayed over the antenna ratio on ``eco-8``; a switched buffer at the fence alone left its own input over the ratio 265 um from its always-on driver
+     - serious
+     - The closing round cuts such a net: its switched gates move behind a switched buffer just inside the fence, fed by an always-on buffer just outside it (a port's net: a switched buffer beside the port), with a diode where the rule then allows one on each side (``flow/eco_close.tcl``)
+     - Sign-off ``antenna`` check; the closing round's checker reports

@@ -269,12 +269,14 @@ Every flop is swapped for its scan twin at the floorplan, before the power grid,
 Antenna repair
 --------------
 
-The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` at each gate pin over the ratio, in the gate's own group, and routes the net again. A macro pin's diode goes just outside the macro's nearest edge: placed at the macro's corner, up to the macro's length of 784 um from the pin (to ``eco-5``), such diodes were joined to the net through Metal5 and did not count for the gate's lower layers. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. The incremental global route of the nets that the diodes' legalization moved congested on ``route-3`` (1,994 router cells against 47 at the stage's first route), so from ``route-4`` the global route stage routes the whole design again after the diodes, with its congestion iterations, and puts jumpers into that route (26 congested cells on ``grt-8``). The diodes then no longer match the wires: 127 nets stayed over the ratio on the new route's estimate and 145 after detailed routing. The ECO stage does not route globally in full after its repairs, since on ``eco-4`` that moved the wires that the repairs had sized for; its diodes serve what the checker finds on the routed wires, before every wire is routed again. A round of diodes after the detailed route, in the route stage's own process, was tried on ``route-4``'s layout without new guides and left 5,606 violations after three rounds. From ``eco-8`` the ECO stage runs such a round after its own detailed route, in a process of its own (``flow/eco_antenna_round.tcl``, ``flow/eco_route_antennas.tcl``): diodes by the domain rule at the gate pins that the checker finds on the final wires, with the filler out, an incremental global route around them and the wires of the nets of new or moved cells removed, so that those nets get guides, then the filler back and the detailed router again. On ``eco-7``'s routed database it took 117 nets over the ratio to 9 (5 of them where the domain rule allows no diode) and the router to 0 violations after 14 rounds, in 46 minutes at five threads; without the incremental route the router left the diodes' pins unconnected (DRT-0206) (runs/route-4.rst). ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
+The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` at each gate pin over the ratio, in the gate's own group, and routes the net again. A macro pin's diode goes just outside the macro's nearest edge: placed at the macro's corner, up to the macro's length of 784 um from the pin (to ``eco-5``), such diodes were joined to the net through Metal5 and did not count for the gate's lower layers. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. The incremental global route of the nets that the diodes' legalization moved congested on ``route-3`` (1,994 router cells against 47 at the stage's first route), so from ``route-4`` the global route stage routes the whole design again after the diodes, with its congestion iterations, and puts jumpers into that route (26 congested cells on ``grt-8``). The diodes then no longer match the wires: 127 nets stayed over the ratio on the new route's estimate and 145 after detailed routing. The ECO stage does not route globally in full after its repairs, since on ``eco-4`` that moved the wires that the repairs had sized for; its diodes serve what the checker finds on the routed wires, before every wire is routed again. A round of diodes after the detailed route, in the route stage's own process, was tried on ``route-4``'s layout without new guides and left 5,606 violations after three rounds. From ``eco-8`` the ECO stage runs such a round after its own detailed route, in a process of its own (``flow/eco_antenna_round.tcl``, ``flow/eco_route_antennas.tcl``): diodes by the domain rule at the gate pins that the checker finds on the final wires, with the filler out, an incremental global route around them and the wires of the nets of new or moved cells removed, so that those nets get guides, then the filler back and the detailed router again. On ``eco-7``'s routed database it took 117 nets over the ratio to 9 (5 of them where the domain rule allows no diode) and the router to 0 violations after 14 rounds, in 46 minutes at five threads; without the incremental route the router left the diodes' pins unconnected (DRT-0206) (runs/route-4.rst). From ``eco-9`` the closing round (below) cuts the nets that the domain rule leaves: their switched gates move behind a switched buffer just inside the fence, fed by an always-on buffer just outside it (a port's net: a switched buffer beside the port), so that a diode is then allowed on each side, and a second round of diodes follows the closing round; ``eco-9`` passes the sign-off's antenna check. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
 
 Routing
 -------
 
-Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) works on the routed database in two sessions of its own, with the global router's layer capacities of the flow. Both read the routed wires as the sign-off reads them: the stage's own extraction, with the capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast corner (max and min RC, the scale of the sign-off's parasitics files), and the placement's estimate with the same scale for every net that it adds or changes. With that scale the ECO's extraction of ``route-4``'s base layout gives setup -2.528 ns, the sign-off's own figure; at one capacitance for both corners (to ``eco-6``) the repair met a hold margin that the sign-off then missed by 0.073 ns. The first session (``edits``) extracts the routed wires, delays the clock of each macro whose inputs miss setup (below), brings the port registers to their clock's mean latency (``flow/eco_edits.tcl``, below) and places the antenna diodes of the routed wires (``flow/eco_antennas.tcl``), so that the repairs time the nets with the diodes' load: placed after the repairs (``eco-6``), the diodes added 4 to 9 fF to nets of the histogram increment's adder and the write data into H5's ``A_DIN[62]`` reached the sign-off 0.73 ns later than on the base layout. The second session (``repair``) repairs slew, capacitance, setup and hold on the extracted wires of every net that the edits left alone and on the placement's estimate of the others, which the resizer keeps current for each net that it adds or changes. On the placement's estimate alone (``eco-6``) the write data into H5's ``A_DIN[62]`` read +0.357 ns where the extracted wires give -0.159 ns, since the estimate puts the macros' long clock net later than its wires do; with the global router's estimate the resizer legalized its new buffers while it updated the parasitics, outside the switched group, and the hold repair stopped on 330 of them (DPL-0036). An antenna diode's pin is no timing endpoint in either session (``set_false_path -to`` the diodes' pins): a diode has no arc and no function, and under the flow's unclocked ``set_max_delay`` from ``scan_en``, which no sign-off mode times, a diode on that net was the worst endpoint of ``eco-6``'s setup repair, which stopped after 42 moves. The repair holds every net to a 1.0 ns edge (the ECO's own limit, not a sign-off constraint), takes the non-default rule off the root net of every clock branch (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against such nets of the always-on region, and on ``eco-6``, where only those had lost the rule, the router's hot spots lay around the root nets of the switched region's gates), removes every signal wire, and writes the result as its variant's global route. A repair in the session of the edits stopped with EST-0104, since the estimator marks every net that a database edit touches after its first estimate and a repair refuses to start while such marks stand. The flow's own detailed route stage then routes the result in a new process, with 20 rounds (``flow/eco.mk``), followed by filler, finish and GDS.
+Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) works on the routed database in sessions of its own, with the global router's layer capacities of the flow (``flow/grt_layers.tcl``): an extraction, the edits and the repairs, then the detailed route, a round of antenna diodes, the closing round and a second round of diodes (below). Both read the routed wires as the sign-off reads them: the stage's own extraction, with the capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast corner (max and min RC, the scale of the sign-off's parasitics files), and the placement's estimate with the same scale for every net that it adds or changes. With that scale the ECO's extraction of ``route-4``'s base layout gives setup -2.528 ns, the sign-off's own figure; at one capacitance for both corners (to ``eco-6``) the repair met a hold margin that the sign-off then missed by 0.073 ns. The extraction runs in a process of its own (``extract``), since the extractor reorders the wires that it reads (below); the first session (``edits``) reads it, delays the clock of each macro whose inputs miss setup (below), brings the port registers to their clock's mean latency (``flow/eco_edits.tcl``, below) and places the antenna diodes of the routed wires (``flow/eco_antennas.tcl``), so that the repairs time the nets with the diodes' load: placed after the repairs (``eco-6``), the diodes added 4 to 9 fF to nets of the histogram increment's adder and the write data into H5's ``A_DIN[62]`` reached the sign-off 0.73 ns later than on the base layout. The second session (``repair``) repairs slew, capacitance, setup and hold on the extracted wires of every net that the edits left alone and on the placement's estimate of the others, which the resizer keeps current for each net that it adds or changes. On the placement's estimate alone (``eco-6``) the write data into H5's ``A_DIN[62]`` read +0.357 ns where the extracted wires give -0.159 ns, since the estimate puts the macros' long clock net later than its wires do; with the global router's estimate the resizer legalized its new buffers while it updated the parasitics, outside the switched group, and the hold repair stopped on 330 of them (DPL-0036). An antenna diode's pin is no timing endpoint in either session (``set_false_path -to`` the diodes' pins): a diode has no arc and no function, and under the flow's unclocked ``set_max_delay`` from ``scan_en``, which no sign-off mode times, a diode on that net was the worst endpoint of ``eco-6``'s setup repair, which stopped after 42 moves. The repair holds every net to a 1.0 ns edge (the ECO's own limit, not a sign-off constraint), takes the non-default rule off the root net of every clock branch (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against such nets of the always-on region, and on ``eco-6``, where only those had lost the rule, the router's hot spots lay around the root nets of the switched region's gates), removes every signal wire, and writes the result as its variant's global route. A repair in the session of the edits stopped with EST-0104, since the estimator marks every net that a database edit touches after its first estimate and a repair refuses to start while such marks stand. The flow's own detailed route stage then routes the result in a new process, with 20 rounds (``flow/eco.mk``), followed by filler, finish and GDS.
+
+The ECO stage ends with a closing round on its own routed database (``flow/eco_close.tcl``, from ``eco-9``), between the two rounds of antenna diodes, for what the detailed route leaves. It works on the extraction of the final wires, written by a process of its own: the extractor puts the wires that it reads into its own order, and the detailed router read such wires back with diagonal steps at off-track macro and port pins and stopped (DRT-1010 on 62 nets in the first trial on ``eco-8``'s database, as in the trials of kept wires on ``route-1``'s). The round's edits, on those wires: a clock pin over 0.20 ns at the slow corner gets its own ``sg13g2_buf_4`` halfway from its driver (``u_aon/u_merge.h_offset[12]``, 120 um from its leaf buffer, read 0.241 ns there and 170 ps at the typical corner); each macro pin over its slew limit gets a buffer beside it and each macro output over its capacitance limit a buffer beside it for all its loads, since the repair sizes by its own estimate of a net, which the routed wires beside the congested list macros exceed (L1's ``A_DIN[26]`` at 0.953 ns over 550 um of wire from a buffer that the estimate found strong enough); every gate pin over the antenna ratio gets a diode by the domain rule, a switched gate on a net that the always-on side drives gets a cut (its net's switched gates behind a switched buffer just inside the fence, fed by an always-on buffer just outside it, or for a port's net a switched buffer beside the port, with diodes on both sides where the rule now allows them), and a gate whose diode the router joined only above the long wire gets a buffer halfway to its driver; and a hold delay cell on a failing setup path goes when the hold slack through it exceeds 2.5 times its earliest delay plus 0.1 ns (on ``eco-8``: three cells, among them ``hold33875`` on H5's write data). The nets that the edits change lose their extracted wires and take the placement's estimate, and the round repairs slew and capacitance, then setup by sizing alone with 0.15 ns of margin (with buffering allowed, the first trial's repair strung 47 ``sg13g2_buf_1`` on a side path of the region buffer, and the bus read data then missed setup by 1.96 ns on the routed wires), then hold with 0.06 ns without setup violations. The legalization moves only new, resized and moved cells, and only the nets whose pins changed or moved get an incremental global route and lose their wires before the router runs with the route stage's arguments; every other wire stays. The round ends with an extraction of the final wires, after the database is written, for its log.
 
 The port registers, as the sign-off counts them (the registers on timed paths from every input but the clocks, ``test_mode`` and ``scan_en``, and to every output: 47 of the sample clock and 137 of the fabric clock in mode ``func``), are measured in the ECO against their clock's mean latency over all of its registers on the extracted wires. On ``route-4``'s layout the late ones were ungated registers below the end of the tree builder's latency chain and the registers of two clock gates of the bus slave. Each clock's late ungated port registers get a short tree of their own: a feed buffer (``sg13g2_buf_2``) beside a tap of the latency chain, a root and a leaf ``sg13g2_buf_8`` for each cluster of up to eight registers. A clock gate whose port registers are late on average gets a feed buffer of its own from an earlier tap, which moves its whole branch. The tap is chosen so that its extracted arrival plus the new tree's delay, measured on the global router's estimate after legalization, meets the clock's mean, and chosen again once in a second round. The incremental route holds no route for a new net until it ends, so it ends and starts again before each estimate; without that the new trees measured with no wire (0.35 against 0.67 ns on the sample clock's tree in ``eco-6``). An early port register gets a delay cell ahead of its clock pin. The target is the mean itself, with 0.25 ns allowed before a register is moved, since the sign-off allows 0.5 ns and measures on its own extraction, whose means lay 0.03 to 0.09 ns before the ECO's on ``route-4``. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 

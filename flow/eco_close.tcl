@@ -33,6 +33,37 @@ set clock_slew_limit $::env(MDS_CLOSE_CLOCK_SLEW)
 set hold_keep $::env(MDS_CLOSE_HOLD_KEEP)
 ::mds_read_spefs ${::mds_close}_before
 ::mds_report_limits
+# the registers for later capture clocks (below) are found on the timing before any edit
+set ::mds_late [dict create]
+if {[info exists ::env(MDS_CLOSE_SKEW)] && $::env(MDS_CLOSE_SKEW) eq "1"} {
+  # the registers' data pins by their own slack: a query of the failing paths (find_timing_paths) stopped the
+  # session under the flow's constraints (an assertion in the timing graph's edge table, the trial on eco-9)
+  foreach endpoint [all_registers -edge_triggered -data_pins] {
+    if {![string match */D [get_full_name $endpoint]]} continue
+    set slack [get_property $endpoint slack_max]
+    if {$slack eq "INF" || $slack >= 0} continue
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    set out_pin [get_pins -quiet [get_full_name $cell]/Q]
+    if {[llength $clock_pin] != 1 || [llength $out_pin] != 1} continue
+    set miss [expr {-$slack}]
+    set count [expr {min(3, int(ceil($miss / 0.12)))}]
+    set hold [get_property $endpoint slack_min]
+    set after [get_property $out_pin slack_max]
+    if {$hold eq "INF"} { set hold 1e3 }
+    if {$after eq "INF"} { set after 1e3 }
+    if {$hold < 0.1 * $count + 0.1 || $after < 0.15 * $count + 0.1} {
+      puts [format "close: %s misses by %.3f ns, no room for a later clock (hold %.3f, setup at Q %.3f)" \
+              [get_full_name $endpoint] $miss $hold $after]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set net [$iterm getNet]
+    set entry [expr {[dict exists $::mds_late $net] ? [dict get $::mds_late $net] : [list 0 {}]}]
+    lassign $entry need pins
+    dict set ::mds_late $net [list [expr {max($need, $count)}] [lappend pins $iterm]]
+  }
+}
 set before [::mds_net_pins]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
@@ -290,6 +321,38 @@ while {1} {
   incr removed_delay
 }
 puts "close: $removed_delay delay cells of the hold repair taken out"
+
+# --- later capture clocks for failing setup endpoints (a trial) -----------------------------------------------
+# With MDS_CLOSE_SKEW at 1 (flow/eco.mk keeps it at 0): a register whose D misses setup takes its clock from a
+# chain of new buffers on its leaf net, one sg13g2_buf_4 for each 0.12 ns of the miss (three at most), when the
+# hold slack at its D and the setup slack at its Q leave room for the chain (0.1 ns and 0.15 ns for each buffer,
+# and 0.1 ns more). Registers of one leaf net share a chain of the length that the worst of them needs. On eco-9
+# the drop counters of the region buffer missed by 0.164 ns with their capture clock 0.52 ns before their launch
+# clock, and sizing found no move
+if {[dict size $::mds_late] > 0} {
+  set skew_buffers 0
+  dict for {net entry} $::mds_late {
+    lassign $entry count pins
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / [llength $pins]}]
+    set y [expr {$sy / [llength $pins]}]
+    set feed $net
+    for {set i 1} {$i <= $count} {incr i} {
+      set loads [expr {$i == $count ? $pins : {}}]
+      set buffer [::mds_close_buffer ${::mds_close}_skew_[incr skew_buffers] sg13g2_buf_4 $feed $loads $x $y]
+      set feed [[$buffer findITerm X] getNet]
+      $feed setSigType CLOCK
+    }
+    puts "close: [llength $pins] registers on [$net getName] take their clock through $count new buffers"
+  }
+  puts "close: $skew_buffers buffers for later capture clocks"
+}
 
 # --- repairs on the extracted wires ----------------------------------------------------------------------------
 # the nets whose pins the edits changed lose their extracted wires and take the placement's estimate

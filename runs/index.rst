@@ -357,3 +357,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after 14 more rounds (46 min at five threads); routing, LVS and the deck pass; 9 antenna nets
      - 1,258,274 (the sign-off's cell area)
      - route-4.rst
+   * - ``eco-9``
+     - ``eco-8``'s routed database through the ECO's closing round (on the extraction of the routed wires: a buffer for the clock pin over its edge, buffers beside 45 macro pins over their limits, the 5 domain antenna nets cut at the fence, 3 hold delay cells out of failing setup paths, repairs by sizing, only the 357 changed nets routed again) and a second antenna round
+     - -0.164 (sign-off, every check)
+     - -2.417
+     - met
+     - 
+     - 0 in the router after the closing round (12 rounds, 23 min) and the second antenna round (33 min); routing, LVS and the deck pass; antennas pass
+     - 1,260,202 (the sign-off's cell area)
+     - route-4.rst
