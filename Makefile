@@ -73,10 +73,10 @@ ANTENNA_ENV := $(ECO_ROUTE_SETTINGS) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb
                OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco
 CLOSE_ENV := $(ECO_ROUTE_SETTINGS) $(CLOSE_SETTINGS) $(ECO_ENV) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb REPORTS_DIR=$(ECO_REPORTS) \
              OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco
-# the closing round $(1): its extraction in a process of its own, then the round
-close_round = $(CLOSE_ENV) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=extract $(OPENROAD) \
+# the closing round $(1) with the settings $(2): its extraction in a process of its own, then the round
+close_round = $(CLOSE_ENV) $(2) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=extract $(OPENROAD) \
 	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_close$(1)_extract.log flow/eco_close.tcl > /dev/null && \
-	  $(CLOSE_ENV) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=round openroad -no_init -no_splash -threads $(CLOSE_ROUND_CORES) -exit \
+	  $(CLOSE_ENV) $(2) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=round openroad -no_init -no_splash -threads $(CLOSE_ROUND_CORES) -exit \
 	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_close$(1)_round.log flow/eco_close.tcl > /dev/null
 eco: finish
 	@if [ -f $(ECO_RESULTS)/6_final.gds ] && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh check eco; then \
@@ -91,9 +91,10 @@ eco: finish
 	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && \
 	  $(ANTENNA_ENV) MDS_ANTENNA_ROUND=1 openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
 	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_antenna_round.log flow/eco_antenna_round.tcl > /dev/null && \
-	  $(call close_round,1) && \
+	  $(call close_round,1,) && \
 	  $(ANTENNA_ENV) MDS_ANTENNA_ROUND=2 openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
 	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_antenna_round2.log flow/eco_antenna_round.tcl > /dev/null && \
+	  $(call close_round,2,$(CLOSE2_SETTINGS)) && \
 	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write eco; \
 	fi

@@ -215,8 +215,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T21
      - The ECO's repair ran on the placement's estimate of every net, which put the histogram macros' clock net later than its routed wires (H5's ``A_DIN[62]``: +0.357 ns on the estimate, -0.159 ns on the extracted wires, -1.303 ns at the sign-off of ``eco-6``), and it stopped after 42 moves on an antenna diode's pin under the flow's unclocked bound on ``scan_en``
      - serious
-     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages. From ``eco-9`` the closing round repairs on the extraction of the final wires and routes again only the nets that it changes; its final wires gave -0.163 ns, and the sign-off -0.164 ns on 28 endpoints (open, ``mds:slack``)
-     - Sign-off ``slack`` check on ``eco-6`` and ``eco-7``
+     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages. From ``eco-9`` the closing round repairs on the extraction of the final wires and routes again only the nets that it changes; its final wires gave -0.163 ns, and the sign-off -0.164 ns on 28 endpoints; a second closing round gives the failing registers a later capture clock where their hold allows, and the sign-off of ``eco-10`` found -0.022 ns on 1 endpoint, a register that had met setup when the round listed the failing ones (open, ``mds:slack``)
+     - Sign-off ``slack`` check on ``eco-6``, ``eco-7``, ``eco-9`` and ``eco-10``
    * - T22
      - The tree step sets each histogram macro's clock 0.5 ns before its read registers on the placement's estimate, but on the routed wires the macros arrive 1.1 to 1.2 ns before the bank registers (``route-4`` base: H5 at 3.605 against 4.731 ns), so the write data into ``A_DIN`` misses setup (-0.52 ns) while the read data keep 1.07 ns
      - serious

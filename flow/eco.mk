@@ -18,7 +18,10 @@ ANTENNA_ROUND_CORES := 5
 # threads: a clock pin over 0.20 ns at the slow corner gets its own buffer (eco-8's 0.241 ns there read 170 ps
 # at the typical corner, where the limit is 150 ps; the other pins of the same net, 0.19 ns at the slow corner,
 # read 0.11 ns at the typical one), and a hold delay cell on a failing setup path goes when its hold slack
-# exceeds 2.5 times its earliest delay plus 0.1 ns. The trials of a second setup repair with the split move
-# (MDS_CLOSE_BUFFERING) and of later capture clocks (MDS_CLOSE_SKEW) are off (runs/route-4.rst)
+# exceeds 2.5 times its earliest delay plus 0.1 ns. The trial of a second setup repair with the split move
+# (MDS_CLOSE_BUFFERING) made no move on eco-9 and is off. A second closing round after the second antenna
+# round gives the registers whose D still misses setup a later capture clock (MDS_CLOSE_SKEW): on eco-9 it took
+# setup from -0.164 to -0.023 ns on the final wires with no net over the antenna ratio (eco-10, runs/route-4.rst)
 CLOSE_ROUND_CORES := 10
 CLOSE_SETTINGS := MDS_CLOSE_CLOCK_SLEW=0.20 MDS_CLOSE_HOLD_KEEP=2.5 MDS_CLOSE_BUFFERING=0 MDS_CLOSE_SKEW=0
+CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1

@@ -18,8 +18,9 @@
 # parasitics (see ::mds_extract in flow/eco_session.tcl), 'round' reads them and does the rest. MDS_CLOSE_ROUND
 # numbers the round: its cells, nets and reports are named close_ in the first and close2_ in a second, since
 # a name that a first round used cannot be given again (ODB-0440 on the first buffer of a second round tried
-# on eco-9's database). The ECO stage runs one round (runs/route-4.rst: a second one on eco-9 left the setup
-# misses as they were, since sizing alone does not reach them, and put one net over the antenna ratio)
+# on eco-9's database). The ECO stage runs two: the second, after the second round of antenna diodes, with
+# later capture clocks (MDS_CLOSE_SKEW); a second round by sizing alone left eco-9's setup misses as they were
+# (runs/route-4.rst)
 set ::mds_close [expr {$::env(MDS_CLOSE_ROUND) eq "1" ? "close" : "close$::env(MDS_CLOSE_ROUND)"}]
 set ::mds_session_db $::env(MDS_ECO_ROUTED)
 source flow/eco_session.tcl
@@ -323,12 +324,12 @@ while {1} {
 puts "close: $removed_delay delay cells of the hold repair taken out"
 
 # --- later capture clocks for failing setup endpoints (a trial) -----------------------------------------------
-# With MDS_CLOSE_SKEW at 1 (flow/eco.mk keeps it at 0): a register whose D misses setup takes its clock from a
+# With MDS_CLOSE_SKEW at 1 (the second round, flow/eco.mk): a register whose D misses setup takes its clock from a
 # chain of new buffers on its leaf net, one sg13g2_buf_4 for each 0.12 ns of the miss (three at most), when the
 # hold slack at its D and the setup slack at its Q leave room for the chain (0.1 ns and 0.15 ns for each buffer,
 # and 0.1 ns more). Registers of one leaf net share a chain of the length that the worst of them needs. On eco-9
 # the drop counters of the region buffer missed by 0.164 ns with their capture clock 0.52 ns before their launch
-# clock, and sizing found no move
+# clock, and sizing found no move; with 18 such buffers for 23 registers the final wires gave -0.023 ns (eco-10)
 if {[dict size $::mds_late] > 0} {
   set skew_buffers 0
   dict for {net entry} $::mds_late {
@@ -399,7 +400,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # wires of the changed nets); the hold repair keeps 0.06 ns (0.05 ns gave 0.049 ns on the routed wires)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_buffer_removal -skip_buffering
-# With MDS_CLOSE_BUFFERING at 1 (a trial; flow/eco.mk keeps it at 0), a second setup repair may also split a
+# With MDS_CLOSE_BUFFERING at 1 (a trial, off in flow/eco.mk), a second setup repair may also split a
 # driver's loads behind one buffer (the move sequence sizeup and split, without the rebuffering move that
 # strung the chain): on eco-9 sizing alone left the region buffer's drop counters at -0.164 ns
 if {[info exists ::env(MDS_CLOSE_BUFFERING)] && $::env(MDS_CLOSE_BUFFERING) eq "1"} {

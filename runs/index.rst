@@ -366,3 +366,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after the closing round (12 rounds, 23 min) and the second antenna round (33 min); routing, LVS and the deck pass; antennas pass
      - 1,260,202 (the sign-off's cell area)
      - route-4.rst
+   * - ``eco-10``
+     - ``eco-9``'s routed database through a second closing round with later capture clocks (18 buffers for 23 registers whose ``D`` missed setup, 19 cells sized, 83 nets routed again)
+     - -0.022 (sign-off, every check)
+     - -0.022
+     - met
+     - 
+     - 0 in the router after 4 rounds (25 min for the round); routing, LVS and the deck pass; antennas pass
+     - 1,260,563 (the sign-off's cell area)
+     - route-4.rst
