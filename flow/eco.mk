@@ -21,7 +21,8 @@ ANTENNA_ROUND_CORES := 5
 # exceeds 2.5 times its earliest delay plus 0.1 ns. The trial of a second setup repair with the split move
 # (MDS_CLOSE_BUFFERING) made no move on eco-9 and is off. A second closing round after the second antenna
 # round gives the registers whose D still misses setup a later capture clock (MDS_CLOSE_SKEW): on eco-9 it took
-# setup from -0.164 to -0.023 ns on the final wires with no net over the antenna ratio (eco-10, runs/route-4.rst)
+# setup from -0.164 to -0.023 ns on the final wires with no net over the antenna ratio (eco-10, runs/route-4.rst),
+# where the round listed the registers below 0 ns; from eco-10 it lists those below 0.05 ns
 CLOSE_ROUND_CORES := 10
 CLOSE_SETTINGS := MDS_CLOSE_CLOCK_SLEW=0.20 MDS_CLOSE_HOLD_KEEP=2.5 MDS_CLOSE_BUFFERING=0 MDS_CLOSE_SKEW=0
-CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1
+CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1 MDS_CLOSE_SKEW_MARGIN=0.05

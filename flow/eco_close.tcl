@@ -42,12 +42,12 @@ if {[info exists ::env(MDS_CLOSE_SKEW)] && $::env(MDS_CLOSE_SKEW) eq "1"} {
   foreach endpoint [all_registers -edge_triggered -data_pins] {
     if {![string match */D [get_full_name $endpoint]]} continue
     set slack [get_property $endpoint slack_max]
-    if {$slack eq "INF" || $slack >= 0} continue
+    if {$slack eq "INF" || $slack >= $::env(MDS_CLOSE_SKEW_MARGIN)} continue
     set cell [get_cells -of_objects $endpoint]
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     set out_pin [get_pins -quiet [get_full_name $cell]/Q]
     if {[llength $clock_pin] != 1 || [llength $out_pin] != 1} continue
-    set miss [expr {-$slack}]
+    set miss [expr {$::env(MDS_CLOSE_SKEW_MARGIN) - $slack}]
     set count [expr {min(3, int(ceil($miss / 0.12)))}]
     set hold [get_property $endpoint slack_min]
     set after [get_property $out_pin slack_max]
@@ -324,7 +324,9 @@ while {1} {
 puts "close: $removed_delay delay cells of the hold repair taken out"
 
 # --- later capture clocks for failing setup endpoints (a trial) -----------------------------------------------
-# With MDS_CLOSE_SKEW at 1 (the second round, flow/eco.mk): a register whose D misses setup takes its clock from a
+# With MDS_CLOSE_SKEW at 1 (the second round, flow/eco.mk): a register whose D has less setup slack than
+# MDS_CLOSE_SKEW_MARGIN (its miss counted from that margin; 0 on eco-10, where a register at +0.005 ns went
+# unlisted and missed by 0.022 ns after the round's repairs) takes its clock from a
 # chain of new buffers on its leaf net, one sg13g2_buf_4 for each 0.12 ns of the miss (three at most), when the
 # hold slack at its D and the setup slack at its Q leave room for the chain (0.1 ns and 0.15 ns for each buffer,
 # and 0.1 ns more). Registers of one leaf net share a chain of the length that the worst of them needs. On eco-9
