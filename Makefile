@@ -61,43 +61,74 @@ finish: route
 	$(call stage,finish,6_final.odb,do-finish do-gds)
 
 # repair of what routing left, on the routed database, then the flow's detailed route stage, a round of
-# antenna diodes and the closing round on the variant's own routed wires, filler, metal fill and GDS as the
-# variant eco
+# antenna diodes and a closing round on the variant's own routed wires, a second round of each, filler, metal
+# fill and GDS as the variant eco. Each part is a stage of its own with its own database and key
+# (scripts/stage_key.sh; the key holds the part's settings and thread count too), so that a changed part reruns
+# from that part on: the whole takes about five and a half hours on this machine
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/mds/eco
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/mds/eco
+ECO_LOGS := $(WORK)/logs/ihp-sg13g2/mds/eco
+ECO_OBJECTS := $(WORK)/objects/ihp-sg13g2/mds/eco
 include flow/eco.mk
 ECO_ENV := MDS_ECO_INPUT=$(RESULTS)/5_route.odb MDS_ECO_EDITED=$(ECO_RESULTS)/5_0_edits.odb MDS_ECO_OUTPUT=$(ECO_RESULTS)/5_1_grt.odb \
            MDS_ECO_SDC=$(ECO_RESULTS)/5_1_grt.sdc MDS_ECO_REPORTS=$(ECO_REPORTS) MDS_ECO_EDITS=flow/eco_edits.tcl \
            OBJECTS_DIR=$(OBJECTS) MDS_SDC=constraints/mds_flow.sdc MDS_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME)
-ANTENNA_ENV := $(ECO_ROUTE_SETTINGS) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb REPORTS_DIR=$(ECO_REPORTS) \
-               OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco
-CLOSE_ENV := $(ECO_ROUTE_SETTINGS) $(CLOSE_SETTINGS) $(ECO_ENV) MDS_ECO_ROUTED=$(ECO_RESULTS)/5_2_route.odb REPORTS_DIR=$(ECO_REPORTS) \
-             OBJECTS_DIR=$(WORK)/objects/ihp-sg13g2/mds/eco
-# the closing round $(1) with the settings $(2): its extraction in a process of its own, then the round
-close_round = $(CLOSE_ENV) $(2) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=extract $(OPENROAD) \
-	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_close$(1)_extract.log flow/eco_close.tcl > /dev/null && \
-	  $(CLOSE_ENV) $(2) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=round openroad -no_init -no_splash -threads $(CLOSE_ROUND_CORES) -exit \
-	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_close$(1)_round.log flow/eco_close.tcl > /dev/null
-eco: finish
-	@if [ -f $(ECO_RESULTS)/6_final.gds ] && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh check eco; then \
-	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; \
+ANTENNA_ENV := $(ECO_ROUTE_SETTINGS) REPORTS_DIR=$(ECO_REPORTS) OBJECTS_DIR=$(ECO_OBJECTS)
+CLOSE_ENV := $(ECO_ROUTE_SETTINGS) $(CLOSE_SETTINGS) $(ECO_ENV) REPORTS_DIR=$(ECO_REPORTS) OBJECTS_DIR=$(ECO_OBJECTS)
+
+# an ECO stage $(1) with its database $(2) in the variant's results, its settings $(3) for the key and its
+# commands $(4)
+define eco_stage
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_OBJECTS)
+	@if [ -f $(ECO_RESULTS)/$(2) ] && MDS_VARIANT=$(VARIANT) MDS_STAGE_SETTINGS="$(3)" scripts/stage_key.sh check $(1); then \
+	  echo "$(1): inputs unchanged, $(2) kept"; \
 	else \
-	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/mds/eco && \
-	  $(ECO_ENV) MDS_ECO_PART=extract $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco_extract.log flow/eco.tcl > /dev/null && \
-	  $(ECO_ENV) MDS_ECO_PART=edits $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco_edits.log flow/eco.tcl > /dev/null && \
-	  $(ECO_ENV) MDS_ECO_PART=repair $(OPENROAD) -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_eco.log flow/eco.tcl > /dev/null && \
-	  mkdir -p $(WORK)/objects/ihp-sg13g2/mds/eco && cp $(OBJECTS)/floorplan_geometry.tcl $(WORK)/objects/ihp-sg13g2/mds/eco/ && \
-	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
-	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && \
-	  $(ANTENNA_ENV) MDS_ANTENNA_ROUND=1 openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
-	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_antenna_round.log flow/eco_antenna_round.tcl > /dev/null && \
-	  $(call close_round,1,) && \
-	  $(ANTENNA_ENV) MDS_ANTENNA_ROUND=2 openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
-	    -log $(WORK)/logs/ihp-sg13g2/mds/eco/5_2_antenna_round2.log flow/eco_antenna_round.tcl > /dev/null && \
-	  $(call close_round,2,$(CLOSE2_SETTINGS)) && \
-	  $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write eco; \
+	  echo "$(1): running" && $(4) && MDS_VARIANT=$(VARIANT) MDS_STAGE_SETTINGS="$(3)" scripts/stage_key.sh write $(1); \
 	fi
+endef
+
+# a round on a copy of the previous part's database: round $(1) reads and writes $(ECO_RESULTS)/$(3), copied
+# from $(2) first
+antenna_round = cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(3) && \
+	$(ANTENNA_ENV) MDS_ECO_ROUTED=$(ECO_RESULTS)/$(3) MDS_ANTENNA_ROUND=$(1) \
+	  openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
+	  -log $(ECO_LOGS)/5_2_antenna_round$(1).log flow/eco_antenna_round.tcl > /dev/null
+# the closing round $(1) with the settings $(4): its extraction in a process of its own, then the round
+close_round = cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(3) && \
+	$(CLOSE_ENV) $(4) MDS_ECO_ROUTED=$(ECO_RESULTS)/$(3) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=extract $(OPENROAD) \
+	  -log $(ECO_LOGS)/5_2_close$(1)_extract.log flow/eco_close.tcl > /dev/null && \
+	$(CLOSE_ENV) $(4) MDS_ECO_ROUTED=$(ECO_RESULTS)/$(3) MDS_CLOSE_ROUND=$(1) MDS_CLOSE_PART=round \
+	  openroad -no_init -no_splash -threads $(CLOSE_ROUND_CORES) -exit \
+	  -log $(ECO_LOGS)/5_2_close$(1)_round.log flow/eco_close.tcl > /dev/null
+
+ECO_REPAIR_RUN := $(ECO_ENV) MDS_ECO_PART=extract $(OPENROAD) -log $(ECO_LOGS)/5_eco_extract.log flow/eco.tcl > /dev/null && \
+	$(ECO_ENV) MDS_ECO_PART=edits $(OPENROAD) -log $(ECO_LOGS)/5_eco_edits.log flow/eco.tcl > /dev/null && \
+	$(ECO_ENV) MDS_ECO_PART=repair $(OPENROAD) -log $(ECO_LOGS)/5_eco.log flow/eco.tcl > /dev/null && \
+	cp $(OBJECTS)/floorplan_geometry.tcl $(ECO_OBJECTS)/ && cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+eco_repair: finish
+	$(call eco_stage,eco_repair,5_1_grt.odb,threads $(NUM_CORES),$(ECO_REPAIR_RUN))
+
+# the detailed route stage of the flow, its result kept as 5_2_drt.odb
+eco_route: eco_repair
+	$(call eco_stage,eco_route,5_2_drt.odb,$(ECO_ROUTE_SETTINGS) threads $(ROUTE_CORES),$(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_drt.odb)
+
+eco_antenna1: eco_route
+	$(call eco_stage,eco_antenna1,5_2_antenna1.odb,$(ECO_ROUTE_SETTINGS) threads $(ANTENNA_ROUND_CORES),$(call antenna_round,1,5_2_drt.odb,5_2_antenna1.odb))
+
+eco_close1: eco_antenna1
+	$(call eco_stage,eco_close1,5_2_close1.odb,$(CLOSE_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,1,5_2_antenna1.odb,5_2_close1.odb,))
+
+eco_antenna2: eco_close1
+	$(call eco_stage,eco_antenna2,5_2_antenna2.odb,$(ECO_ROUTE_SETTINGS) threads $(ANTENNA_ROUND_CORES),$(call antenna_round,2,5_2_close1.odb,5_2_antenna2.odb))
+
+eco_close2: eco_antenna2
+	$(call eco_stage,eco_close2,5_2_close2.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,2,5_2_antenna2.odb,5_2_close2.odb,$(CLOSE2_SETTINGS)))
+
+# filler, metal fill and GDS on the last round's database
+eco: eco_close2
+	$(call eco_stage,eco,6_final.gds,threads $(ROUTE_CORES),cp $(ECO_RESULTS)/5_2_close2.odb $(ECO_RESULTS)/5_2_route.odb && $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
+
+.PHONY: eco eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2
 
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case

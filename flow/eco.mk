@@ -1,5 +1,5 @@
-# settings of the ECO variant's detailed route (Makefile, target eco); the ECO stage's key (scripts/stage_key.sh)
-# reads this file.
+# settings of the ECO variant's parts (Makefile, targets eco_repair to eco); each part's key
+# (scripts/stage_key.sh) holds the settings and thread count that it runs with.
 #
 # 20 rounds against the flow's 12 (DETAILED_ROUTE_END_ITERATION in flow/config.mk): eco-5's route stood at 2
 # violations from its 11th round to its 12th (a Metal2 short and a Metal4 spacing marker beside L0's pins),
@@ -24,5 +24,9 @@ ANTENNA_ROUND_CORES := 5
 # setup from -0.164 to -0.023 ns on the final wires with no net over the antenna ratio (eco-10, runs/route-4.rst),
 # where the round listed the registers below 0 ns; from eco-10 it lists those below 0.05 ns
 CLOSE_ROUND_CORES := 10
-CLOSE_SETTINGS := MDS_CLOSE_CLOCK_SLEW=0.20 MDS_CLOSE_HOLD_KEEP=2.5 MDS_CLOSE_BUFFERING=0 MDS_CLOSE_SKEW=0
+# A pin within 2% of its slew or capacitance limit on the round's extraction, or over it, gets its buffer
+# (MDS_CLOSE_LIMIT_MARGIN): L1's A_DOUT[19], 0.5 fF over its 64 fF limit on eco-10's final wires and at the
+# sign-off, was missed by the report of violators that the rounds read until then (flow/eco_session.tcl)
+CLOSE_SETTINGS := MDS_CLOSE_CLOCK_SLEW=0.20 MDS_CLOSE_HOLD_KEEP=2.5 MDS_CLOSE_BUFFERING=0 MDS_CLOSE_SKEW=0 \
+                  MDS_CLOSE_LIMIT_MARGIN=0.02
 CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1 MDS_CLOSE_SKEW_MARGIN=0.05

@@ -87,9 +87,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 repair_design -slew_margin 10 -cap_margin 10
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+::mds_report_limits
 # the resizer names a new cell after its driver's hierarchy; without that prefix the cell joins a domain by
 # the loads it drives, as every other cell that the flow adds
 set added 0

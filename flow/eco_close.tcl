@@ -116,24 +116,20 @@ foreach pin [all_registers -clock_pins] {
 # The repairs size and buffer by their own estimate of a net's wire, which the routed wire can exceed: on
 # eco-8 the list macros' write data came to their pins at up to 0.953 ns (limit 0.595 ns) over 550 um of wire
 # from buffers that the estimate found strong enough, and their read data drove up to 84 fF (limit 64 fF).
-# Each load pin over its slew limit on the extracted wires gets a buffer of its own beside it, and each
-# driver pin over its capacitance limit a buffer beside it for all its loads; beside a macro's pin means just
-# outside the macro's nearest edge
+# Each load pin over its slew limit on the extracted wires, or within MDS_CLOSE_LIMIT_MARGIN of it (a fraction
+# of the limit; see ::mds_near_limit in flow/eco_session.tcl), gets a buffer of its own beside it, and each
+# driver pin over or near its capacitance limit a buffer beside it for all its loads; beside a macro's pin
+# means just outside the macro's nearest edge
 source flow/antenna_rule.tcl
 set buf4 [[ord::get_db] findMaster sg13g2_buf_4]
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-set section ""
 set electrical 0
-foreach line [split $limits \n] {
-  if {[regexp {^max (slew|capacitance)} $line -> kind]} {
-    set section $kind
-    continue
-  }
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+foreach entry [::mds_near_limit $::env(MDS_CLOSE_LIMIT_MARGIN)] {
+  lassign $entry section pin_name limit value slack
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} {
     utl::error FLW 944 "the limit report names $pin_name, which the timing graph does not hold"
   }
+  puts [format "close: %s at %.4f against its %s limit of %.4f" $pin_name $value $section $limit]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if {$section eq "slew" && [$iterm isInputSignal]} {
@@ -146,14 +142,14 @@ foreach line [split $limits \n] {
       }
     }
   } else {
-    puts "close: $pin_name over its $section limit is left to the repair"
+    puts "close: $pin_name near its $section limit is left to the repair"
     continue
   }
   lassign [::mds_beside_pin $iterm [$buf4 getWidth] [$buf4 getHeight]] x y
   set buffer [::mds_close_buffer ${::mds_close}_limit_[incr electrical] sg13g2_buf_4 $net $loads $x $y]
-  puts "close: $pin_name over its $section limit gets [$buffer getName] for [llength $loads] pins"
+  puts "close: $pin_name gets [$buffer getName] for [llength $loads] pins"
 }
-puts "close: $electrical buffers for pins over their limits"
+puts "close: $electrical buffers for pins over or near their limits"
 
 # --- gates over the antenna ratio ----------------------------------------------------------------------------
 # The checker's gate pins on the routed wires get a diode by the domain rule (flow/antenna_rule.tcl) where the
@@ -391,9 +387,7 @@ puts "close: [dict size $changed] nets changed by the edits take the placement's
 ::mds_spef_without ${::mds_close}_before $changed
 estimate_parasitics -placement
 ::mds_read_spefs ${::mds_close}_before_edited
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+::mds_report_limits
 
 # the setup repair removes no buffer, for the reason of ::mds_bypass, and inserts none: on the first trial
 # (eco-9's first closing round) it strung 47 sg13g2_buf_1 on the side path of an o21ai_1 that drives the

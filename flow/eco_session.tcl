@@ -75,7 +75,43 @@ proc ::mds_extract {name} {
 proc ::mds_report_limits {} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -max_fanout -violators
+  foreach entry [::mds_near_limit 0.02] {
+    puts [format "near limit: %s %s limit %.4f value %.4f slack %.4f" {*}$entry]
+  }
+}
+# The pins over their slew or capacitance limit at either corner, or within 'margin' of it (a fraction of the
+# pin's limit), as lists {kind pin limit value slack}, from the report ranked by slack. The report of
+# violators (report_check_types -violators) did not list a pin 0.5 fF over its capacitance limit, nor did
+# sta::max_capacitance_violation_count count it: L1's A_DOUT[19] at 64.5 fF against 64 fF on eco-10's final
+# wires, where the ranked report marks it VIOLATED and the sign-off found 64.48 fF, so that no closing round
+# put a buffer beside it. A pin whose slack is within the margin counts too, for the difference between the
+# round's extraction and the sign-off's
+proc ::mds_near_limit {margin {count 200}} {
+  set found {}
+  foreach kind {slew capacitance} {
+    # the report's command goes in whole: with_output_to_variable runs its body in a scope of its own
+    with_output_to_variable text [list report_check_types -max_$kind -max_count $count -digits 6]
+    set listed 0
+    set last_near 0
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)$} [string trim $line] -> pin limit value slack]} {
+        continue
+      }
+      incr listed
+      set last_near [expr {$slack < $margin * $limit}]
+      if {$last_near} {
+        lappend found [list $kind $pin $limit $value $slack]
+      }
+    }
+    if {$listed == 0} {
+      utl::error FLW 945 "the ranked report of max $kind lists no pin"
+    }
+    if {$listed >= $count && $last_near} {
+      utl::error FLW 946 "all $count pins of the ranked report of max $kind are near their limit; more are not seen"
+    }
+  }
+  return $found
 }
 # a copy of the extraction for each corner, with the capacitance unit scaled as the sign-off scales it
 proc ::mds_corner_spefs {name} {

@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: stage_key.sh check|write STAGE
-# A stage's key is a digest of the previous stage's key, its own flow files and the settings of its
-# part of flow/config.mk, so a fresh checkout with new file dates keeps every stage whose inputs are
+# A stage's key is a digest of the previous stage's key, its own flow files, the settings of its
+# part of flow/config.mk and, for the ECO's parts, the settings and thread count that the Makefile passes in
+# MDS_STAGE_SETTINGS, so a fresh checkout with new file dates keeps every stage whose inputs are
 # unchanged, and a changed input reruns its stage and all later ones.
 set -e
 
@@ -11,7 +12,7 @@ work=${MDS_WORK_DIR:-build/mds}
 stamps=$work/stamps/${MDS_VARIANT:-base}
 mkdir -p "$stamps"
 
-stages="synth floorplan place cts grt route finish eco"
+stages="synth floorplan place cts grt route finish eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2 eco"
 case $stage in
   synth)
     files="rtl/*.sv constraints/mds_flow.sdc constraints/mds_clocks.sdc constraints/mds_ports.sdc constraints/mds_scan_ports.sdc
@@ -37,10 +38,24 @@ case $stage in
   finish)
     files="flow/finish_*.tcl"
     sections="finishing" ;;
-  eco)
-    files="flow/eco.tcl flow/eco_session.tcl flow/grt_layers.tcl flow/eco_close.tcl flow/antenna_rule.tcl constraints/mds_exceptions.sdc flow/eco_edits.tcl flow/eco_antennas.tcl flow/domains.tcl flow/supplies.tcl flow/route_fill.tcl
-           flow/eco.mk flow/eco_antenna_round.tcl flow/eco_route_antennas.tcl"
+  eco_repair)
+    files="flow/eco.tcl flow/eco_session.tcl flow/grt_layers.tcl flow/eco_edits.tcl flow/eco_antennas.tcl flow/antenna_rule.tcl
+           flow/domains.tcl flow/supplies.tcl constraints/mds_exceptions.sdc"
     sections="finishing" ;;
+  eco_route)
+    files=""
+    sections="routing" ;;
+  eco_antenna1|eco_antenna2)
+    files="flow/eco_antenna_round.tcl flow/eco_route_antennas.tcl flow/eco_antennas.tcl flow/antenna_rule.tcl flow/grt_layers.tcl
+           flow/route_fill.tcl flow/domains.tcl flow/supplies.tcl"
+    sections="routing" ;;
+  eco_close1|eco_close2)
+    files="flow/eco_close.tcl flow/eco_session.tcl flow/antenna_rule.tcl flow/grt_layers.tcl flow/route_fill.tcl flow/domains.tcl
+           flow/supplies.tcl constraints/mds_exceptions.sdc"
+    sections="routing" ;;
+  eco)
+    files="flow/route_fill.tcl flow/finish_*.tcl"
+    sections="routing finishing" ;;
   *)
     echo "stage_key: unknown stage $stage" >&2
     exit 2 ;;
@@ -65,6 +80,7 @@ settings=$(awk -v wanted=" $sections sources memories corners " '
 key=$( {
   [ -n "$previous" ] && cat "$stamps/$previous.key"
   echo "$settings"
+  [ -n "${MDS_STAGE_SETTINGS:-}" ] && echo "$MDS_STAGE_SETTINGS"
   for file in $files; do
     [ -f "$file" ] && { echo "$file"; cat "$file"; }
   done
