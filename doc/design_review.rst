@@ -215,13 +215,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T21
      - The ECO's repair ran on the placement's estimate of every net, which put the histogram macros' clock net later than its routed wires (H5's ``A_DIN[62]``: +0.357 ns on the estimate, -0.159 ns on the extracted wires, -1.303 ns at the sign-off of ``eco-6``), and it stopped after 42 moves on an antenna diode's pin under the flow's unclocked bound on ``scan_en``
      - serious
-     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages. From ``eco-9`` the closing round repairs on the extraction of the final wires and routes again only the nets that it changes; its final wires gave -0.163 ns, and the sign-off -0.164 ns on 28 endpoints; a second closing round gives the failing registers a later capture clock where their hold allows, and the sign-off of ``eco-10`` found -0.022 ns on 1 endpoint, a register that had met setup when the round listed the failing ones (open, ``mds:slack``)
-     - Sign-off ``slack`` check on ``eco-6``, ``eco-7``, ``eco-9`` and ``eco-10``
+     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages. From ``eco-9`` the closing round repairs on the extraction of the final wires and routes again only the nets that it changes; its final wires gave -0.163 ns, and the sign-off -0.164 ns on 28 endpoints; a second closing round gives the failing registers a later capture clock where their hold allows, and the sign-off of ``eco-10`` found -0.022 ns on 1 endpoint, a register that had met setup when the round listed the failing ones. The second round now lists the registers below 0.05 ns of setup slack: with that round and one more on ``eco-10``'s route (``eco-11``, a trial of two rounds run by hand) the sign-off's slack check passes, +0.057 ns. Closed on ``eco-11``; one ``make signoff`` from a clean checkout is still to show it (``route-5``)
+     - Sign-off ``slack`` check on ``eco-6``, ``eco-7``, ``eco-9``, ``eco-10`` and ``eco-11``
    * - T22
      - The tree step sets each histogram macro's clock 0.5 ns before its read registers on the placement's estimate, but on the routed wires the macros arrive 1.1 to 1.2 ns before the bank registers (``route-4`` base: H5 at 3.605 against 4.731 ns), so the write data into ``A_DIN`` misses setup (-0.52 ns) while the read data keep 1.07 ns
      - serious
-     - From ``eco-7`` the ECO's edits delay each macro's clock by half the difference between its outputs' and inputs' setup slack on the extracted wires, bounded by its inputs' hold slack at the fast corner, which binds first (H2 two buffers, H4 and H5 one each). The closing round takes a hold delay cell off a failing setup path where the hold slack through it allows (``hold33875`` on H5's write data on ``eco-9``): on ``eco-9`` H5's write data pass at the sign-off and H0's ``A_DIN`` miss by 0.010 ns on 2 endpoints (open, ``mds:slack``)
-     - Sign-off ``slack`` check on ``eco-7`` and ``eco-9``; ``eco-7``'s edits log
+     - From ``eco-7`` the ECO's edits delay each macro's clock by half the difference between its outputs' and inputs' setup slack on the extracted wires, bounded by its inputs' hold slack at the fast corner, which binds first (H2 two buffers, H4 and H5 one each). The closing round takes a hold delay cell off a failing setup path where the hold slack through it allows (``hold33875`` on H5's write data on ``eco-9``): on ``eco-9`` H5's write data pass at the sign-off and H0's ``A_DIN`` miss by 0.010 ns on 2 endpoints; from ``eco-10`` every macro's write data pass (closed on ``eco-11``, where the slack check passes)
+     - Sign-off ``slack`` check on ``eco-7``, ``eco-9`` and ``eco-11``; ``eco-7``'s edits log
    * - T23
      - The extractor puts the wires that it reads into its own order, and the detailed router then reads such wires back with diagonal steps at off-track macro and port pins and stops (DRT-1010 on 62 nets, the first closing round on ``eco-8``'s routed database), so a database whose wires are kept and routed again cannot be extracted in the same session
      - serious
@@ -237,3 +237,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The closing round cuts such a net: its switched gates move behind a switched buffer just inside the fence, fed by an always-on buffer just outside it (a port's net: a switched buffer beside the port), with a diode where the rule then allows one on each side (``flow/eco_close.tcl``)
      - Sign-off ``antenna`` check; the closing round's checker reports
+   * - T26
+     - The closing rounds buffer the pins that their extraction finds over their limits from the report of violators (``report_check_types -violators``), which did not list a pin 0.5 fF over its capacitance limit: L1's ``A_DOUT[19]`` at 64.5 fF against 64 fF on ``eco-10``'s wires, which the ranked report marks VIOLATED and the sign-off found at 64.48 fF
+     - serious
+     - The rounds list the pins from the ranked report (``::mds_near_limit``, ``flow/eco_session.tcl``), over their limit or within 2% of it (``MDS_CLOSE_LIMIT_MARGIN``, ``flow/eco.mk``). Closed on ``eco-11``: the fourth round put a buffer beside ``A_DOUT[19]`` and beside H1's ``A_DIN[5]`` (0.5891 against 0.5952 ns), and the sign-off's electrical check passes (worst capacitance pin 60.71 fF)
+     - Sign-off ``electrical`` check on ``eco-10`` and ``eco-11``; the fourth round's log (runs/route-4.rst)
+   * - T27
+     - The flow to sign-off takes about nine hours on this machine, longer than a working session, and the ECO stage ran as one step of about five and a half hours, so a stopped run began the ECO again
+     - serious
+     - The ECO stage is seven stages with a database and a content key each (``eco_repair``, ``eco_route``, two antenna rounds, two closing rounds and ``eco``; ``scripts/stage_key.sh``), whose keys also hold their settings and thread counts, so a run goes on from the first stage whose key is missing or changed. Open: ``make signoff`` from a clean checkout (``route-5``) runs over more than one session
+     - ``route-5`` (runs/route-5.rst)

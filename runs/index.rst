@@ -375,3 +375,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after 4 rounds (25 min for the round); routing, LVS and the deck pass; antennas pass
      - 1,260,563 (the sign-off's cell area)
      - route-4.rst
+   * - ``eco-11``
+     - ``eco-10``'s routed database through a third closing round (3 buffers for later capture clocks, registers listed below 0.05 ns of setup slack) and a fourth (buffers beside L1's ``A_DOUT[19]`` and H1's ``A_DIN[5]``, listed from the ranked report within 2% of their limits), then filler, fill and GDS; a trial, not one ``make signoff``
+     - +0.057 (sign-off, every check)
+     - 0.000
+     - +0.061
+     - 
+     - 0 in the router after the fourth closing round's route (517, 493, 2 and 0 violations); routing, LVS and the deck pass; antennas pass; SIGNOFF PASS
+     - 1,260,650 (the sign-off's cell area)
+     - route-4.rst
