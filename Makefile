@@ -61,8 +61,8 @@ finish: route
 	$(call stage,finish,6_final.odb,do-finish do-gds)
 
 # repair of what routing left, on the routed database, then the flow's detailed route stage, a round of
-# antenna diodes and a closing round on the variant's own routed wires, a second round of each, filler, metal
-# fill and GDS as the variant eco. Each part is a stage of its own with its own database and key
+# antenna diodes and a closing round on the variant's own routed wires, a second round of each, a third closing
+# round, filler, metal fill and GDS as the variant eco. Each part is a stage of its own with its own database and key
 # (scripts/stage_key.sh; the key holds the part's settings and thread count too), so that a changed part reruns
 # from that part on: the whole takes about five and a half hours on this machine
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/mds/eco
@@ -124,11 +124,15 @@ eco_antenna2: eco_close1
 eco_close2: eco_antenna2
 	$(call eco_stage,eco_close2,5_2_close2.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,2,5_2_antenna2.odb,5_2_close2.odb,$(CLOSE2_SETTINGS)))
 
-# filler, metal fill and GDS on the last round's database
-eco: eco_close2
-	$(call eco_stage,eco,6_final.gds,threads $(ROUTE_CORES),cp $(ECO_RESULTS)/5_2_close2.odb $(ECO_RESULTS)/5_2_route.odb && $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
+# a third closing round with the second's settings, for what the second round's own repairs leave
+eco_close3: eco_close2
+	$(call eco_stage,eco_close3,5_2_close3.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,3,5_2_close2.odb,5_2_close3.odb,$(CLOSE2_SETTINGS)))
 
-.PHONY: eco eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2
+# filler, metal fill and GDS on the last round's database
+eco: eco_close3
+	$(call eco_stage,eco,6_final.gds,threads $(ROUTE_CORES),cp $(ECO_RESULTS)/5_2_close3.odb $(ECO_RESULTS)/5_2_route.odb && $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
+
+.PHONY: eco eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2 eco_close3
 
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case

@@ -245,5 +245,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T27
      - The flow to sign-off takes about nine hours on this machine, longer than a working session, and the ECO stage ran as one step of about five and a half hours, so a stopped run began the ECO again
      - serious
-     - The ECO stage is seven stages with a database and a content key each (``eco_repair``, ``eco_route``, two antenna rounds, two closing rounds and ``eco``; ``scripts/stage_key.sh``), whose keys also hold their settings and thread counts, so a run goes on from the first stage whose key is missing or changed. Open: ``make signoff`` from a clean checkout (``route-5``) runs over more than one session
+     - The ECO stage is eight stages with a database and a content key each (``eco_repair``, ``eco_route``, two antenna rounds, three closing rounds and ``eco``; ``scripts/stage_key.sh``), whose keys also hold their settings and thread counts, so a run goes on from the first stage whose key is missing or changed. Open: ``make signoff`` from a clean checkout (``route-5``) runs over more than one session
      - ``route-5`` (runs/route-5.rst)

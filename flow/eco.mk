@@ -23,6 +23,10 @@ ANTENNA_ROUND_CORES := 5
 # round gives the registers whose D still misses setup a later capture clock (MDS_CLOSE_SKEW): on eco-9 it took
 # setup from -0.164 to -0.023 ns on the final wires with no net over the antenna ratio (eco-10, runs/route-4.rst),
 # where the round listed the registers below 0 ns; from eco-10 it lists those below 0.05 ns
+# A third closing round with the second's settings follows (make eco_close3): the second round's own repairs
+# moved paths that it had not listed (eco-10's region_drops[15], +0.005 ns before the round and -0.022 ns after
+# it), and on eco-10's route a third and a fourth round took setup to +0.057 ns and the last limit pin under
+# its limit (eco-11, SIGNOFF PASS)
 CLOSE_ROUND_CORES := 10
 # A pin within 2% of its slew or capacitance limit on the round's extraction, or over it, gets its buffer
 # (MDS_CLOSE_LIMIT_MARGIN): L1's A_DOUT[19], 0.5 fF over its 64 fF limit on eco-10's final wires and at the

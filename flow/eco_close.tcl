@@ -18,7 +18,7 @@
 # parasitics (see ::mds_extract in flow/eco_session.tcl), 'round' reads them and does the rest. MDS_CLOSE_ROUND
 # numbers the round: its cells, nets and reports are named close_ in the first and close2_ in a second, since
 # a name that a first round used cannot be given again (ODB-0440 on the first buffer of a second round tried
-# on eco-9's database). The ECO stage runs two: the second, after the second round of antenna diodes, with
+# on eco-9's database). The ECO stage runs three: the second, after the second round of antenna diodes, and the third with
 # later capture clocks (MDS_CLOSE_SKEW); a second round by sizing alone left eco-9's setup misses as they were
 # (runs/route-4.rst)
 set ::mds_close [expr {$::env(MDS_CLOSE_ROUND) eq "1" ? "close" : "close$::env(MDS_CLOSE_ROUND)"}]

@@ -1,7 +1,7 @@
 Sixth full pass (route-5): make signoff from a clean checkout, over more than one session
 =========================================================================================
 
-Run ``route-5`` is the closure's own goal: one ``make signoff`` from a clean checkout, with every stage built by ``make`` from committed files. The flow takes about nine hours on this machine, longer than one working session, and a stop ends every run, so the run goes on across sessions through the stage keys (``scripts/stage_key.sh``): a stage keeps its database while the digest of its inputs is unchanged, and from commit 470fc5c the ECO stage is seven stages of that kind (``eco_repair``, ``eco_route``, ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2``, ``eco``). Each session starts from a fresh clone of main with ``build/`` linked to the cache, so a stage whose inputs' content changed runs again and the others are kept.
+Run ``route-5`` is the closure's own goal: one ``make signoff`` from a clean checkout, with every stage built by ``make`` from committed files. The flow takes about nine hours on this machine, longer than one working session, and a stop ends every run, so the run goes on across sessions through the stage keys (``scripts/stage_key.sh``): a stage keeps its database while the digest of its inputs is unchanged, and from commit 470fc5c the ECO stage is seven stages of that kind (``eco_repair``, ``eco_route``, ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2``, ``eco``), eight from the commit that adds ``eco_close3``, a third closing round with the second's settings. Each session starts from a fresh clone of main with ``build/`` linked to the cache, so a stage whose inputs' content changed runs again and the others are kept.
 
 Session of 2026-12-27
 ---------------------
