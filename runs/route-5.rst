@@ -1,7 +1,7 @@
 Sixth full pass (route-5): make signoff from a clean checkout, over more than one session
 =========================================================================================
 
-Run ``route-5`` is the closure's own goal: one ``make signoff`` from a clean checkout, with every stage built by ``make`` from committed files. The flow takes about nine hours on this machine, longer than one working session, and a stop ends every run, so the run goes on across sessions through the stage keys (``scripts/stage_key.sh``): a stage keeps its database while the digest of its inputs is unchanged, and from commit 470fc5c the ECO stage is seven stages of that kind (``eco_repair``, ``eco_route``, ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2``, ``eco``), eight from the commit that adds ``eco_close3``, a third closing round with the second's settings. Each session starts from a fresh clone of main with ``build/`` linked to the cache, so a stage whose inputs' content changed runs again and the others are kept.
+Run ``route-5`` is the closure's own goal: one ``make signoff`` from a clean checkout, with every stage built by ``make`` from committed files. The flow takes about nine hours on this machine, longer than one working session, and a stop ends every run, so the run goes on across sessions through the stage keys (``scripts/stage_key.sh``): a stage keeps its database while the digest of its inputs is unchanged, and from commit 470fc5c the ECO stage is seven stages of that kind (``eco_repair``, ``eco_route``, ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2``, ``eco``), eight from commit b533479, which adds ``eco_close3``, a third closing round with the second's settings. Each session starts from a fresh clone of main with ``build/`` linked to the cache, so a stage whose inputs' content changed runs again and the others are kept.
 
 Session of 2026-12-27
 ---------------------
@@ -10,6 +10,7 @@ Base variant, from a clone of commit a0a5de5 (``make finish``, ``/var/cache/mds-
 
 * ``synth``, ``floorplan``, ``place`` and ``cts``: inputs unchanged, databases of ``route-4`` kept.
 * ``grt``: its key had changed since ``route-4`` (the stage sources ``flow/eco_antennas.tcl`` for its diodes, which since commit de13542 puts each diode at the gate pin rather than at the gate cell's origin, and commit 5bba640 moved the global router's layers into ``flow/grt_layers.tcl``; ``route-4``'s global route ran before both), so the stage ran again: 45 min (08:42 to 09:27). Its result is not ``route-4``'s: the jumpers leave 96 nets over the antenna ratio on the global route's wires where ``route-4``'s left 127, and the database differs. ``route-5`` is therefore a new layout, not a repeat of ``route-4``.
-* ``route``: the flow's detailed route at ten threads, from 09:27.
+* ``route``: the flow's detailed route at ten threads, 09:27 to 10:43 (1 h 16 min; ``route-4``: 1 h 41 min): 31,716, 12,074, 11,132, 959, 262, 148, 77, 42, 19, 19, 19 and 0 violations after rounds 0 to 11 (``route-4``: 10 left after 12 rounds). The global route before it ends with 11 router cells over capacity by one track each, all beside the list macros at x = 2,419 to 2,534 um, y = 878 to 1,145 um (``route-4``: 26 there).
+* ``finish``: filler, fill and GDS of the base variant, to 10:48.
 
-The ECO stages follow from a fresh clone of main (``make signoff``, ``/var/cache/mds-run2``), started by a script that waits for the base variant's ``make finish`` to end and checks that every base stage's key is current.
+The ECO stages follow from a fresh clone of main at commit 470fc5c (``make signoff``, ``/var/cache/mds-run2``, from 10:48), started by a script that waits for the base variant's ``make finish`` to end and checks that every base stage's key is current. That clone has the ECO in seven stages; a later session's clone of main runs ``eco_close3`` as well, and every stage whose key that clone finds current is kept.
