@@ -84,7 +84,10 @@ report_worst_slack -min -digits 3
 # 5.9 ns of the 10 ns period. The limit is the ECO's own and is not part of the sign-off constraints
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+# the setup repair removes no buffer: under the incremental global route the first buffer that route-5's repair
+# removed stopped the session (GRT-0703, no segment of the routing at the pin position), as remove_buffers did
+# in the closing round's trial on eco-8 (flow/eco_close.tcl, ::mds_bypass)
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 repair_design -slew_margin 10 -cap_margin 10
 ::mds_report_limits
