@@ -14,3 +14,11 @@ Base variant, from a clone of commit a0a5de5 (``make finish``, ``/var/cache/mds-
 * ``finish``: filler, fill and GDS of the base variant, to 10:48.
 
 The ECO stages follow from a fresh clone of main at commit 470fc5c (``make signoff``, ``/var/cache/mds-run2``, from 10:48), started by a script that waits for the base variant's ``make finish`` to end and checks that every base stage's key is current. That clone has the ECO in seven stages; a later session's clone of main runs ``eco_close3`` as well, and every stage whose key that clone finds current is kept.
+
+ECO stages, first try (clone of commit 470fc5c, 10:48 to 11:12): ``eco_repair``'s extraction of the base layout gives setup -3.358 ns and hold -0.064 ns (``route-4``'s: -2.528 and -0.079 ns), its edits session ran, and its repair session stopped in the setup repair's first move::
+
+    [INFO RSZ-0094] Found 122 endpoints with setup violations.
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The first move of that repair is the removal of a buffer (``UnbufferMove``), which the global router's incremental update could not follow on the routed wires, as ``remove_buffers`` could not in the closing round's trial on ``eco-8``. Commit 529d903 gives the ECO's setup repair ``-skip_buffer_removal``, as the closing round's repair has. ``eco_repair`` wrote no key, so the next try (a fresh clone of commit 529d903, from 11:15) runs it again from its extraction.
+
