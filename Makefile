@@ -110,7 +110,7 @@ eco_repair: finish
 
 # the detailed route stage of the flow, its result kept as 5_2_drt.odb
 eco_route: eco_repair
-	$(call eco_stage,eco_route,5_2_drt.odb,$(ECO_ROUTE_SETTINGS) threads $(ROUTE_CORES),$(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_drt.odb)
+	$(call eco_stage,eco_route,5_2_drt.odb,$(ECO_ROUTE_SETTINGS) threads $(ECO_ROUTE_CORES),$(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ECO_ROUTE_CORES) && cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_drt.odb)
 
 eco_antenna1: eco_route
 	$(call eco_stage,eco_antenna1,5_2_antenna1.odb,$(ECO_ROUTE_SETTINGS) threads $(ANTENNA_ROUND_CORES),$(call antenna_round,1,5_2_drt.odb,5_2_antenna1.odb))

@@ -8,6 +8,9 @@
 # detailed_route call on the routed result, tried instead on route-4's base layout after a round of antenna
 # diodes, began again from a full first round and found 8,153 violations there (runs/route-4.rst, eco-6)
 ECO_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=20
+# The ECO's full detailed route is its longest part (eco-8: 2 h 12 min at ten threads) and runs alone on the
+# machine, so it takes fourteen of its fifteen cores; the base variant's route stays at ten (ROUTE_CORES)
+ECO_ROUTE_CORES := 14
 
 # the round of antenna diodes on the ECO's own detailed route (flow/eco_antenna_round.tcl) runs at five
 # threads, as its trial on eco-7's routed database did (117 nets over the ratio to 9, the router at 0
