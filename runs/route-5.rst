@@ -20,5 +20,5 @@ ECO stages, first try (clone of commit 470fc5c, 10:48 to 11:12): ``eco_repair``'
     [INFO RSZ-0094] Found 122 endpoints with setup violations.
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
-The first move of that repair is the removal of a buffer (``UnbufferMove``), which the global router's incremental update could not follow on the routed wires, as ``remove_buffers`` could not in the closing round's trial on ``eco-8``. Commit 529d903 gives the ECO's setup repair ``-skip_buffer_removal``, as the closing round's repair has. ``eco_repair`` wrote no key, so the next try (a fresh clone of commit 529d903, from 11:15) runs it again from its extraction.
+The first move of that repair is the removal of a buffer (``UnbufferMove``), which the global router's incremental update could not follow on the routed wires, as ``remove_buffers`` could not in the closing round's trial on ``eco-8``. Commit 529d903 gives the ECO's setup repair ``-skip_buffer_removal``, as the closing round's repair has. ``eco_repair`` wrote no key, so the next try runs it again from its extraction: a fresh clone of commit 529d903 started at 11:15 and was stopped 23 s later, in its extraction, for commit ac86691, which runs the ECO's detailed route at fourteen threads (it runs alone on the machine); the try goes on from a fresh clone of ac86691 from 11:15.
 
