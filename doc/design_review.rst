@@ -230,7 +230,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T24
      - The setup repair strung 47 ``sg13g2_buf_1`` on a side path of an ``sg13g2_o21ai_1`` in the region buffer, and the bus read data behind it missed setup by 1.96 ns on the routed wires
      - serious
-     - The closing round's setup repair sizes cells only (``-skip_buffering``) and removes no buffer; new antenna diodes are no timing endpoints in its session (a diode beside the always-on buffer on ``access_write_data[24]`` was its repair's worst endpoint on the second trial)
+     - The closing round's setup repair sizes cells only (``-skip_buffering``) and removes no buffer (a buffer removal under the incremental global route stops the session with GRT-0703; from commit 529d903 the ECO's first setup repair removes none either, after it stopped so on ``route-5``'s routed database); new antenna diodes are no timing endpoints in its session (a diode beside the always-on buffer on ``access_write_data[24]`` was its repair's worst endpoint on the second trial)
      - The closing round's trials on ``eco-8`` (runs/route-4.rst)
    * - T25
      - A switched gate on a net that the always-on side or a port drives can take no diode by the domain rule, and 5 such nets stayed over the antenna ratio on ``eco-8``; a switched buffer at the fence alone left its own input over the ratio 265 um from its always-on driver
