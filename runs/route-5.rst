@@ -22,3 +22,9 @@ ECO stages, first try (clone of commit 470fc5c, 10:48 to 11:12): ``eco_repair``'
 
 The first move of that repair is the removal of a buffer (``UnbufferMove``), which the global router's incremental update could not follow on the routed wires, as ``remove_buffers`` could not in the closing round's trial on ``eco-8``. Commit 529d903 gives the ECO's setup repair ``-skip_buffer_removal``, as the closing round's repair has. ``eco_repair`` wrote no key, so the next try runs it again from its extraction: a fresh clone of commit 529d903 started at 11:15 and was stopped 23 s later, in its extraction, for commit ac86691, which runs the ECO's detailed route at fourteen threads (it runs alone on the machine); the try goes on from a fresh clone of ac86691 from 11:15.
 
+Second try (clone of commit ac86691, from 11:15):
+
+* ``eco_repair``, 11:15 to 11:49: the setup repair went from -0.727 ns on 122 endpoints to +0.102 ns on its own figures (56 cells sized, 74 buffers), the hold repair found 260 endpoints and left +0.081 ns with 10 hold buffers, and 1,393 cells were added in all; the session's report after its last slew repair reads setup -0.325 ns and hold -0.106 ns (``eco-8``'s same report: -0.289 and +0.080 ns). The closing rounds repair what the detailed route then leaves on its extracted wires.
+* ``eco_route``, 11:49 to 13:14 at fourteen threads (1 h 25 min; ``eco-8``'s at ten threads: 2 h 12 min): 45,294, 20,952, 20,011, 1,636, 286, 198, 145, 115, 82, 59, 7, 6, 6, 1, 1 and 0 violations after rounds 0 to 15.
+* ``eco_antenna1``, from 13:14 at five threads.
+
