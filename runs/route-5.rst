@@ -28,3 +28,8 @@ Second try (clone of commit ac86691, from 11:15):
 * ``eco_route``, 11:49 to 13:14 at fourteen threads (1 h 25 min; ``eco-8``'s at ten threads: 2 h 12 min): 45,294, 20,952, 20,011, 1,636, 286, 198, 145, 115, 82, 59, 7, 6, 6, 1, 1 and 0 violations after rounds 0 to 15.
 * ``eco_antenna1``, from 13:14 at five threads.
 
+What the next session does
+--------------------------
+
+From a fresh clone of main with ``build/`` linked to the cache, ``make signoff``: every stage whose key is current is kept (on this session's end: the base variant, ``eco_repair`` and ``eco_route``, and any round that ended before the stop), and the rest runs: the antenna and closing rounds (about 45, 40, 35, 30 and 30 minutes), filler, fill and GDS (5 minutes), the sign-off command and the own checks (about 40 minutes). The sign-off's record check compares the run's figures with ``eco-11``'s in runs/signoff.csv within 2%; if only that check fails, the figures are written again with ``signoff run signoff/mds.toml --record`` on the same layout and committed, and ``make signoff`` from a fresh clone then runs only the sign-off and the own checks.
+
