@@ -26,7 +26,8 @@ Second try (clone of commit ac86691, from 11:15):
 
 * ``eco_repair``, 11:15 to 11:49: the setup repair went from -0.727 ns on 122 endpoints to +0.102 ns on its own figures (56 cells sized, 74 buffers), the hold repair found 260 endpoints and left +0.081 ns with 10 hold buffers, and 1,393 cells were added in all; the session's report after its last slew repair reads setup -0.325 ns and hold -0.106 ns (``eco-8``'s same report: -0.289 and +0.080 ns). The closing rounds repair what the detailed route then leaves on its extracted wires.
 * ``eco_route``, 11:49 to 13:14 at fourteen threads (1 h 25 min; ``eco-8``'s at ten threads: 2 h 12 min): 45,294, 20,952, 20,011, 1,636, 286, 198, 145, 115, 82, 59, 7, 6, 6, 1, 1 and 0 violations after rounds 0 to 15.
-* ``eco_antenna1``, from 13:14 at five threads.
+* ``eco_antenna1``, 13:14 to 13:53 at five threads (2,296 s for the round): 121 nets over the antenna ratio on the ECO route's wires, diodes by the domain rule, then 4,153, 2,194, 2,127, 15, 1, 1 and 0 router violations after rounds 0 to 6; 5 nets left over the ratio, for the closing round's cuts and the second antenna round (``eco-8``'s round on ``eco-7``: 117 to 9).
+* ``eco_close1``, from 13:53 at ten threads.
 
 What the next session does
 --------------------------
