@@ -27,7 +27,8 @@ Second try (clone of commit ac86691, from 11:15):
 * ``eco_repair``, 11:15 to 11:49: the setup repair went from -0.727 ns on 122 endpoints to +0.102 ns on its own figures (56 cells sized, 74 buffers), the hold repair found 260 endpoints and left +0.081 ns with 10 hold buffers, and 1,393 cells were added in all; the session's report after its last slew repair reads setup -0.325 ns and hold -0.106 ns (``eco-8``'s same report: -0.289 and +0.080 ns). The closing rounds repair what the detailed route then leaves on its extracted wires.
 * ``eco_route``, 11:49 to 13:14 at fourteen threads (1 h 25 min; ``eco-8``'s at ten threads: 2 h 12 min): 45,294, 20,952, 20,011, 1,636, 286, 198, 145, 115, 82, 59, 7, 6, 6, 1, 1 and 0 violations after rounds 0 to 15.
 * ``eco_antenna1``, 13:14 to 13:53 at five threads (2,296 s for the round): 121 nets over the antenna ratio on the ECO route's wires, diodes by the domain rule, then 4,153, 2,194, 2,127, 15, 1, 1 and 0 router violations after rounds 0 to 6; 5 nets left over the ratio, for the closing round's cuts and the second antenna round (``eco-8``'s round on ``eco-7``: 117 to 9).
-* ``eco_close1``, from 13:53 at ten threads.
+* ``eco_close1``, 13:53 to 14:19 at ten threads: on the extraction of the first antenna round's wires setup -1.632 ns and hold -0.152 ns (``eco-8``'s wires before ``eco-9``'s round: -0.944 and -0.045 ns); edits: 32 buffers beside pins over or near their slew or capacitance limit, 6 nets over the antenna ratio (4 buffers and 8 diodes), 3 hold delay cells taken out; the repairs added 27 cells, 283 nets were routed again (2,871, 1,364, 1,333, 17 and 0 violations). On its final wires: setup -0.861 ns, hold +0.064 ns, 3 nets over the antenna ratio, and L1's ``A_DOUT[18]``, ``[19]``, ``[21]`` and ``[48]`` over the capacitance limit by 0.1 to 3.4 fF (``eco-9`` after one round: -0.163 ns). The later rounds start from there; with -0.861 ns the later capture clocks of the second and third rounds (three buffers at most, about 0.36 ns) may not be enough, so the next session reads this round's worst paths first.
+* ``eco_antenna2``, from 14:19 at five threads, stopped with the session.
 
 What the next session does
 --------------------------

@@ -8,7 +8,7 @@ IR maps of the three supply nets at 1.25 times full-rate power on the base layou
 
 The picture shows the routed block of run `eco-11` (runs/eco-11.png, `eco-10` through two more closing rounds; `eco-10` in runs/eco-10.png, the ECO variant of `route-4` with the ECO's two closing rounds; `eco-9` in runs/eco-9.png, `eco-8` in runs/eco-8.png, `eco-7` in runs/eco-7.png, `route-4`'s base variant in runs/route-4.png, `eco-6` in runs/eco-6.png; `route-3`, `route-2`, `route-1` and `route-0` in runs/route-3.png, runs/route-2.png, runs/route-1.png and runs/route-0.png): the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the datapath band between the banks, the 400 um corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge.
 
-**Status: SIGNOFF PASS on a trial layout; not yet from a clean checkout.** The sign-off command gives SIGNOFF PASS on `eco-11` (runs/route-4.rst, `build/signoff/route4_eco11`: 29 checks passed; not applicable frozen, rebuilt, levels, faults and record, whose 21 figures that run wrote to runs/signoff.csv). `eco-11` is `eco-10`'s routed database through two more closing rounds, run by hand with the scripts of commits c085703 and 470fc5c: the third gives the register that missed setup on `eco-10` a later capture clock, the fourth buffers L1's `A_DOUT[19]`, 0.5 fF over its capacitance limit, which the rounds' report of violators had not listed (they now read the ranked report, over or within 2% of a limit). Setup +0.057 ns, hold +0.061 ns, no slew, capacitance or antenna miss; every own check passes on it (utilization 59.47%, idle power 14.18%, IR 0.21%, 0.49% and 0.45%, scan shift through 10 chains, four-state, memory BIST in 7,175 cycles). The closure's goal, one `make signoff` from a clean checkout giving SIGNOFF PASS, is not met yet: the flow takes about nine hours on this machine, longer than a working session. Its stages keep their databases by content keys, and the ECO stage is now eight such stages, so the run (`route-5`, runs/route-5.rst) goes on across sessions from the first stage whose inputs changed; on this commit the base variant (its global route built again, its detailed route at 0 violations after 12 rounds), the ECO's repair, its detailed route (0 violations after 16 rounds) and its first antenna round are built with current keys, and the closing rounds, the second antenna round, finish and the sign-off remain. The history of the pass follows. Before `eco-11`, the best layout was `eco-10` (runs/route-4.rst): `route-4`'s ECO variant with two closing rounds on the ECO's own routed wires, each of which repairs on their extraction and routes again only the nets that it changes, the first with a round of antenna diodes before and after it, the second with later capture clocks for the registers that still missed setup. On it the sign-off command (`build/signoff/route4_eco10`) passes antenna, clocks, hold and removal in every mode and corner, slew, routing, LVS and the deck's main rules, and every netlist check; open are setup -0.022 ns on 1 endpoint at the slow corner (`u_sw/u_rbuf.region_drops[15]`), 1 capacitance pin (L1's `A_DOUT[19]` at 64.48 against 64 fF, under the limit on the closing rounds' own extraction), and the record, which is written only on a passing run. All own checks pass on it, and `make handoff` built every view from its database with each view's check passing. `eco-9` (one closing round) left setup -0.164 ns on 28 endpoints and 1 slew and 1 capacitance pin. `make signoff` from a clean checkout was not run on this pass: with the ECO stage's full detailed route (2 h 12 min), its two antenna rounds (46 and 33 min) and its two closing rounds (40 and 25 min) after the base flow's own detailed route (1 h 42 min), it now runs about 9 h, longer than a working session, and release 1.0 has not been made. The history of the pass follows. The fifth pass (`route-4`, runs/route-4.rst) routes. Its detailed route ended with 10 violations after 12 rounds (`route-3`: 360), and the sign-off command on its base variant leaves 2 shorts, 1 deck marker and 7 routing markers, all at two spots where a clock root net with the tree's non-default spacing rule meets a signal net. The cause of route-3's failure was the hold repair of the short paths from the histogram unit's snapshot registers into the macros' `A_DIN`, 851 of the 1,600 delay cells in the two pin channels; those paths now have no hold check, since the snapshot never changes at an edge where a macro writes (`constraints/mds_exceptions.sdc`, with an assertion in `rtl/mds_hist.sv` that every bench run on the RTL checks and `make test-snapshot-hold` shows failing on closes 4 cycles apart). Idle power passes (13.73%), and the histogram macros' write and read paths pass. Still open on the base variant: setup -2.528 ns and 148 slew pins on nets that the full global route after the antenna diodes rerouted with no repair after it, 145 antenna nets, hold -0.079 ns on 21 scan inputs, and port skew 0.822 ns, since the tree step balances the port registers against their own mean, while the sign-off measures them against the clock's mean latency over all registers, 0.25 to 0.33 ns earlier. The ECO stage on it (`eco-4`) took the clock tree's non-default rules off, which left 0 router violations and let routing, LVS and the deck pass, but its full global route after the repairs moved the wires that they had sized for (setup -2.006 ns), its port-register edits came after the hold repair (hold -1.111 ns), and the slower clock nets widened the port skew to 1.104 ns; 22 checks of the sign-off command pass on it, among them gatesim, equiv, mutants and coverage. A second ECO (`eco-5`) with the edits before the repairs and only the changed nets routed again gave setup -1.691 ns (the same always-on path), hold -0.115 ns on 7 endpoints, removal -0.329 ns from `sample_rst_n` in mode shift, port skew 1.099 ns, 84 antenna nets and 2 router violations beside L0's pins (1 short in LVS, 1 deck marker); the same 22 checks pass on it; on it idle power (13.74%), scan shift and the layout checks ran; all passed but the clock-tree check (the macros' clock net at fanout 14, its 8 buffers and 6 antenna diodes), while four-state, memory BIST, the IR maps and the damaged cases were run on the base variant only. A third ECO (`eco-6`, runs/route-4.rst) traced `eco-5`'s worst setup path to a buffer that its own repair had sized with no wire parasitics, and its port skew to port registers hung below the tree builder's latency chain and two late clock gates of the bus slave: the ECO stage now runs in two sessions, feeds the late port registers from the latency chain at the clock's mean latency, repairs on the placement's estimate with a 1.0 ns edge limit, places diodes at the gate pins and keeps the clock nets' non-default rules but on the always-on region's root nets; its edits measured the new trees without wires, a fault that commit 920b8c3 corrects, so `eco-6` itself runs with the sample clock's port registers about 0.5 ns after the mean on the global router's estimate. Its detailed route ended with 1 violation (a Metal2 short in the always-on region) after 20 rounds. On `eco-6` the sign-off command (`build/signoff/route4_eco6`) gives setup -1.303 ns on 152 endpoints (at H5's `A_DIN`, through hold delay cells of the earlier stages), hold -0.073 ns at the fast corner, no removal miss, 40 slew and 14 capacitance pins, 128 antenna nets, one clock pin at 164.4 ps, 1 short in routing and LVS at the router's last violation, and no marker of the deck's main rules; its port skew passes in every mode and corner, but without the wires of the new port trees, since each of their nets took its driver's name, which left those 11 nets without parasitics and made Yosys, Icarus and Verilator refuse the final netlist (rtl, structure, crossings, equiv, gatesim, power and ir stopped, as did the project's scan shift, idle power, four-state and IR maps); commit ebba936 names them apart, not yet run. The clock-tree check passes on `eco-6` with antenna diodes left out of the fanout, as the sign-off's electrical check leaves them. A fourth ECO (`eco-7`, runs/route-4.rst) found that the sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast corner, which the ECO now does too (its extraction of the base layout then gives the sign-off's -2.528 ns), that `eco-6`'s repair had worked on an estimate that hid the macros' write-data paths, stopped on an antenna diode's pin under the flow's unclocked bound on `scan_en`, and was followed by diodes that loaded the increment's adder; the ECO now repairs on its extraction with the diodes in, and delays each histogram macro's clock by its slack where its inputs' hold allows. Its detailed route ended with 0 violations after 16 rounds. On `eco-7` the sign-off command (`build/signoff/route4_eco7`) passes routing, LVS, the deck's main rules, parasitics, every netlist check (rtl, structure, crossings, equiv, gatesim, power, ir) and the port skew in every mode and corner; open are setup -0.954 ns on 87 endpoints (H5's `A_DIN[62]` through 2.29 ns of hold delay cells of the earlier stages), hold -0.043 ns on 4 endpoints at the fast corner, 41 slew and 11 capacitance pins (most at the list macros' pins), one clock pin at 170.65 ps, 117 antenna nets, and the record; it ended SIGNOFF FAIL only because ten checks that now pass still had pending rows, and a second run with `eco-7`'s rows (`build/signoff/route4_eco7b`) ended SIGNOFF OPEN: 25 checks passed, open antenna, slack, clocks, electrical and record. `make handoff` built every view from `eco-7`'s database and each view's check passed (runs/route-4.rst). A round of antenna diodes on the ECO's own detailed route, with an incremental global route so that the changed nets get guides, then took `eco-7`'s 117 antenna nets to 9, 5 of them where the domain rule allows no diode, with the router at 0 violations; `make eco` runs it since, and `eco-8` (`eco-7` with that round, `build/signoff/route4_eco8`) is this pass's best layout: SIGNOFF OPEN with 25 checks passed; open are setup -0.944 ns on 83 endpoints, hold -0.045 ns on 5 endpoints at the fast corner, 34 slew and 11 capacitance pins, one clock pin at 170.25 ps, 9 antenna nets and the record. All own checks pass on it. The project's own checks all pass on `eco-7`: layout checks, scan shift (10 chains), idle power 13.95%, four-state, and the IR maps. `signoff/pending` holds `eco-8`'s figures. Every failing item stands in `signoff/pending` with its figure and cause, the project's own misses under keys without a colon. `make signoff` from a clean checkout was not run on this pass, and release 1.0 has not been made.
+**Status: SIGNOFF PASS on a trial layout; not yet from a clean checkout.** The sign-off command gives SIGNOFF PASS on `eco-11` (runs/route-4.rst, `build/signoff/route4_eco11`: 29 checks passed; not applicable frozen, rebuilt, levels, faults and record, whose 21 figures that run wrote to runs/signoff.csv). `eco-11` is `eco-10`'s routed database through two more closing rounds, run by hand with the scripts of commits c085703 and 470fc5c: the third gives the register that missed setup on `eco-10` a later capture clock, the fourth buffers L1's `A_DOUT[19]`, 0.5 fF over its capacitance limit, which the rounds' report of violators had not listed (they now read the ranked report, over or within 2% of a limit). Setup +0.057 ns, hold +0.061 ns, no slew, capacitance or antenna miss; every own check passes on it (utilization 59.47%, idle power 14.18%, IR 0.21%, 0.49% and 0.45%, scan shift through 10 chains, four-state, memory BIST in 7,175 cycles). The closure's goal, one `make signoff` from a clean checkout giving SIGNOFF PASS, is not met yet: the flow takes about nine hours on this machine, longer than a working session. Its stages keep their databases by content keys, and the ECO stage is now eight such stages, so the run (`route-5`, runs/route-5.rst) goes on across sessions from the first stage whose inputs changed; on this commit the base variant (its global route built again, its detailed route at 0 violations after 12 rounds), the ECO's repair, its detailed route (0 violations after 16 rounds) its first antenna round and its first closing round (setup -0.861 ns and hold +0.064 ns on its final wires) are built with current keys, and the second antenna round, the second and third closing rounds, finish and the sign-off remain. The history of the pass follows. Before `eco-11`, the best layout was `eco-10` (runs/route-4.rst): `route-4`'s ECO variant with two closing rounds on the ECO's own routed wires, each of which repairs on their extraction and routes again only the nets that it changes, the first with a round of antenna diodes before and after it, the second with later capture clocks for the registers that still missed setup. On it the sign-off command (`build/signoff/route4_eco10`) passes antenna, clocks, hold and removal in every mode and corner, slew, routing, LVS and the deck's main rules, and every netlist check; open are setup -0.022 ns on 1 endpoint at the slow corner (`u_sw/u_rbuf.region_drops[15]`), 1 capacitance pin (L1's `A_DOUT[19]` at 64.48 against 64 fF, under the limit on the closing rounds' own extraction), and the record, which is written only on a passing run. All own checks pass on it, and `make handoff` built every view from its database with each view's check passing. `eco-9` (one closing round) left setup -0.164 ns on 28 endpoints and 1 slew and 1 capacitance pin. `make signoff` from a clean checkout was not run on this pass: with the ECO stage's full detailed route (2 h 12 min), its two antenna rounds (46 and 33 min) and its two closing rounds (40 and 25 min) after the base flow's own detailed route (1 h 42 min), it now runs about 9 h, longer than a working session, and release 1.0 has not been made. The history of the pass follows. The fifth pass (`route-4`, runs/route-4.rst) routes. Its detailed route ended with 10 violations after 12 rounds (`route-3`: 360), and the sign-off command on its base variant leaves 2 shorts, 1 deck marker and 7 routing markers, all at two spots where a clock root net with the tree's non-default spacing rule meets a signal net. The cause of route-3's failure was the hold repair of the short paths from the histogram unit's snapshot registers into the macros' `A_DIN`, 851 of the 1,600 delay cells in the two pin channels; those paths now have no hold check, since the snapshot never changes at an edge where a macro writes (`constraints/mds_exceptions.sdc`, with an assertion in `rtl/mds_hist.sv` that every bench run on the RTL checks and `make test-snapshot-hold` shows failing on closes 4 cycles apart). Idle power passes (13.73%), and the histogram macros' write and read paths pass. Still open on the base variant: setup -2.528 ns and 148 slew pins on nets that the full global route after the antenna diodes rerouted with no repair after it, 145 antenna nets, hold -0.079 ns on 21 scan inputs, and port skew 0.822 ns, since the tree step balances the port registers against their own mean, while the sign-off measures them against the clock's mean latency over all registers, 0.25 to 0.33 ns earlier. The ECO stage on it (`eco-4`) took the clock tree's non-default rules off, which left 0 router violations and let routing, LVS and the deck pass, but its full global route after the repairs moved the wires that they had sized for (setup -2.006 ns), its port-register edits came after the hold repair (hold -1.111 ns), and the slower clock nets widened the port skew to 1.104 ns; 22 checks of the sign-off command pass on it, among them gatesim, equiv, mutants and coverage. A second ECO (`eco-5`) with the edits before the repairs and only the changed nets routed again gave setup -1.691 ns (the same always-on path), hold -0.115 ns on 7 endpoints, removal -0.329 ns from `sample_rst_n` in mode shift, port skew 1.099 ns, 84 antenna nets and 2 router violations beside L0's pins (1 short in LVS, 1 deck marker); the same 22 checks pass on it; on it idle power (13.74%), scan shift and the layout checks ran; all passed but the clock-tree check (the macros' clock net at fanout 14, its 8 buffers and 6 antenna diodes), while four-state, memory BIST, the IR maps and the damaged cases were run on the base variant only. A third ECO (`eco-6`, runs/route-4.rst) traced `eco-5`'s worst setup path to a buffer that its own repair had sized with no wire parasitics, and its port skew to port registers hung below the tree builder's latency chain and two late clock gates of the bus slave: the ECO stage now runs in two sessions, feeds the late port registers from the latency chain at the clock's mean latency, repairs on the placement's estimate with a 1.0 ns edge limit, places diodes at the gate pins and keeps the clock nets' non-default rules but on the always-on region's root nets; its edits measured the new trees without wires, a fault that commit 920b8c3 corrects, so `eco-6` itself runs with the sample clock's port registers about 0.5 ns after the mean on the global router's estimate. Its detailed route ended with 1 violation (a Metal2 short in the always-on region) after 20 rounds. On `eco-6` the sign-off command (`build/signoff/route4_eco6`) gives setup -1.303 ns on 152 endpoints (at H5's `A_DIN`, through hold delay cells of the earlier stages), hold -0.073 ns at the fast corner, no removal miss, 40 slew and 14 capacitance pins, 128 antenna nets, one clock pin at 164.4 ps, 1 short in routing and LVS at the router's last violation, and no marker of the deck's main rules; its port skew passes in every mode and corner, but without the wires of the new port trees, since each of their nets took its driver's name, which left those 11 nets without parasitics and made Yosys, Icarus and Verilator refuse the final netlist (rtl, structure, crossings, equiv, gatesim, power and ir stopped, as did the project's scan shift, idle power, four-state and IR maps); commit ebba936 names them apart, not yet run. The clock-tree check passes on `eco-6` with antenna diodes left out of the fanout, as the sign-off's electrical check leaves them. A fourth ECO (`eco-7`, runs/route-4.rst) found that the sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast corner, which the ECO now does too (its extraction of the base layout then gives the sign-off's -2.528 ns), that `eco-6`'s repair had worked on an estimate that hid the macros' write-data paths, stopped on an antenna diode's pin under the flow's unclocked bound on `scan_en`, and was followed by diodes that loaded the increment's adder; the ECO now repairs on its extraction with the diodes in, and delays each histogram macro's clock by its slack where its inputs' hold allows. Its detailed route ended with 0 violations after 16 rounds. On `eco-7` the sign-off command (`build/signoff/route4_eco7`) passes routing, LVS, the deck's main rules, parasitics, every netlist check (rtl, structure, crossings, equiv, gatesim, power, ir) and the port skew in every mode and corner; open are setup -0.954 ns on 87 endpoints (H5's `A_DIN[62]` through 2.29 ns of hold delay cells of the earlier stages), hold -0.043 ns on 4 endpoints at the fast corner, 41 slew and 11 capacitance pins (most at the list macros' pins), one clock pin at 170.65 ps, 117 antenna nets, and the record; it ended SIGNOFF FAIL only because ten checks that now pass still had pending rows, and a second run with `eco-7`'s rows (`build/signoff/route4_eco7b`) ended SIGNOFF OPEN: 25 checks passed, open antenna, slack, clocks, electrical and record. `make handoff` built every view from `eco-7`'s database and each view's check passed (runs/route-4.rst). A round of antenna diodes on the ECO's own detailed route, with an incremental global route so that the changed nets get guides, then took `eco-7`'s 117 antenna nets to 9, 5 of them where the domain rule allows no diode, with the router at 0 violations; `make eco` runs it since, and `eco-8` (`eco-7` with that round, `build/signoff/route4_eco8`) is this pass's best layout: SIGNOFF OPEN with 25 checks passed; open are setup -0.944 ns on 83 endpoints, hold -0.045 ns on 5 endpoints at the fast corner, 34 slew and 11 capacitance pins, one clock pin at 170.25 ps, 9 antenna nets and the record. All own checks pass on it. The project's own checks all pass on `eco-7`: layout checks, scan shift (10 chains), idle power 13.95%, four-state, and the IR maps. `signoff/pending` holds `eco-8`'s figures. Every failing item stands in `signoff/pending` with its figure and cause, the project's own misses under keys without a colon. `make signoff` from a clean checkout was not run on this pass, and release 1.0 has not been made.
 
 **RTL freeze.** The RTL (`rtl/`) was frozen at commit caa4a96. Its one change since is an assertion beside the histogram unit's bank sequencer (commit cc36cb7), no logic: the constraints take no hold check from the snapshot registers to the histogram macros' write data (review T15), and the assertion checks in every bench run on the RTL the condition that this rests on, since the bench may not reach inside the design. The clock gates come from synthesis. An RTL change needs a reason from a report, a review or a failing test.
 
