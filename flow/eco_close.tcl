@@ -319,6 +319,58 @@ while {1} {
 }
 puts "close: $removed_delay delay cells of the hold repair taken out"
 
+# --- chains of the setup repair's rebuffer cells -----------------------------------------------------------------
+# The ECO's setup repair (flow/eco.tcl) can string buffers of its rebuffer move in series on a side path, each
+# driving only the next: on route-5 it put 44 sg13g2_buf_1 and sg13g2_buf_2 within 12 um of each other between
+# the o21ai_1 u_sw/_40207_ (region buffer's read pointer) and the bus read data's u_sw/place24177, 5.5 ns at the
+# slow corner, and the first closing round's sizing left u_sw/u_ctrl.access_read_data[10] at -0.861 ns on its
+# final wires (runs/route-5.rst). A series of at least four rebuffer cells whose last output misses setup keeps
+# its first buffer, which still parts the side path from its driver's other loads, and loses the rest
+# (::mds_bypass); the hold repair below then restores any hold margin that the chain's delay gave
+proc ::mds_rebuffer {inst} {
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [string match *rebuffer* [$inst getName]]}]
+}
+# the rebuffer cell that is the only load of 'inst''s output, or "" if there is none
+proc ::mds_chain_next {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} { return "" }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] != 1} { return "" }
+  set next [[lindex $sinks 0] getInst]
+  return [expr {[::mds_rebuffer $next] ? $next : ""}]
+}
+set chains {}
+foreach inst [$block getInsts] {
+  if {![::mds_rebuffer $inst]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [::mds_rebuffer [$driver getInst]] && [::mds_chain_next [$driver getInst]] eq $inst} continue
+  set chain [list $inst]
+  while {[set next [::mds_chain_next [lindex $chain end]]] ne ""} {
+    lappend chain $next
+  }
+  # a last cell that drives a port stays as well (::mds_bypass moves no port)
+  if {[llength [[[[lindex $chain end] findITerm X] getNet] getBTerms]] > 0} {
+    set chain [lrange $chain 0 end-1]
+  }
+  if {[llength $chain] < 4} continue
+  set setup [get_property [get_pins [[lindex $chain end] getName]/X] slack_max]
+  if {$setup eq "INF" || $setup >= 0.0} continue
+  lappend chains $chain
+  puts [format "close: chain of %d rebuffer cells from %s to %s, setup %.3f ns at its end, keeps its first" \
+          [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName] $setup]
+}
+set removed_chain 0
+foreach chain $chains {
+  foreach inst [lrange $chain 1 end] {
+    ::mds_bypass $inst
+    incr removed_chain
+  }
+}
+puts "close: [llength $chains] chains of rebuffer cells, $removed_chain cells taken out"
+
 # --- later capture clocks for failing setup endpoints (a trial) -----------------------------------------------
 # With MDS_CLOSE_SKEW at 1 (the second round, flow/eco.mk): a register whose D has less setup slack than
 # MDS_CLOSE_SKEW_MARGIN (its miss counted from that margin; 0 on eco-10, where a register at +0.005 ns went
