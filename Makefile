@@ -88,10 +88,10 @@ define eco_stage
 endef
 
 # a round on a copy of the previous part's database: round $(1) reads and writes $(ECO_RESULTS)/$(3), copied
-# from $(2) first
+# from $(2) first, at $(4) threads
 antenna_round = cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(3) && \
 	$(ANTENNA_ENV) MDS_ECO_ROUTED=$(ECO_RESULTS)/$(3) MDS_ANTENNA_ROUND=$(1) \
-	  openroad -no_init -no_splash -threads $(ANTENNA_ROUND_CORES) -exit \
+	  openroad -no_init -no_splash -threads $(4) -exit \
 	  -log $(ECO_LOGS)/5_2_antenna_round$(1).log flow/eco_antenna_round.tcl > /dev/null
 # the closing round $(1) with the settings $(4): its extraction in a process of its own, then the round
 close_round = cp $(ECO_RESULTS)/$(2) $(ECO_RESULTS)/$(3) && \
@@ -113,13 +113,13 @@ eco_route: eco_repair
 	$(call eco_stage,eco_route,5_2_drt.odb,$(ECO_ROUTE_SETTINGS) threads $(ECO_ROUTE_CORES),$(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_2_route NUM_CORES=$(ECO_ROUTE_CORES) && cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_drt.odb)
 
 eco_antenna1: eco_route
-	$(call eco_stage,eco_antenna1,5_2_antenna1.odb,$(ECO_ROUTE_SETTINGS) threads $(ANTENNA_ROUND_CORES),$(call antenna_round,1,5_2_drt.odb,5_2_antenna1.odb))
+	$(call eco_stage,eco_antenna1,5_2_antenna1.odb,$(ECO_ROUTE_SETTINGS) threads $(ANTENNA_ROUND_CORES),$(call antenna_round,1,5_2_drt.odb,5_2_antenna1.odb,$(ANTENNA_ROUND_CORES)))
 
 eco_close1: eco_antenna1
 	$(call eco_stage,eco_close1,5_2_close1.odb,$(CLOSE_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,1,5_2_antenna1.odb,5_2_close1.odb,))
 
 eco_antenna2: eco_close1
-	$(call eco_stage,eco_antenna2,5_2_antenna2.odb,$(ECO_ROUTE_SETTINGS) threads $(ANTENNA_ROUND_CORES),$(call antenna_round,2,5_2_close1.odb,5_2_antenna2.odb))
+	$(call eco_stage,eco_antenna2,5_2_antenna2.odb,$(ECO_ROUTE_SETTINGS) threads $(ANTENNA2_ROUND_CORES),$(call antenna_round,2,5_2_close1.odb,5_2_antenna2.odb,$(ANTENNA2_ROUND_CORES)))
 
 eco_close2: eco_antenna2
 	$(call eco_stage,eco_close2,5_2_close2.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,2,5_2_antenna2.odb,5_2_close2.odb,$(CLOSE2_SETTINGS)))

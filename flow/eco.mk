@@ -16,6 +16,8 @@ ECO_ROUTE_CORES := 14
 # threads, as its trial on eco-7's routed database did (117 nets over the ratio to 9, the router at 0
 # violations after 14 rounds, 46 minutes); the router's result depends on its thread count
 ANTENNA_ROUND_CORES := 5
+# the second antenna round runs alone on the machine, at twelve threads (route-5's at five: 31 min)
+ANTENNA2_ROUND_CORES := 12
 
 # the closing round on the ECO's routed database (flow/eco_close.tcl), after the round of antenna diodes, at ten
 # threads: a clock pin over 0.20 ns at the slow corner gets its own buffer (eco-8's 0.241 ns there read 170 ps

@@ -446,6 +446,15 @@ estimate_parasitics -placement
 # region buffer's drop counters and the bus read data, and the read data then missed setup by 1.96 ns on the
 # routed wires. It sizes cells only, with 0.15 ns of margin (0.05 ns left 0.074 ns of misses on the routed
 # wires of the changed nets); the hold repair keeps 0.06 ns (0.05 ns gave 0.049 ns on the routed wires)
+# A net that carries an antenna diode is not buffered by the repairs: a diode counts as a load in the fanout
+# limit of 8, and route-5's third closing round put close3_diode_1 beside place25011's pin on a net with 8 loads,
+# whereupon the slew and fanout repair moved place25011 and three other gates behind a new buffer and left the
+# diode on the driver's side, 500 um from the gate, which stayed over the antenna ratio (304 against 200 on
+# Metal4). The sign-off's electrical check leaves diodes out of the fanout; the repairs may still size the
+# nets' drivers
+set diode_nets [get_nets -quiet -of_objects [::mds_diode_pins]]
+set_dont_touch $diode_nets
+puts "close: [llength $diode_nets] nets with antenna diodes are not buffered by the repairs"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -skip_buffer_removal -skip_buffering
 # With MDS_CLOSE_BUFFERING at 1 (a trial, off in flow/eco.mk), a second setup repair may also split a
@@ -456,6 +465,7 @@ if {[info exists ::env(MDS_CLOSE_BUFFERING)] && $::env(MDS_CLOSE_BUFFERING) eq "
 }
 repair_timing -hold -hold_margin 0.06
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_touch $diode_nets
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -30,6 +30,23 @@ Second try (clone of commit ac86691, from 11:15):
 * ``eco_close1``, 13:53 to 14:19 at ten threads: on the extraction of the first antenna round's wires setup -1.632 ns and hold -0.152 ns (``eco-8``'s wires before ``eco-9``'s round: -0.944 and -0.045 ns); edits: 32 buffers beside pins over or near their slew or capacitance limit, 6 nets over the antenna ratio (4 buffers and 8 diodes), 3 hold delay cells taken out; the repairs added 27 cells, 283 nets were routed again (2,871, 1,364, 1,333, 17 and 0 violations). On its final wires: setup -0.861 ns, hold +0.064 ns, 3 nets over the antenna ratio, and L1's ``A_DOUT[18]``, ``[19]``, ``[21]`` and ``[48]`` over the capacitance limit by 0.1 to 3.4 fF (``eco-9`` after one round: -0.163 ns). The later rounds start from there; with -0.861 ns the later capture clocks of the second and third rounds (three buffers at most, about 0.36 ns) may not be enough, so the next session reads this round's worst paths first.
 * ``eco_antenna2``, from 14:19 at five threads, stopped with the session.
 
+Session of 2026-12-27 (second)
+------------------------------
+
+The first closing round's worst paths, read on its database with its final extraction (``close_after``, both corners scaled as the sign-off scales them): 20 register data pins miss setup, all in the sample clock's group. One is far worse than the rest: ``u_sw/u_ctrl.access_read_data[10]`` at -0.861 ns; the next are ``u_sw/u_det_env.level[6]`` at -0.136 ns and the region buffer's drop counters (``region_drops[3]`` at -0.132 ns). The path into ``access_read_data[10]`` runs from ``u_sw/u_rbuf.region_read_binary[0]`` through the o21ai_1 ``u_sw/_40207_`` and then through 44 buffers in series, ``eco_132_rebuffer37063`` to ``eco_175_rebuffer37020``, each driving only the next, all within 12 um (x = 1,848.96 to 1,859.04 um), 5.5 ns at the slow corner::
+
+    0.242    0.001    6.237 ^ eco_132_rebuffer37063/A (sg13g2_buf_1)
+    ...
+    0.052    0.001   11.825 ^ u_sw/place24177/A (sg13g2_buf_2)
+                                    -0.861   slack (VIOLATED)
+
+They are cells of the ECO's setup repair (``flow/eco.tcl``, in ``eco_repair``: 74 buffers inserted, their rebuffer move), renamed ``eco_N_`` by that stage; the closing round's sizing cannot take a chain out. A second chain of 10 (``eco_177_rebuffer37018`` to ``u_sw/rebuffer35034``) ended at -0.064 ns. This is the trap that the kit's closing notes describe, the resizer stringing dozens of rebuffer cells on a side path. Commit c40abd2 gives the closing rounds an edit for it: a series of four or more rebuffer cells whose last output misses setup keeps its first cell, which still parts the side path from its driver's other loads, and loses the rest; the hold repair after it restores any hold margin the chain gave. On the first round's database with the estimate for the changed nets, the edit takes ``access_read_data[10]`` to +4.52 ns setup and +0.56 ns hold. The edit is in ``flow/eco_close.tcl``, which only the closing rounds' keys read, so ``eco_repair``, ``eco_route`` and ``eco_antenna1`` keep their databases; the ECO's own repair still makes the chains (changing ``flow/eco.tcl`` would rerun the ECO from its repair, about 4.5 h), which is listed as a weakness.
+
+From a fresh clone of commit c40abd2 (``make signoff``, ``/var/cache/mds-run2``, from 14:49): the base variant, ``eco_repair``, ``eco_route`` and ``eco_antenna1`` kept by their keys, then:
+
+* ``eco_close1``, 14:49 to 15:23 at ten threads: the same edits as the session before (32 buffers beside limit pins, 6 antenna nets, 3 hold delay cells taken out), then the two chains, 52 cells taken out; 67 nets changed by the edits take the placement's estimate, on which setup reads -0.414 ns and hold -0.152 ns; after the repairs -0.075 and +0.065 ns (the round before: -0.364 and +0.065). 27 cells added, 249 nets routed again (2,995, 1,315, 1,274, 32, 1, 1 and 0 violations). On its final wires: setup -0.151 ns, hold +0.064 ns, 4 nets over the antenna ratio.
+* ``eco_antenna2``, 15:23 to 15:54 at five threads (1,838 s): 4 nets over the ratio, 5 diodes, no gate pin left for the domain rule; 983, 895, 885, 9 and 0 router violations; 0 nets over the ratio after it.
+
 What the next session does
 --------------------------
 
