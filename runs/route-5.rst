@@ -47,6 +47,22 @@ From a fresh clone of commit c40abd2 (``make signoff``, ``/var/cache/mds-run2``,
 * ``eco_close1``, 14:49 to 15:23 at ten threads: the same edits as the session before (32 buffers beside limit pins, 6 antenna nets, 3 hold delay cells taken out), then the two chains, 52 cells taken out; 67 nets changed by the edits take the placement's estimate, on which setup reads -0.414 ns and hold -0.152 ns; after the repairs -0.075 and +0.065 ns (the round before: -0.364 and +0.065). 27 cells added, 249 nets routed again (2,995, 1,315, 1,274, 32, 1, 1 and 0 violations). On its final wires: setup -0.151 ns, hold +0.064 ns, 4 nets over the antenna ratio.
 * ``eco_antenna2``, 15:23 to 15:54 at five threads (1,838 s): 4 nets over the ratio, 5 diodes, no gate pin left for the domain rule; 983, 895, 885, 9 and 0 router violations; 0 nets over the ratio after it.
 
+* ``eco_close2``, 15:54 to 16:20 (later capture clocks): no pin near a limit, no antenna net, no delay cell or chain to take out; 20 buffers of later capture clocks for 24 registers on 13 leaf nets; 74 nets routed again (952, 638, 640, 5, 1 and 0 violations). On its final wires: setup +0.064 ns, hold +0.064 ns, 1 net over the antenna ratio (``net37223``, 212.8 against 200 on Metal4).
+* ``eco_close3``, 16:20 to 16:48: a diode beside ``place25011/A`` on ``net37223``; 20 nets routed again (808, 679, 684, 7, 5 and 0 violations). On its final wires: setup +0.072 ns, hold +0.064 ns, and still 1 net over the antenna ratio, ``net37225`` at ``place25011/A`` and ``place25013/A`` (304.6 on Metal4). The diode had made ``net37223`` a net of 9 loads against the fanout limit of 8, the round's slew and fanout repair put ``close3_1_fanout37226`` between the driver and six of them, among them ``place25011``, and left ``close3_diode_1`` on the driver's side, 500 um from that gate.
+* ``eco``, to 16:52: filler, fill and GDS.
+* The sign-off command (``route-5a`` below, ``build/signoff/route5a``): SIGNOFF FAIL with 28 checks passed and one failed::
+
+      FAIL  antenna      0 of 1 items passed, 128 s
+              fail nets: 1 nets break an antenna rule: net37225 on Metal4 at place25011/A (ratio 304.62, at most 200.00)
+      PASS  slack        84 of 84 items passed, 470 s
+      PASS  record       23 of 23 items passed, 0 s
+      figures: ... cell_area_um2=1.26e+06 wire_length_um=5.3655e+06 power_mw=18.192 ... setup_slack_ns=0.072517 hold_slack_ns=0.064099 ...
+      SIGNOFF FAIL mds (not signed off): 28 passed; failed: antenna; not applicable: lock, frozen, rebuilt, levels, faults
+
+  Slack, electrical, clocks, routing, LVS, the deck, IR and the record (within 2% of ``eco-11``'s figures) pass. The lock check was not applicable only because the clone lay where the locked limits are not beside it; the final run's clone lies beside them.
+
+Commit 202a9f0 keeps every net that carries an antenna diode out of the closing rounds' buffering (``set_dont_touch`` around the repairs; the sign-off's electrical check counts diodes as capacitance and not as fanout, and the repairs may still size such a net's driver). Since that changes ``flow/eco_close.tcl``, the three closing rounds and the second antenna round run again (``route-5b``), from a fresh clone of 202a9f0 from 16:52 (``make eco``, ``/var/cache/mds-run3``); the second antenna round runs at twelve threads, since it runs alone. The same commit runs the own checks beside the sign-off command in ``make signoff``, since neither reads the other's results.
+
 What the next session does
 --------------------------
 

@@ -51,7 +51,7 @@ It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage`
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | flow stages, each kept while the content of its inputs is unchanged |
 | `make eco_repair`, `eco_route`, `eco_antenna1`, `eco_close1`, `eco_antenna2`, `eco_close2`, `eco_close3`, `eco` | the ECO stage's parts (extraction, edits and repairs; detailed route; two rounds of antenna diodes and three of closing repairs; filler, fill and GDS), each with its own database, kept while the content of its inputs, settings and thread count is unchanged |
-| `make signoff` | the flow to GDS, the ECO stage (`make eco`), `signoff run signoff/mds.toml` on the ECO's layout, then every own check and its damaged case; about nine hours on this machine from an empty `build/`, and a run that stops goes on from the first stage whose inputs changed |
+| `make signoff` | the flow to GDS, the ECO stage (`make eco`), `signoff run signoff/mds.toml` on the ECO's layout and, beside it, every own check and its damaged case; about nine hours on this machine from an empty `build/`, and a run that stops goes on from the first stage whose inputs changed |
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, pin order), each with a `test-handoff-` check |
 | `make timing` | timing of a stage's database in every mode at the slow and fast corners |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
