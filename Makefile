@@ -124,9 +124,14 @@ eco_antenna2: eco_close1
 eco_close2: eco_antenna2
 	$(call eco_stage,eco_close2,5_2_close2.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,2,5_2_antenna2.odb,5_2_close2.odb,$(CLOSE2_SETTINGS)))
 
-# a third closing round with the second's settings, for what the second round's own repairs leave
+# a third closing round with the second's settings, for what the second round's own repairs leave; it runs
+# only when the second round's final wires leave a miss (scripts/close_needed.sh), and otherwise the second
+# round's database goes on as it is
 eco_close3: eco_close2
-	$(call eco_stage,eco_close3,5_2_close3.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) threads $(CLOSE_ROUND_CORES),$(call close_round,3,5_2_close2.odb,5_2_close3.odb,$(CLOSE2_SETTINGS)))
+	$(call eco_stage,eco_close3,5_2_close3.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) threads $(CLOSE_ROUND_CORES) when needed below $(CLOSE_NEEDED_MARGIN),\
+	  if scripts/close_needed.sh $(ECO_LOGS)/5_2_close2_round.log $(CLOSE_NEEDED_MARGIN); then \
+	    $(call close_round,3,5_2_close2.odb,5_2_close3.odb,$(CLOSE2_SETTINGS)); \
+	  else cp $(ECO_RESULTS)/5_2_close2.odb $(ECO_RESULTS)/5_2_close3.odb; fi)
 
 # filler, metal fill and GDS on the last round's database
 eco: eco_close3

@@ -39,3 +39,9 @@ CLOSE_ROUND_CORES := 10
 CLOSE_SETTINGS := MDS_CLOSE_CLOCK_SLEW=0.20 MDS_CLOSE_HOLD_KEEP=2.5 MDS_CLOSE_BUFFERING=0 MDS_CLOSE_SKEW=0 \
                   MDS_CLOSE_LIMIT_MARGIN=0.02
 CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1 MDS_CLOSE_SKEW_MARGIN=0.05
+# The third round runs only when the second leaves setup under the second's skew margin, hold under 0, a pin
+# near its limit or a net over the antenna ratio on its final wires: on route-5b the second round left +0.072 ns,
+# +0.064 ns and none of the others, and a third round with nothing to edit stopped in its last slew repair after
+# its setup repair had sized three cells (RSZ-0074, a resized driver's net whose global route reached 2 of its 3
+# pins)
+CLOSE_NEEDED_MARGIN := 0.05

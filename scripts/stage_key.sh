@@ -49,9 +49,13 @@ case $stage in
     files="flow/eco_antenna_round.tcl flow/eco_route_antennas.tcl flow/eco_antennas.tcl flow/antenna_rule.tcl flow/grt_layers.tcl
            flow/route_fill.tcl flow/domains.tcl flow/supplies.tcl"
     sections="routing" ;;
-  eco_close1|eco_close2|eco_close3)
+  eco_close1|eco_close2)
     files="flow/eco_close.tcl flow/eco_session.tcl flow/antenna_rule.tcl flow/grt_layers.tcl flow/route_fill.tcl flow/domains.tcl
            flow/supplies.tcl constraints/mds_exceptions.sdc"
+    sections="routing" ;;
+  eco_close3)
+    files="flow/eco_close.tcl flow/eco_session.tcl flow/antenna_rule.tcl flow/grt_layers.tcl flow/route_fill.tcl flow/domains.tcl
+           flow/supplies.tcl constraints/mds_exceptions.sdc scripts/close_needed.sh"
     sections="routing" ;;
   eco)
     files="flow/route_fill.tcl flow/finish_*.tcl"
