@@ -215,7 +215,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T21
      - The ECO's repair ran on the placement's estimate of every net, which put the histogram macros' clock net later than its routed wires (H5's ``A_DIN[62]``: +0.357 ns on the estimate, -0.159 ns on the extracted wires, -1.303 ns at the sign-off of ``eco-6``), and it stopped after 42 moves on an antenna diode's pin under the flow's unclocked bound on ``scan_en``
      - serious
-     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages. From ``eco-9`` the closing round repairs on the extraction of the final wires and routes again only the nets that it changes; its final wires gave -0.163 ns, and the sign-off -0.164 ns on 28 endpoints; a second closing round gives the failing registers a later capture clock where their hold allows, and the sign-off of ``eco-10`` found -0.022 ns on 1 endpoint, a register that had met setup when the round listed the failing ones. The second round now lists the registers below 0.05 ns of setup slack: with that round and one more on ``eco-10``'s route (``eco-11``, a trial of two rounds run by hand) the sign-off's slack check passes, +0.057 ns. Closed on ``eco-11``; one ``make signoff`` from a clean checkout is still to show it (``route-5``)
+     - From ``eco-7`` the repair reads the extraction after the estimate, a diode's pin is no timing endpoint in the ECO's sessions, and the diodes go in before the repairs: its setup repair reached +0.103 ns. The sign-off then found -0.954 ns on ``eco-7``: the ECO's full detailed route moves the wires that the repair timed, and the path into ``A_DIN[62]`` carries 2.29 ns of hold delay cells from the earlier stages. From ``eco-9`` the closing round repairs on the extraction of the final wires and routes again only the nets that it changes; its final wires gave -0.163 ns, and the sign-off -0.164 ns on 28 endpoints; a second closing round gives the failing registers a later capture clock where their hold allows, and the sign-off of ``eco-10`` found -0.022 ns on 1 endpoint, a register that had met setup when the round listed the failing ones. The second round now lists the registers below 0.05 ns of setup slack: with that round and one more on ``eco-10``'s route (``eco-11``, a trial of two rounds run by hand) the sign-off's slack check passes, +0.057 ns. Closed on ``eco-11``, and on ``route-5``, one ``make signoff`` from a clean checkout of d62bf36: +0.0725 ns
      - Sign-off ``slack`` check on ``eco-6``, ``eco-7``, ``eco-9``, ``eco-10`` and ``eco-11``
    * - T22
      - The tree step sets each histogram macro's clock 0.5 ns before its read registers on the placement's estimate, but on the routed wires the macros arrive 1.1 to 1.2 ns before the bank registers (``route-4`` base: H5 at 3.605 against 4.731 ns), so the write data into ``A_DIN`` misses setup (-0.52 ns) while the read data keep 1.07 ns
@@ -245,5 +245,20 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T27
      - The flow to sign-off takes about nine hours on this machine, longer than a working session, and the ECO stage ran as one step of about five and a half hours, so a stopped run began the ECO again
      - serious
-     - The ECO stage is eight stages with a database and a content key each (``eco_repair``, ``eco_route``, two antenna rounds, three closing rounds and ``eco``; ``scripts/stage_key.sh``), whose keys also hold their settings and thread counts, so a run goes on from the first stage whose key is missing or changed. Open: ``make signoff`` from a clean checkout (``route-5``) runs over more than one session
+     - The ECO stage is eight stages with a database and a content key each (``eco_repair``, ``eco_route``, two antenna rounds, three closing rounds and ``eco``; ``scripts/stage_key.sh``), whose keys also hold their settings and thread counts, so a run goes on from the first stage whose key is missing or changed. Closed: ``route-5`` went on across three sessions, and its last ``make signoff`` from a clean checkout kept every stage to the second closing round and ended with SIGNOFF PASS and every own check passing in 2,655 s
      - ``route-5`` (runs/route-5.rst)
+   * - T28
+     - The ECO's own setup repair (``flow/eco.tcl``) strung 44 rebuffer cells in series within 12 um on a side path of the region buffer's read pointer on ``route-5``, 5.5 ns at the slow corner, and the first closing round, which only sizes, left ``u_sw/u_ctrl.access_read_data[10]`` at -0.861 ns on its final wires
+     - serious
+     - The closing rounds take such a chain out: a series of four or more rebuffer cells whose end misses setup keeps its first cell and loses the rest (``flow/eco_close.tcl``, commit c40abd2); on ``route-5`` the first round took out 52 cells of two chains and left -0.123 ns, which the second round's later capture clocks closed. Open in the ECO's repair itself, which still makes the chains: changing ``flow/eco.tcl`` reruns the ECO from its repair
+     - The first closing round's log and worst paths on ``route-5`` (runs/route-5.rst); sign-off ``slack`` check on ``route-5``
+   * - T29
+     - A diode that a closing round puts beside a gate counts as a load in the fanout limit of 8, and the round's slew and fanout repair then moved the gate and five others behind a new buffer and left the diode on the driver's side, 500 um away: 1 net over the antenna ratio on ``route-5a`` (304.6 against 200 on Metal4)
+     - serious
+     - Nets that carry a diode are kept out of the rounds' buffering (``set_dont_touch`` around the repairs, commit 202a9f0); the sign-off counts diodes as capacitance, not as fanout. Closed on ``route-5``: 0 antenna nets
+     - Sign-off ``antenna`` check on ``route-5a`` and ``route-5``
+   * - T30
+     - A closing round with nothing to edit stopped in its last slew repair with RSZ-0074 (a resized driver's net whose global route reached 2 of its 3 pins) after its setup repair had sized three cells (``route-5b``'s third round)
+     - minor
+     - The third round runs only when the second's final wires leave setup under 0.05 ns, hold under 0, a pin near its limit or a net over the antenna ratio (``scripts/close_needed.sh``, commit d62bf36), which ``route-5``'s second round did not. The error's cause is not traced, and a third round that has work to do runs the same code
+     - ``route-5b``'s third round log; the decision's output on ``route-5a``'s and ``route-5b``'s round logs (runs/route-5.rst)

@@ -169,7 +169,7 @@ The static drop of each rail is computed from its four taps, held at 1.2 V (0 V 
 
 Idle power is the standard-cell power, macros aside, of the bench's ``idle`` run against its ``workload`` run, on the final netlist at the typical corner in mode ``func``, with the same parasitics. In the idle run the scanner is armed (state WAIT), both rails are up and both clocks run, and no word, strobe or bus transfer arrives.
 
-The limits and the measured figures are in the README's table of targets and results, which names the run. On ``eco-11``, the layout that passes the sign-off command, the drop at 1.25 times full-rate power is 0.214% on VDD, 0.493% on VDD_SW and 0.449% on VSS, VSS drops 2.158% during memory BIST (VDD 0.462%, VDD_SW 0.464%), and idle power is 14.18% of full-rate standard-cell power (3.633 of 25.619 mW). On the ECO layout of run ``eco-7`` the drop at 1.25 times full-rate power is 0.21% on VDD, 0.49% on VDD_SW and 0.45% on VSS (base layout of ``route-4``: 0.24%, 0.49%, 0.44%). During the bench's memory BIST run VSS drops 2.154% on ``eco-7`` (``route-4``'s base layout: 2.08% at the run's own 94.4 mW, of which 80.1 mW is in the macros), worst at (611, 1,550) um in the pin channel of H0 to H3, in the west part of the switched region away from the VSS taps at the middle of each region; VDD and VDD_SW stay under 0.5% (``route-2``: the same 2.08% at 96.2 mW, worst in the south-west corner beside H4). For the SoC this means that BIST is the block's heaviest load on VSS, above the 2% that the specification allows for full-rate operation, so the SoC's own VSS drop up to the taps must be budgeted for the BIST case, or BIST run while the rest of the chip is quiet. Idle power is 13.95% of full-rate standard-cell power on ``eco-7`` (3.56 of 26.35 mW with the macros) and 13.73% on ``route-4``'s base layout, within the 15% limit.
+The limits and the measured figures are in the README's table of targets and results, which names the run. On ``route-5``, the layout of one ``make signoff`` from a clean checkout that passes the sign-off command, the drop at 1.25 times full-rate power is 0.2145% on VDD, 0.4968% on VDD_SW and 0.4481% on VSS, VSS drops 2.164% during memory BIST (VDD 0.463%, VDD_SW 0.462%), and idle power is 14.09% of full-rate standard-cell power (3.608 of 25.598 mW). On ``eco-11``, the trial layout that passed the sign-off command before it, the drop at 1.25 times full-rate power is 0.214% on VDD, 0.493% on VDD_SW and 0.449% on VSS, VSS drops 2.158% during memory BIST (VDD 0.462%, VDD_SW 0.464%), and idle power is 14.18% of full-rate standard-cell power (3.633 of 25.619 mW). On the ECO layout of run ``eco-7`` the drop at 1.25 times full-rate power is 0.21% on VDD, 0.49% on VDD_SW and 0.45% on VSS (base layout of ``route-4``: 0.24%, 0.49%, 0.44%). During the bench's memory BIST run VSS drops 2.154% on ``eco-7`` (``route-4``'s base layout: 2.08% at the run's own 94.4 mW, of which 80.1 mW is in the macros), worst at (611, 1,550) um in the pin channel of H0 to H3, in the west part of the switched region away from the VSS taps at the middle of each region; VDD and VDD_SW stay under 0.5% (``route-2``: the same 2.08% at 96.2 mW, worst in the south-west corner beside H4). For the SoC this means that BIST is the block's heaviest load on VSS, above the 2% that the specification allows for full-rate operation, so the SoC's own VSS drop up to the taps must be budgeted for the BIST case, or BIST run while the rest of the chip is quiet. Idle power is 13.95% of full-rate standard-cell power on ``eco-7`` (3.56 of 26.35 mW with the macros) and 13.73% on ``route-4``'s base layout, within the 15% limit.
 
 Switched supply off
 -------------------

@@ -384,3 +384,21 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after the fourth closing round's route (517, 493, 2 and 0 violations); routing, LVS and the deck pass; antennas pass; SIGNOFF PASS
      - 1,260,650 (the sign-off's cell area)
      - route-4.rst
+   * - ``route-5a``
+     - ``make signoff`` from a clean clone of c40abd2 on ``route-5``'s base layout and ECO route: three closing rounds (the first takes out two chains of rebuffer cells of the ECO's setup repair) and the second antenna round, then filler, fill and GDS
+     - +0.0725 (sign-off, every check)
+     - 0.000
+     - +0.0641
+     - 11 cells at the base global route
+     - 0 in the router after every round; routing, LVS and the deck pass; 1 antenna net (a diode of the third round left on the driver's side by its fanout repair); SIGNOFF FAIL on antenna only; own checks pass
+     - 1,259,972 (the sign-off's cell area)
+     - route-5.rst
+   * - ``route-5``
+     - one ``make signoff`` from a clean clone of d62bf36 beside the locked limits: the closing rounds again with nets that carry diodes kept out of their buffering (``route-5b``), the third round not needed, filler, fill and GDS, the sign-off command and every own check
+     - +0.0725 (sign-off, every check)
+     - 0.000
+     - +0.0640
+     - 11 cells at the base global route
+     - 0 in the router after every round; routing, LVS and the deck pass; antennas pass; SIGNOFF PASS (30 checks, lock among them)
+     - 1,260,003 (the sign-off's cell area)
+     - route-5.rst

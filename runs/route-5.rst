@@ -63,8 +63,35 @@ From a fresh clone of commit c40abd2 (``make signoff``, ``/var/cache/mds-run2``,
 
 Commit 202a9f0 keeps every net that carries an antenna diode out of the closing rounds' buffering (``set_dont_touch`` around the repairs; the sign-off's electrical check counts diodes as capacitance and not as fanout, and the repairs may still size such a net's driver). Since that changes ``flow/eco_close.tcl``, the three closing rounds and the second antenna round run again (``route-5b``), from a fresh clone of 202a9f0 from 16:52 (``make eco``, ``/var/cache/mds-run3``); the second antenna round runs at twelve threads, since it runs alone. The same commit runs the own checks beside the sign-off command in ``make signoff``, since neither reads the other's results.
 
-What the next session does
---------------------------
+``route-5a``'s own checks, run after its sign-off by the make signoff of that clone, all passed (snapshot hold, scan shift, four-state, layout checks, clock tree, idle power, IR maps and memory BIST, each with its damaged case).
 
-From a fresh clone of main with ``build/`` linked to the cache, ``make signoff``: every stage whose key is current is kept (on this session's end: the base variant, ``eco_repair`` and ``eco_route``, and any round that ended before the stop), and the rest runs: the antenna and closing rounds (about 45, 40, 35, 30 and 30 minutes), filler, fill and GDS (5 minutes), the sign-off command and the own checks (about 40 minutes). The sign-off's record check compares the run's figures with ``eco-11``'s in runs/signoff.csv within 2%; if only that check fails, the figures are written again with ``signoff run signoff/mds.toml --record`` on the same layout and committed, and ``make signoff`` from a fresh clone then runs only the sign-off and the own checks.
+``route-5b``: the closing rounds again (clone of commit 202a9f0, ``make eco``, from 16:52):
 
+* ``eco_close1``, 16:52 to 17:26: the same edits as ``route-5a``'s first round (32 buffers beside limit pins, 6 antenna nets with 4 buffers and 8 diodes, 3 hold delay cells, the two chains with 52 cells); 471 nets with diodes kept out of the repairs' buffering; after the repairs setup -0.075 ns and hold +0.065 ns on the estimate, 18 cells added (``route-5a``: 27), 288 nets routed again (3,200, 1,391, 1,401, 45, 1, 1 and 0 violations). On its final wires: setup -0.123 ns, hold +0.064 ns, 2 nets over the antenna ratio.
+* ``eco_antenna2``, 17:26 to 17:45 at twelve threads (1,108 s for the round; at five threads in ``route-5a``: 1,838 s): 2 nets, 2 diodes; 878, 852, 852, 10 and 0 router violations; 0 nets over the ratio.
+* ``eco_close2``, 17:45 to 18:15: 15 buffers of later capture clocks for 21 registers on 10 leaf nets, nothing else to edit; 1 cell added by the repairs, 49 nets routed again (796, 613, 612, 2 and 0 violations). On its final wires: setup +0.072 ns, hold +0.064 ns, no pin within 2% of a limit, no net over the antenna ratio.
+* ``eco_close3``, 18:15 to 18:21: nothing to edit; its setup repair (margin 0.15 ns) sized 3 cells, and its last slew repair then stopped::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_sw/place18892/X' and net 'u_sw/net18891' at grid (1825200, 867600): found route to 2 pins, expected 3
+
+  The round wrote no database and no key. Since the second round had left nothing for a third (setup above the skew margin of 0.05 ns, hold above 0, no pin near a limit, no antenna net), commit d62bf36 runs the third round only when the second's final report shows one of those misses (``scripts/close_needed.sh``, a key of its own for ``eco_close3`` only, so the earlier rounds keep theirs), and otherwise passes the second round's database on. The decision reads the report after the round's last extraction; on ``route-5a``'s second and third rounds (1 antenna net each) and on the first rounds (setup misses) it answers that the round runs, and a log without the final report counts as needing it. The cause of RSZ-0074 after a round that only sized cells was not traced; a third round that has work to do still runs into the same code, which is listed as a weakness.
+
+``route-5``: make signoff from a clean checkout
+-----------------------------------------------
+
+A fresh clone of commit d62bf36 beside the locked limits (``/work/mds-route5``), ``build/`` linked to the cache, ``SIGNOFF_JOBS=10 make signoff`` from 18:22: every stage from ``synth`` to ``eco_close2`` kept by its key, ``eco_close3`` decided ``close_needed: setup 0.072 ns (margin 0.05), hold 0.064 ns, 0 pins near a limit, 0 antenna nets: no round needed``, ``eco`` built filler, fill and GDS (to 18:27), and the sign-off command ran beside the own checks. The command's verdict (``build/signoff/route5_final``, a copy of ``build/signoff/mds``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 162 s
+    PASS  electrical   37 of 37 items passed, 385 s
+    PASS  slack        84 of 84 items passed, 391 s
+    PASS  clocks       32 of 32 items passed, 822 s
+    PASS  routing      6 of 6 items passed, 1013 s
+    PASS  ir           3 of 3 items passed, 1174 s
+    PASS  lvs          10 of 10 items passed, 1385 s
+    PASS  drc          3 of 3 items passed, 1480 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... cell_area_um2=1.26e+06 wire_length_um=5.3654e+06 power_mw=18.179 period_ns=8.333 setup_slack_ns=0.07246 hold_slack_ns=0.064042 ...
+    SIGNOFF PASS mds: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Figures of that run: setup +0.0725 ns (``region_write_binary[1]`` to ``region_drops[1]``, slow corner, func, sw_off and mbist), hold +0.0640 ns (``region_entry[34]`` to ``region_store[4444]``, fast corner), removal +0.198 ns and recovery +0.806 ns; worst slew H6's ``A_DIN[31]`` 0.5713 ns against 0.5952 ns, worst capacitance H4's ``A_DOUT[35]`` 61.72 fF against 64 fF, fanout 8 at most (diodes counted as capacitance); clock-pin slew 118.31 ps at the typical corner; port skew 0.412 ns (fabric) and 0.195 ns (sample) at the slow corner in func; 0 antenna nets; routing, LVS and the deck pass. The record check compares with ``eco-11``'s figures in runs/signoff.csv, which this run meets within 2%; runs/signoff.csv is not written again. Own checks in the same run (``build/signoff/own_checks.txt``): snapshot hold, scan shift (10 chains), four-state (45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off, 2,696 cycles of power-up), layout checks (TM2.bR, utilization 59.45%, domains, antenna domains, clock tree at both corners), idle power 14.09% (3.61 of 25.60 mW), IR maps and memory BIST, each with its damaged case: all 14 targets passed (``build/signoff/own_checks.txt``), memory BIST in 7,175 cycles, IR 0.21% (VDD), 0.50% (VDD_SW) and 0.45% (VSS), VSS 2.164% during BIST. ``make signoff`` ended with status 0 after 2,655 s (18:22 to 19:06). Layout picture: runs/route-5.png (``make image STAGE=6_final VARIANT=eco``).
