@@ -116,6 +116,17 @@ Figures
      - ``idle``
      - Window of the armed idle state, for power
 
+Surviving mutants
+-----------------
+
+The sign-off command's mutants check passes its bars on ``route-5``'s run (26 of 30 caught over all modules, 19 of 20 in control logic; ``build/signoff/route5_final``), and five mutants of its draw survive the bench. None has a test that kills it; each stays a listed miss of the bench:
+
+* ``u_sw.u_cg_hist.enable`` stuck at 1 at the histogram clock gate (``rtl/mds_clock_gate.sv``): the bank clock runs when no bank works, which changes power only; the check's proof did not decide it.
+* ``u_aon.u_ahb.transfer`` stuck at 0 as a condition in the logic of ``ahb_hresp`` (``rtl/mds_ahb.sv``): not analysed.
+* ``u_sw.u_region.wedge_end`` without reset (``rtl/mds_region.sv``): not analysed.
+* ``u_sw.u_mbist.pattern[0]`` stuck at 0 (``rtl/mds_mbist.sv``): not analysed.
+* ``u_sw.u_ctrl.activity[5]`` stuck at 1 in the drain count (``rtl/mds_sw_ctrl.sv``): the datapath clock gate stays open while armed, which changes no register and no output, only power. The idle-power check's damaged case (``make test-idle-power``, the same gate held open) fails on that effect, but that check is not a run of the bench, so the mutant still survives it.
+
 Checks of the layout
 --------------------
 
