@@ -95,3 +95,8 @@ A fresh clone of commit d62bf36 beside the locked limits (``/work/mds-route5``),
     SIGNOFF PASS mds: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Figures of that run: setup +0.0725 ns (``region_write_binary[1]`` to ``region_drops[1]``, slow corner, func, sw_off and mbist), hold +0.0640 ns (``region_entry[34]`` to ``region_store[4444]``, fast corner), removal +0.198 ns and recovery +0.806 ns; worst slew H6's ``A_DIN[31]`` 0.5713 ns against 0.5952 ns, worst capacitance H4's ``A_DOUT[35]`` 61.72 fF against 64 fF, fanout 8 at most (diodes counted as capacitance); clock-pin slew 118.31 ps at the typical corner; port skew 0.412 ns (fabric) and 0.195 ns (sample) at the slow corner in func; 0 antenna nets; routing, LVS and the deck pass. The record check compares with ``eco-11``'s figures in runs/signoff.csv, which this run meets within 2%; runs/signoff.csv is not written again. Own checks in the same run (``build/signoff/own_checks.txt``): snapshot hold, scan shift (10 chains), four-state (45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off, 2,696 cycles of power-up), layout checks (TM2.bR, utilization 59.45%, domains, antenna domains, clock tree at both corners), idle power 14.09% (3.61 of 25.60 mW), IR maps and memory BIST, each with its damaged case: all 14 targets passed (``build/signoff/own_checks.txt``), memory BIST in 7,175 cycles, IR 0.21% (VDD), 0.50% (VDD_SW) and 0.45% (VSS), VSS 2.164% during BIST. ``make signoff`` ended with status 0 after 2,655 s (18:22 to 19:06). Layout picture: runs/route-5.png (``make image STAGE=6_final VARIANT=eco``).
+
+Hand-off views of ``route-5``: ``make handoff VARIANT=eco HANDOFF=build/handoff_route5`` and ``make test-handoff`` on the same database after the run, 847 s at three threads, status 0: the abstract (146 pins), the SDC of each mode standing alone, the Liberty views at the slow, typical and fast corners (13 port checks each within 0.020 ns of the block's), the UPF and the pin order (143 pins) pass, and each view's damaged case fails as it should.
+
+CI on a clean clone of commit d62bf36 (``.ci/run`` with an empty HOME): passed in 1,117 s (c40abd2: 1,135 s).
+
