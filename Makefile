@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: ci views synth floorplan place cts grt route finish signoff ci-flow check-flow check-floorplan test-check-floorplan timing congestion image clean-flow \
+.PHONY: ci views synth floorplan place cts grt route finish signoff ci-flow ci-place ci-early check-flow check-flow-floorplan check-floorplan test-check-floorplan timing congestion image clean-flow \
         scan-shift test-scan-shift
 
 # run-time copies of the SRAM's Liberty with its output capacitance limit in the file's unit
@@ -153,22 +153,31 @@ include verify.mk
 include handoff.mk
 
 # through detailed placement, where every added cell has its supply, then the constraint, macro and supply checks
-ci-flow: views
-	$(ORFS) synth floorplan
-	$(ORFS) do-place
+ci-flow: ci-place
 	$(MAKE) --no-print-directory check-flow STAGE=3_place
 
+ci-place: views
+	$(ORFS) synth floorplan
+	$(ORFS) do-place
+
+# each mode's constraints in a session of its own, so that the modes can run side by side
 STAGE ?= 3_place
-check-flow:
-	@for mode in flow $(MODES); do \
-	  MDS_DB=$(RESULTS)/$(STAGE).odb MDS_MODE=$$mode $(OPENROAD) -log $(REPORTS)/check_flow_$$mode.log flow/check_flow.tcl > /dev/null \
-	    || { grep FAIL $(REPORTS)/check_flow_$$mode.log; exit 1; }; \
-	  if grep -E "STA-[0-9]+\].*(not found|matched nothing|no objects)" $(REPORTS)/check_flow_$$mode.log; then \
-	    echo "constraints of mode $$mode name objects that do not exist" >&2; exit 1; fi; \
-	  tail -1 $(REPORTS)/check_flow_$$mode.log; \
-	done
+CHECK_FLOW_MODES := $(addprefix check-flow-,flow $(MODES))
+check-flow: $(CHECK_FLOW_MODES) check-flow-floorplan
+.PHONY: $(CHECK_FLOW_MODES)
+
+$(CHECK_FLOW_MODES): check-flow-%:
+	@MDS_DB=$(RESULTS)/$(STAGE).odb MDS_MODE=$* $(OPENROAD) -log $(REPORTS)/check_flow_$*.log flow/check_flow.tcl > /dev/null \
+	  || { grep FAIL $(REPORTS)/check_flow_$*.log; exit 1; }
+	@if grep -E "STA-[0-9]+\].*(not found|matched nothing|no objects)" $(REPORTS)/check_flow_$*.log; then \
+	  echo "constraints of mode $* name objects that do not exist" >&2; exit 1; fi
+	@tail -1 $(REPORTS)/check_flow_$*.log
+
+check-flow-floorplan:
 	MDS_DB=$(RESULTS)/$(STAGE).odb MDS_OBJECTS=$(OBJECTS) MDS_GLOBAL=$(if $(filter 3_3_place_gp 3_4_place_resized,$(STAGE)),1,0) \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_$(STAGE).log 2>&1 \
+	  || { cat $(REPORTS)/check_floorplan_$(STAGE).log; exit 1; }
+	@cat $(REPORTS)/check_floorplan_$(STAGE).log
 
 check-floorplan:
 	MDS_DB=$(RESULTS)/$(STAGE).odb MDS_OBJECTS=$(OBJECTS) $(OPENROAD) scripts/check_floorplan.tcl
@@ -366,11 +375,15 @@ ci-function:
 	signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci_function
 	$(MAKE) --no-print-directory snapshot-hold test-snapshot-hold
 
-# the stock flow's makefile runs its steps in order only, so this part takes no jobs from the -j2 above
+# the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
+# checks of the placed database then run side by side
+CI_LAYOUT_CHECKS := $(CHECK_FLOW_MODES) check-flow-floorplan test-check-floorplan test-tm2-spacing test-utilization \
+                    test-domains-count test-antenna-domains ci-early
 ci-layout:
-	$(MAKE) -j1 --no-print-directory ci-flow
-	$(MAKE) -j1 --no-print-directory test-check-floorplan STAGE=3_place
-	$(MAKE) -j1 --no-print-directory test-tm2-spacing test-utilization test-domains-count test-antenna-domains LAYOUT_STAGE=3_place
+	$(MAKE) -j1 --no-print-directory ci-place
+	$(MAKE) -j8 --no-print-directory --output-sync=target $(CI_LAYOUT_CHECKS) STAGE=3_place LAYOUT_STAGE=3_place
+
+ci-early:
 	signoff run signoff/mds.toml --early $(RESULTS)/3_place.odb -j $(CI_CORES) --out build/signoff/ci_early
 
 # the assertion behind the false hold path from the snapshot to the histogram macros' write data: it holds at

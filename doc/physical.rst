@@ -295,9 +295,9 @@ Each flow stage keeps its database while a digest of its inputs is unchanged (``
    * - ``make signoff``
      - ``make finish``, then ``signoff run signoff/mds.toml`` in every mode and every own check with its damaged case (``scripts/signoff.sh``); it fails if the command or any own check fails
    * - ``make ci-flow``
-     - synthesis through detailed placement, then ``check-flow`` on that database
+     - synthesis through detailed placement (``make ci-place``), then ``check-flow`` on that database
    * - ``make check-flow``
-     - each mode's SDC read on the database: ``check_setup`` must be clean and no name may match nothing; macros fixed, inside the core, on the 5 nm grid and apart; every supply pin on a net and every supply net fed by pins and connected; then the floorplan check
+     - each mode's SDC read on the database in a session of its own (``check-flow-MODE``, the flow's SDC as mode ``flow``): ``check_setup`` must be clean and no name may match nothing; macros fixed, inside the core, on the 5 nm grid and apart; every supply pin on a net and every supply net fed by pins and connected; then the floorplan check (``check-flow-floorplan``)
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``: outline and utilization, macro orientation and edges, halos and the boundary strip, domain membership and supplies, clamp positions, pin sides, TopMetal2 taps, signal layers and scan chains
    * - ``make scan-shift``, ``four-state``, ``layout-checks``, ``idle-power``, ``ir-maps``
