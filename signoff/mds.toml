@@ -95,6 +95,13 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave decodes only htrans[1], and no writable field lies above bit 25"
 
+# the root clock gates, through a probe bound into the kit's gate cell; the main bench stays black-box, as it
+# also runs on the netlists
+[[extra_bench]]
+top = "mds_gate_tb"
+files = ["tb/mds_model.sv", "tb/mds_stimulus.sv", "tb/mds_bench.sv", "tests/cases/mds_gate_probe.sv", "tests/cases/mds_gate_tb.sv"]
+plusargs = ["+test=gates"]
+
 # clock-domain crossings; the sample domain also takes its reset from the power controller
 [[crossing]]
 scheme = "synchroniser"
