@@ -19,6 +19,10 @@ Files
      - Interface ``mds_bench_if`` and package ``mds_bench_pkg``, with the class ``mds_bench`` that holds the AHB-Lite master, the read-channel driver, the checks and the runs
    * - ``tb/mds_tb.sv``
      - Module ``mds_tb``. The instance ``dut`` and its pins, both clocks, the start-up reset, the watchdog and the start of the selected run
+   * - ``tests/cases/mds_gate_tb.sv``
+     - Module ``mds_gate_tb``. The clock-gate testbench: a second instance of the same pins and start-up, and its run ``gates``
+   * - ``tests/cases/mds_gate_probe.sv``
+     - Module ``mds_gate_probe``, bound into every instance of ``sg13g2_slgcp_1``, which counts the edges of each root gate's clock
 
 The bench's tasks are methods of a class, because Verilator inlines module tasks at every call, and a bench of this size then takes longer to compile than to run.
 
@@ -115,6 +119,29 @@ Figures
    * - ``idle_start_ns``, ``idle_end_ns``
      - ``idle``
      - Window of the armed idle state, for power
+
+Clock gates
+-----------
+
+The root clock gates change power but no output, so the testbench ``mds_gate_tb`` checks them apart from ``mds_tb``, which stays black-box because it also runs on the netlists. The sign-off command takes it as an extra bench, which counts for coverage and mutants but not at a release, and it is not run on the synthesized or final netlists. A probe module is bound into every instance of the kit's gate cell ``sg13g2_slgcp_1``. It finds ``u_cg_dp``, ``u_cg_hist`` and ``u_cg_merge`` by instance name and counts the rising edges of each gated clock, so the same testbench runs on the RTL and on the flat netlist of the mutants check. The run first checks that exactly one probe sits on each gate. Its one run, ``gates``, reuses the class of ``mds_tb`` and counts edges in windows of sample cycles placed against the read-channel driver, with no bus transfer inside a window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Must run
+     - Must stop
+   * - Datapath (``u_cg_dp``)
+     - at every edge from the capture of a word or a lone strobe until 32 cycles after the last one (Clocks and resets, clock gates); at least 9 edges in DRAIN
+     - 49 cycles after the last input in WAIT and SCAN (the drain count, the detector latency of 9 cycles and a margin of 8), and for words and strobes in IDLE, register reads and BIST in IDLE
+   * - Bank (``u_cg_hist``)
+     - at least 4 edges for each flush, 512 for ``HIST_CLEAR``, 7,168 for BIST (14 times 512 operations) and one for each histogram read
+     - at the first strobe after WAIT, while words stream between strobes, for register reads, and in IDLE, WAIT and SCAN gaps
+   * - Merge (``u_cg_merge``)
+     - at least 2 edges for a list read of two words
+     - in every quiet window
+
+Every quiet window is 200 cycles long. The specification gives no length for DRAIN, so its minimum is the detector latency, and a merge gate stuck closed during a pass is left to the list checks of ``mds_tb``, since this run makes no regions. On the RTL the run measured 514 edges for the clear, 5 for each flush, 7,176 for BIST and 16 in DRAIN.
 
 Surviving mutants
 -----------------
