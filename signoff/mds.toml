@@ -15,6 +15,12 @@ gds = "build/mds/results/ihp-sg13g2/mds/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# BIST of both domains with a cell disturb fault in H3 or L1, which only the checkerboard finds
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/mds_model.sv", "tb/mds_stimulus.sv", "tb/mds_bench.sv", "tests/cases/bist_fault_tb.sv"]
+plusargs = ["+fault=none", "+fault=h3", "+fault=l1"]
+
 # the deck's main rules; the extra (maximal) rules are left out, as a release of over 10,000 cells leaves
 # them out: on route-2's GDS the main rules ended in 15 minutes each, while the extra rules, which the deck
 # runs in one thread, had not ended after 2 h 40 min
