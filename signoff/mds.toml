@@ -17,8 +17,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # BIST of both domains with a cell disturb fault in H3 or L1, which only the checkerboard finds
 [[extra_bench]]
-top = "bist_fault_tb"
-files = ["tb/mds_model.sv", "tb/mds_stimulus.sv", "tb/mds_bench.sv", "tests/cases/bist_fault_tb.sv"]
+top = "mds_bist_fault_tb"
+files = ["tb/mds_model.sv", "tb/mds_stimulus.sv", "tb/mds_bench.sv", "tests/cases/mds_bist_fault_tb.sv"]
 plusargs = ["+fault=none", "+fault=h3", "+fault=l1"]
 
 # the deck's main rules; the extra (maximal) rules are left out, as a release of over 10,000 cells leaves

@@ -3,7 +3,7 @@
 // one cell reads inverted while its four neighbours hold the opposite value, a cell disturb fault as in
 // Memory and Logic Chip Testing (checkerboard patterns). March C- writes solid rows, and a checkerboard
 // without the row phase leaves the rows above and below equal, so only the full checkerboard finds it
-module neighbourhood_fault #(
+module mds_neighbourhood_fault #(
   // the phase follows the parity of the whole address, so rows 1 and 2 share one, but rows 99 and 101
   // are even and row 100 odd
   parameter int ROW = 100,
@@ -53,7 +53,7 @@ module neighbourhood_fault #(
 
 endmodule
 
-bind SRAM_1P_behavioral_bm_bist neighbourhood_fault u_fault (
+bind SRAM_1P_behavioral_bm_bist mds_neighbourhood_fault u_fault (
   .clock   (CLK_MUX),
   .enable  (MEN_MUX),
   .write   (WEN_MUX),
@@ -62,7 +62,7 @@ bind SRAM_1P_behavioral_bm_bist neighbourhood_fault u_fault (
   .memory  (memory)
 );
 
-module bist_fault_tb;
+module mds_bist_fault_tb;
 
   import mds_bench_pkg::*;
 
