@@ -23,6 +23,8 @@ Files
      - Module ``mds_gate_tb``. The clock-gate testbench: a second instance of the same pins and start-up, and its run ``gates``
    * - ``tests/cases/mds_gate_probe.sv``
      - Module ``mds_gate_probe``, bound into every instance of ``sg13g2_slgcp_1``, which counts the edges of each root gate's clock
+   * - ``tests/cases/mds_bist_fault_tb.sv``
+     - Module ``mds_bist_fault_tb``, the BIST testbench with a cell disturb fault, and module ``mds_neighbourhood_fault``, bound into the kit's SRAM model, which injects it
 
 The bench's tasks are methods of a class, because Verilator inlines module tasks at every call, and a bench of this size then takes longer to compile than to run.
 
@@ -143,16 +145,37 @@ The root clock gates change power but no output, so the testbench ``mds_gate_tb`
 
 Every quiet window is 200 cycles long. The specification gives no length for DRAIN, so its minimum is the detector latency, and a merge gate stuck closed during a pass is left to the list checks of ``mds_tb``, since this run makes no regions. On the RTL the run measured 514 edges for the clear, 5 for each flush, 7,176 for BIST and 16 in DRAIN.
 
+Cell disturb fault
+------------------
+
+The testbench ``mds_bist_fault_tb`` runs memory BIST of both domains through the ports with a cell disturb fault in the SRAM model of one macro, as an extra bench of the sign-off command like ``mds_gate_tb``. Bit 21 of row 100 reads inverted while bits 20 and 22 of its row and bit 21 of rows 99 and 101 all hold the opposite value (Memory and Logic Chip Testing, checkerboard patterns). Only the checkerboard sets up that pattern: March C- writes solid rows, and the checkerboard's phase follows the parity of the whole address, which is odd for row 100 and even for rows 99 and 101. A module bound into the kit's model ``SRAM_1P_behavioral_bm_bist`` finds its macro by instance name and inverts the read bit 1 ns after the model loads it. The runs ``+fault=none``, ``+fault=h3`` and ``+fault=l1`` check that only the faulty macro's controller reports a failure and that both finish.
+
 Surviving mutants
 -----------------
 
-The sign-off command's mutants check passes its bars on ``route-5``'s run (26 of 30 caught over all modules, 19 of 20 in control logic; ``build/signoff/route5_final``), and five mutants of its draw survive the bench. None has a test that kills it; each stays a listed miss of the bench:
+On ``route-5``'s sign-off run (``build/signoff/route5_final``) five mutants of the check's draw survived the bench, and the check passed its bars with 26 of 30 over all modules and 19 of 20 in control logic. The two extra testbenches now kill three of them, and the check's function run on commit de1f333 (``build/signoff/benches2``) gives 28 of 30 over all modules and 20 of 20 in control logic (86.7% and 95% by ``mds_tb`` alone). Extra benches do not count at a release, where these three survive ``mds_tb`` alone again.
 
-* ``u_sw.u_cg_hist.enable`` stuck at 1 at the histogram clock gate (``rtl/mds_clock_gate.sv``): the bank clock runs when no bank works, which changes power only; the check's proof did not decide it.
-* ``u_aon.u_ahb.transfer`` stuck at 0 as a condition in the logic of ``ahb_hresp`` (``rtl/mds_ahb.sv``): not analysed.
-* ``u_sw.u_region.wedge_end`` without reset (``rtl/mds_region.sv``): not analysed.
-* ``u_sw.u_mbist.pattern[0]`` stuck at 0 (``rtl/mds_mbist.sv``): not analysed.
-* ``u_sw.u_ctrl.activity[5]`` stuck at 1 in the drain count (``rtl/mds_sw_ctrl.sv``): the datapath clock gate stays open while armed, which changes no register and no output, only power. The idle-power check's damaged case (``make test-idle-power``, the same gate held open) fails on that effect, but that check is not a run of the bench, so the mutant still survives it.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Status
+   * - ``u_sw.u_cg_hist.enable`` stuck at 1 (``rtl/mds_clock_gate.sv``)
+     - the bank clock runs when no bank works, which changes power only
+     - killed by ``mds_gate_tb`` (bank clock in IDLE after power-up)
+   * - ``u_sw.u_ctrl.activity[5]`` stuck at 1 in the drain count (``rtl/mds_sw_ctrl.sv``)
+     - the datapath clock gate stays open while the scan is armed, which changes power only
+     - killed by ``mds_gate_tb`` (datapath clock in WAIT with no input)
+   * - ``u_sw.u_mbist.pattern[0]`` stuck at 0 (``rtl/mds_mbist.sv``)
+     - the checkerboard elements write and compare 0x5555...5 in every row, so faults between vertically adjacent cells go unseen; the histogram contents after BIST are undefined by the Interface chapter, so no read-back may test it
+     - killed by ``mds_bist_fault_tb`` (``+fault=h3``)
+   * - ``u_aon.u_ahb.transfer`` stuck at 0 as a condition in the logic of ``ahb_hresp`` (``rtl/mds_ahb.sv``)
+     - the response is not cleared when a transfer is taken while the slave holds ``ahb_hreadyout`` low. Every path that opens a data phase pulls ``ahb_hreadyout`` low, and while it is high ``ahb_hresp`` is cleared anyway. AHB-Lite rules the case out, because the interconnect returns the addressed slave's own low ``HREADYOUT`` on ``ahb_hready``
+     - survives, a listed miss: no legal transfer shows it, and the check's proof allows any input. A random simulation of ``mds_ahb`` alone over 200,000 cycles found no differing cycle with ``ahb_hready`` equal to ``ahb_hreadyout``, and 6,588 with it driven freely
+   * - ``u_sw.u_region.wedge_end`` without reset (``rtl/mds_region.sv``)
+     - after a sample reset a stale wedge end stays high until the first edge of the gated datapath clock, while the region buffer on the free clock has its wedge count and ``region_valid`` at their reset values, so it queues, withdraws and drops nothing; the first datapath edge loads the real value before ``region_valid`` can rise
+     - survives, a listed miss: equivalent by this reasoning, but the check's proof did not finish; a monitor in a mutated copy saw the stale wedge end in the ``resets`` run, which still passed
 
 Checks of the layout
 --------------------
