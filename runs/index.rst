@@ -402,3 +402,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 in the router after every round; routing, LVS and the deck pass; antennas pass; SIGNOFF PASS (30 checks, lock among them)
      - 1,260,003 (the sign-off's cell area)
      - route-5.rst
+   * - ``route-5c``
+     - ``route-5``'s layout, every stage kept by its key, signed off again by one ``make signoff`` from a clean clone of d58492c with the two extra testbenches of the function checks
+     - +0.0725 (sign-off, every check)
+     - 0.000
+     - +0.0640
+     - 11 cells at the base global route (``route-5``'s)
+     - as ``route-5``; SIGNOFF PASS (30 checks, lock among them), mutants 28 of 30 and 20 of 20
+     - 1,260,003 (the sign-off's cell area)
+     - route-5.rst

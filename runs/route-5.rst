@@ -100,3 +100,42 @@ Hand-off views of ``route-5``: ``make handoff VARIANT=eco HANDOFF=build/handoff_
 
 CI on a clean clone of commit d62bf36 (``.ci/run`` with an empty HOME): passed in 1,117 s (c40abd2: 1,135 s).
 
+
+``route-5c``: the same layout signed off again with the extra testbenches
+-------------------------------------------------------------------------
+
+Two extra testbenches of the sign-off command were added after ``route-5`` (doc/verification.rst, clock gates and cell disturb fault), and they change the inputs of the function checks only, so ``route-5``'s layout was signed off again. A fresh clone of commit d58492c beside the locked limits (``/work/mds-route5c``), ``build/`` linked to the cache, ``SIGNOFF_JOBS=8 make signoff`` from 20:20: every stage from ``synth`` to ``eco`` kept by its key (``eco_close3``'s key holds ``route-5``'s decision that no third round was needed), then the sign-off command with every own check beside it; status 0 after 2,299 s (``build/signoff/route5c_final``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  bench        14 of 14 items passed, 185 s
+    PASS  equiv        6 of 6 items passed, 253 s
+    PASS  placement    3 of 3 items passed, 259 s
+    PASS  crossings    13 of 13 items passed, 277 s
+    PASS  antenna      1 of 1 items passed, 293 s
+    PASS  coverage     3 of 3 items passed, 458 s
+    PASS  parasitics   3 of 3 items passed, 901 s
+    PASS  grid         9 of 9 items passed, 927 s
+    PASS  electrical   37 of 37 items passed, 932 s
+    PASS  power        4 of 4 items passed, 940 s
+    PASS  corners      18 of 18 items passed, 1015 s
+    PASS  slack        84 of 84 items passed, 1018 s
+    PASS  macros       7 of 7 items passed, 1201 s
+    PASS  ir           3 of 3 items passed, 1342 s
+    PASS  exceptions   3 of 3 items passed, 1450 s
+    PASS  constrained  33 of 33 items passed, 1450 s
+    PASS  clocks       32 of 32 items passed, 1450 s
+    PASS  sdc          39 of 39 items passed, 1451 s
+    PASS  routing      6 of 6 items passed, 1543 s
+    PASS  gatesim      20 of 20 items passed, 1630 s
+    PASS  rtl          6 of 6 items passed, 1683 s
+    PASS  lvs          10 of 10 items passed, 1907 s
+    PASS  mutants      2 of 2 items passed, 1930 s
+    PASS  drc          3 of 3 items passed, 2286 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mds: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutants check now catches 28 of 30 over all modules and 20 of 20 in control logic (``route-5``: 26 and 19); the check notes 86.7% and 95% for ``mds_tb`` alone, which binds at a release. Survivors 10 (``u_aon.u_ahb.transfer`` in the logic of ``ahb_hresp``) and 11 (``u_sw.u_region.wedge_end`` without reset) remain, listed in doc/verification.rst with the reason no legal test shows them. Coverage rose to 98.93% of lines and 97.79% of branches (``route-5``: 98.78% and 97.61%), since the fault run reaches the BIST controller's fail path. Every layout and timing figure equals ``route-5``'s: setup +0.0725 ns, hold +0.0640 ns, clock-pin slew 118.31 ps, utilization 59.51% by the command (59.45% by ``make layout-checks``), idle power 14.09%, IR 0.21%, 0.50% and 0.45% (VSS 2.164% during BIST), memory BIST 7,175 cycles. The own checks (``build/signoff/own_checks.txt``) all passed, each damaged case failing as it should.
