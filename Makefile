@@ -368,11 +368,13 @@ clean-flow:
 
 # the test command of the README, run by CI; the function checks and the flow run side by side
 CI_CORES ?= 8
+# the function checks end well before the placement; with fewer jobs they leave its threads their cores
+CI_FUNCTION_CORES ?= 6
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci_function
+	signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
 	$(MAKE) --no-print-directory snapshot-hold test-snapshot-hold
 
 # the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
