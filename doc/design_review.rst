@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A datapath gate open for as long as the scan is armed leaves idle power near 40% of full rate
      - serious
      - ``u_cg_dp`` opens on a captured word or strobe and closes after a 32-cycle drain count. Input capture stays on the free branch
-     - ``idle`` (first word after a long idle stretch is processed) and the idle power script
+     - ``idle`` (first word after a long idle stretch is processed), the idle power script, and ``gates`` of ``mds_gate_tb`` (the gated clock runs until 32 cycles after the last word or strobe and stops within 49)
    * - R3
      - A histogram read accepted while the sample domain is held in reset never completes
      - serious

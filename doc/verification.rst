@@ -148,7 +148,7 @@ Every quiet window is 200 cycles long. The specification gives no length for DRA
 Cell disturb fault
 ------------------
 
-The testbench ``mds_bist_fault_tb`` runs memory BIST of both domains through the ports with a cell disturb fault in the SRAM model of one macro, as an extra bench of the sign-off command like ``mds_gate_tb``. Bit 21 of row 100 reads inverted while bits 20 and 22 of its row and bit 21 of rows 99 and 101 all hold the opposite value (Memory and Logic Chip Testing, checkerboard patterns). Only the checkerboard sets up that pattern: March C- writes solid rows, and the checkerboard's phase follows the parity of the whole address, which is odd for row 100 and even for rows 99 and 101. A module bound into the kit's model ``SRAM_1P_behavioral_bm_bist`` finds its macro by instance name and inverts the read bit 1 ns after the model loads it. The runs ``+fault=none``, ``+fault=h3`` and ``+fault=l1`` check that only the faulty macro's controller reports a failure and that both finish.
+The testbench ``mds_bist_fault_tb`` runs memory BIST of both domains through the ports with a cell disturb fault in the SRAM model of one macro, as an extra bench of the sign-off command like ``mds_gate_tb``. Bit 21 of row 100 reads inverted while bits 20 and 22 of its row and bit 21 of rows 99 and 101 all hold the opposite value (Memory and Logic Chip Testing, checkerboard patterns). Only the checkerboard sets up that pattern: March C- writes solid rows, and the checkerboard's phase follows the parity of the whole address, which is odd for row 100 and even for rows 99 and 101. A module bound into the kit's model ``SRAM_1P_behavioral_bm_bist`` finds its macro by instance name and inverts the read bit 1 ns after the model loads it. The runs ``+fault=none``, ``+fault=h3`` and ``+fault=l1`` check that only the faulty macro's controller reports a failure and that both finish. The fault module names the model's own signals (``memory``, ``dr_r`` and the multiplexed port signals), so another version of the kit's model stops the build rather than passing. Like ``mds_gate_tb``, this testbench is not run on the netlists.
 
 Surviving mutants
 -----------------

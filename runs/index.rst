@@ -411,3 +411,21 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - as ``route-5``; SIGNOFF PASS (30 checks, lock among them), mutants 28 of 30 and 20 of 20
      - 1,260,003 (the sign-off's cell area)
      - route-5.rst
+   * - ``grt-pocket``
+     - grt stage of a new placement with no rows in the pocket between the list macros (``route-5``'s netlist)
+     - -1.054 (the stage's repair)
+     - -66.6
+     - -0.914 (the stage's hold repair, RSZ-0064)
+     - 6 cells at the first route (1 beside the list macros); 2,058 at the last, in the south-west pin channel
+     - not run
+     - 
+     - grt-pocket.rst
+   * - ``grt-pocket2``
+     - ``route-5``'s placement with the pocket's cells legalised out, tree and grt stage, stopped in the first global route
+     - 
+     - 
+     - 
+     - about 2,300 cells after 5 iterations, at the pocket's mouth
+     - not run
+     - 
+     - grt-pocket.rst
