@@ -368,13 +368,14 @@ clean-flow:
 
 # the test command of the README, run by CI; the function checks and the flow run side by side
 CI_CORES ?= 8
-# the function checks end well before the placement; with fewer jobs they leave its threads their cores
+# the function checks end well before the placement, so they run at a lower priority and leave its threads
+# their cores (their Verilator builds took the global placement from 558 s to 728 s)
 CI_FUNCTION_CORES ?= 6
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
+	nice -n 15 signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
 	$(MAKE) --no-print-directory snapshot-hold test-snapshot-hold
 
 # the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
