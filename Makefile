@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: ci views synth floorplan place cts grt route finish signoff ci-flow ci-place ci-early check-flow check-flow-floorplan check-floorplan test-check-floorplan timing congestion image clean-flow \
+.PHONY: ci views synth floorplan place cts grt route finish signoff ci-flow ci-place ci-global-place ci-detail-place ci-early check-flow check-flow-floorplan check-floorplan test-check-floorplan timing congestion image clean-flow \
         scan-shift test-scan-shift
 
 # run-time copies of the SRAM's Liberty with its output capacitance limit in the file's unit
@@ -156,9 +156,14 @@ include handoff.mk
 ci-flow: ci-place
 	$(MAKE) --no-print-directory check-flow STAGE=3_place
 
-ci-place: views
+ci-place: ci-global-place ci-detail-place
+
+ci-global-place: views
 	$(ORFS) synth floorplan
-	$(ORFS) do-place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+ci-detail-place:
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # each mode's constraints in a session of its own, so that the modes can run side by side
 STAGE ?= 3_place
@@ -381,13 +386,16 @@ ci-function:
 # the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
 # checks of the placed database then run side by side
 CI_LAYOUT_CHECKS := $(CHECK_FLOW_MODES) check-flow-floorplan test-check-floorplan test-tm2-spacing test-utilization \
-                    test-domains-count test-antenna-domains ci-early
+                    test-domains-count test-antenna-domains
 ci-layout:
-	$(MAKE) -j1 --no-print-directory ci-place
+	$(MAKE) -j1 --no-print-directory ci-global-place
+	$(MAKE) -j2 --no-print-directory --output-sync=target ci-detail-place ci-early
 	$(MAKE) -j8 --no-print-directory --output-sync=target $(CI_LAYOUT_CHECKS) STAGE=3_place LAYOUT_STAGE=3_place
 
+# the early run times the netlist with ideal clocks and no wires, and detailed placement changes neither, so it
+# runs on the resized database beside detailed placement
 ci-early:
-	signoff run signoff/mds.toml --early $(RESULTS)/3_place.odb -j $(CI_CORES) --out build/signoff/ci_early
+	signoff run signoff/mds.toml --early $(RESULTS)/3_4_place_resized.odb -j $(CI_CORES) --out build/signoff/ci_early
 
 # the assertion behind the false hold path from the snapshot to the histogram macros' write data: it holds at
 # the interface's minimum strobe distance and must fail when closes come 4 cycles apart
