@@ -162,8 +162,9 @@ ci-global-place: views
 	$(ORFS) synth floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
+# the stock steps depend on each other only by order, so they take no jobs from a parallel make around them
 ci-detail-place:
-	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) -j1 do-3_5_place_dp do-3_place do-3_place.sdc
 
 # each mode's constraints in a session of its own, so that the modes can run side by side
 STAGE ?= 3_place
