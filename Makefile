@@ -156,7 +156,9 @@ include handoff.mk
 ci-flow: ci-place
 	$(MAKE) --no-print-directory check-flow STAGE=3_place
 
-ci-place: ci-global-place ci-detail-place
+ci-place:
+	$(MAKE) --no-print-directory ci-global-place
+	$(MAKE) --no-print-directory ci-detail-place
 
 ci-global-place: views
 	$(ORFS) synth floorplan

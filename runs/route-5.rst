@@ -139,3 +139,5 @@ Two extra testbenches of the sign-off command were added after ``route-5`` (doc/
     SIGNOFF PASS mds: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The mutants check now catches 28 of 30 over all modules and 20 of 20 in control logic (``route-5``: 26 and 19); the check notes 86.7% and 95% for ``mds_tb`` alone, which binds at a release. Survivors 10 (``u_aon.u_ahb.transfer`` in the logic of ``ahb_hresp``) and 11 (``u_sw.u_region.wedge_end`` without reset) remain, listed in doc/verification.rst with the reason no legal test shows them. Coverage rose to 98.93% of lines and 97.79% of branches (``route-5``: 98.78% and 97.61%), since the fault run reaches the BIST controller's fail path. Every layout and timing figure equals ``route-5``'s: setup +0.0725 ns, hold +0.0640 ns, clock-pin slew 118.31 ps, utilization 59.51% by the command (59.45% by ``make layout-checks``), idle power 14.09%, IR 0.21%, 0.50% and 0.45% (VSS 2.164% during BIST), memory BIST 7,175 cycles. The own checks (``build/signoff/own_checks.txt``) all passed, each damaged case failing as it should.
+
+CI after ``route-5c`` (``.ci/run`` on clean clones with an empty HOME, alone on the machine): 02f22a6 passed in 1,264 s, with the extra testbenches' builds beside the global placement (728 s); 363c466, with the function checks at a lower priority, in 1,087 s; bc40dce, with the early run on the resized database beside detailed placement, in 895 s. A first try of the last change (6767daf) stopped after 943 s, because the stock steps of detailed placement ran in parallel under the make around them.
