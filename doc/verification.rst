@@ -153,7 +153,7 @@ The testbench ``mds_bist_fault_tb`` runs memory BIST of both domains through the
 Surviving mutants
 -----------------
 
-On ``route-5``'s sign-off run (``build/signoff/route5_final``) five mutants of the check's draw survived the bench, and the check passed its bars with 26 of 30 over all modules and 19 of 20 in control logic. The two extra testbenches now kill three of them, and the check's function run on commit de1f333 (``build/signoff/benches2``) gives 28 of 30 over all modules and 20 of 20 in control logic (86.7% and 95% by ``mds_tb`` alone). Extra benches do not count at a release, where these three survive ``mds_tb`` alone again.
+On ``route-5``'s sign-off run (``build/signoff/route5_final``) five mutants of the check's draw survived the bench, and the check passed its bars with 26 of 30 over all modules and 19 of 20 in control logic. The two extra testbenches now kill three of them, and ``route-5c``'s sign-off run (``build/signoff/route5c_final``, commit d58492c) gives 28 of 30 over all modules and 20 of 20 in control logic (86.7% and 95% by ``mds_tb`` alone). Extra benches do not count at a release, where these three survive ``mds_tb`` alone again.
 
 .. list-table::
    :header-rows: 1
