@@ -141,7 +141,8 @@ eco: eco_close3
 
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case
-OWN_CHECKS := snapshot-hold test-snapshot-hold scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
+OWN_CHECKS := snapshot-hold test-snapshot-hold gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench \
+              scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
               idle-power test-idle-power ir-maps test-ir-maps
 signoff: eco
 	FINAL_VARIANT=eco scripts/signoff.sh $(OWN_CHECKS)
@@ -384,7 +385,7 @@ ci:
 
 ci-function:
 	nice -n 15 signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
-	$(MAKE) --no-print-directory snapshot-hold test-snapshot-hold
+	nice -n 15 $(MAKE) --no-print-directory snapshot-hold test-snapshot-hold gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench
 
 # the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
 # checks of the placed database then run side by side
@@ -399,6 +400,39 @@ ci-layout:
 # runs on the resized database beside detailed placement
 ci-early:
 	signoff run signoff/mds.toml --early $(RESULTS)/3_4_place_resized.odb -j $(CI_CORES) --out build/signoff/ci_early
+
+# testbenches that reach inside the design, which the sign-off command's benches may not: the root clock gates
+# through a probe in the kit's gate cell, and memory BIST with a cell disturb fault in the kit's SRAM model;
+# each must fail on the RTL edit that it is there to catch
+gate-bench:
+	scripts/rtl_bench.sh mds_gate_tb build/gate_bench +test=gates
+
+test-gate-bench:
+	@for damage in drain_stuck bank_gate_open; do \
+	  if MDS_DAMAGE=tests/cases/$$damage.sed scripts/rtl_bench.sh mds_gate_tb build/gate_bench_$$damage +test=gates \
+	      > build/gate_bench_$$damage.log 2>&1; then \
+	    echo "the clock-gate bench passed the RTL with $$damage" >&2; exit 1; \
+	  elif grep -q "^ERROR.*\[gates\]" build/gate_bench_$$damage.log; then \
+	    grep -m 2 -E "^(damage|ERROR)" build/gate_bench_$$damage.log; echo "the clock-gate bench failed on $$damage as expected"; \
+	  else \
+	    tail -5 build/gate_bench_$$damage.log; echo "the clock-gate bench did not run with $$damage" >&2; exit 1; \
+	  fi; \
+	done
+
+bist-fault-bench:
+	scripts/rtl_bench.sh mds_bist_fault_tb build/bist_fault +fault=none +fault=h3 +fault=l1
+
+test-bist-fault-bench:
+	@if MDS_DAMAGE=tests/cases/checkerboard_stuck.sed scripts/rtl_bench.sh mds_bist_fault_tb build/bist_fault_bad +fault=h3 \
+	    > build/bist_fault_bad.log 2>&1; then \
+	  echo "the BIST fault bench passed the RTL with the checkerboard phase stuck" >&2; exit 1; \
+	elif grep -q "^ERROR.*BIST_FAIL with the fault" build/bist_fault_bad.log; then \
+	  grep -m 2 -E "^(damage|ERROR)" build/bist_fault_bad.log; echo "the BIST fault bench failed on the stuck checkerboard phase as expected"; \
+	else \
+	  tail -5 build/bist_fault_bad.log; echo "the BIST fault bench did not run with the stuck checkerboard phase" >&2; exit 1; \
+	fi
+
+.PHONY: gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench
 
 # the assertion behind the false hold path from the snapshot to the histogram macros' write data: it holds at
 # the interface's minimum strobe distance and must fail when closes come 4 cycles apart

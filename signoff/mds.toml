@@ -15,12 +15,6 @@ gds = "build/mds/results/ihp-sg13g2/mds/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# BIST of both domains with a cell disturb fault in H3 or L1, which only the checkerboard finds
-[[extra_bench]]
-top = "mds_bist_fault_tb"
-files = ["tb/mds_model.sv", "tb/mds_stimulus.sv", "tb/mds_bench.sv", "tests/cases/mds_bist_fault_tb.sv"]
-plusargs = ["+fault=none", "+fault=h3", "+fault=l1"]
-
 # the deck's main rules; the extra (maximal) rules are left out, as a release of over 10,000 cells leaves
 # them out: on route-2's GDS the main rules ended in 15 minutes each, while the extra rules, which the deck
 # runs in one thread, had not ended after 2 h 40 min
@@ -100,13 +94,6 @@ reason = "A_DOUT's capacitance limit in the SRAM's Liberty is 6.4e-14 pF, below 
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave decodes only htrans[1], and no writable field lies above bit 25"
-
-# the root clock gates, through a probe bound into the kit's gate cell; the main bench stays black-box, as it
-# also runs on the netlists
-[[extra_bench]]
-top = "mds_gate_tb"
-files = ["tb/mds_model.sv", "tb/mds_stimulus.sv", "tb/mds_bench.sv", "tests/cases/mds_gate_probe.sv", "tests/cases/mds_gate_tb.sv"]
-plusargs = ["+test=gates"]
 
 # clock-domain crossings; the sample domain also takes its reset from the power controller
 [[crossing]]
