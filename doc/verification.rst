@@ -23,6 +23,8 @@ Files
      - Module ``mds_gate_tb``. The clock-gate testbench: a second instance of the same pins and start-up, and its run ``gates``
    * - ``tests/cases/mds_gate_probe.sv``
      - Module ``mds_gate_probe``, bound into every instance of ``sg13g2_slgcp_1``, which counts the edges of each root gate's clock
+   * - ``tests/cases/kit_cells.sv``
+     - Behavioural views of ``sg13g2_slgcp_1`` and ``sg13g2_nor2b_1`` for the RTL simulations of ``scripts/rtl_bench.sh``
    * - ``tests/cases/mds_bist_fault_tb.sv``
      - Module ``mds_bist_fault_tb``, the BIST testbench with a cell disturb fault, and module ``mds_neighbourhood_fault``, bound into the kit's SRAM model, which injects it
 
@@ -125,7 +127,7 @@ Figures
 Clock gates
 -----------
 
-The root clock gates change power but no output, so the testbench ``mds_gate_tb`` checks them apart from ``mds_tb``, which stays black-box because it also runs on the netlists. The sign-off command takes it as an extra bench, which counts for coverage and mutants but not at a release, and it is not run on the synthesized or final netlists. A probe module is bound into every instance of the kit's gate cell ``sg13g2_slgcp_1``. It finds ``u_cg_dp``, ``u_cg_hist`` and ``u_cg_merge`` by instance name and counts the rising edges of each gated clock, so the same testbench runs on the RTL and on the flat netlist of the mutants check. The run first checks that exactly one probe sits on each gate. Its one run, ``gates``, reuses the class of ``mds_tb`` and counts edges in windows of sample cycles placed against the read-channel driver, with no bus transfer inside a window.
+The root clock gates change power but no output, so the testbench ``mds_gate_tb`` checks them apart from ``mds_tb``. It reaches inside the design, which the sign-off command's benches may not, so it is one of the project's own checks: ``make gate-bench`` builds it with the RTL, the kit's SRAM model and behavioural views of the two kit cells that the RTL instantiates (``scripts/rtl_bench.sh``), and ``make test-gate-bench`` shows it failing on two edits of the RTL, the drain count's bit 5 stuck at 1 and the bank gate's enable held high (``tests/cases/drain_stuck.sed``, ``bank_gate_open.sed``). It is not run on the netlists. A probe module is bound into every instance of the kit's gate cell ``sg13g2_slgcp_1``. It finds ``u_cg_dp``, ``u_cg_hist`` and ``u_cg_merge`` by instance name and counts the rising edges of each gated clock. The run first checks that exactly one probe sits on each gate. Its one run, ``gates``, reuses the class of ``mds_tb`` and counts edges in windows of sample cycles placed against the read-channel driver, with no bus transfer inside a window.
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +150,12 @@ Every quiet window is 200 cycles long. The specification gives no length for DRA
 Cell disturb fault
 ------------------
 
-The testbench ``mds_bist_fault_tb`` runs memory BIST of both domains through the ports with a cell disturb fault in the SRAM model of one macro, as an extra bench of the sign-off command like ``mds_gate_tb``. Bit 21 of row 100 reads inverted while bits 20 and 22 of its row and bit 21 of rows 99 and 101 all hold the opposite value (Memory and Logic Chip Testing, checkerboard patterns). Only the checkerboard sets up that pattern: March C- writes solid rows, and the checkerboard's phase follows the parity of the whole address, which is odd for row 100 and even for rows 99 and 101. A module bound into the kit's model ``SRAM_1P_behavioral_bm_bist`` finds its macro by instance name and inverts the read bit 1 ns after the model loads it. The runs ``+fault=none``, ``+fault=h3`` and ``+fault=l1`` check that only the faulty macro's controller reports a failure and that both finish. The fault module names the model's own signals (``memory``, ``dr_r`` and the multiplexed port signals), so another version of the kit's model stops the build rather than passing. Like ``mds_gate_tb``, this testbench is not run on the netlists.
+The testbench ``mds_bist_fault_tb`` runs memory BIST of both domains through the ports with a cell disturb fault in the SRAM model of one macro. Like ``mds_gate_tb`` it reaches inside the design and is one of the project's own checks (``make bist-fault-bench``), and ``make test-bist-fault-bench`` shows it failing on the RTL with the checkerboard's phase bit stuck at 0 (``tests/cases/checkerboard_stuck.sed``). Bit 21 of row 100 reads inverted while bits 20 and 22 of its row and bit 21 of rows 99 and 101 all hold the opposite value (Memory and Logic Chip Testing, checkerboard patterns). Only the checkerboard sets up that pattern: March C- writes solid rows, and the checkerboard's phase follows the parity of the whole address, which is odd for row 100 and even for rows 99 and 101. A module bound into the kit's model ``SRAM_1P_behavioral_bm_bist`` finds its macro by instance name and inverts the read bit 1 ns after the model loads it. The runs ``+fault=none``, ``+fault=h3`` and ``+fault=l1`` check that only the faulty macro's controller reports a failure and that both finish. The fault module names the model's own signals (``memory``, ``dr_r`` and the multiplexed port signals), so another version of the kit's model stops the build rather than passing. It is not run on the netlists.
 
 Surviving mutants
 -----------------
 
-On ``route-5``'s sign-off run (``build/signoff/route5_final``) five mutants of the check's draw survived the bench, and the check passed its bars with 26 of 30 over all modules and 19 of 20 in control logic. The two extra testbenches now kill three of them, and ``route-5c``'s sign-off run (``build/signoff/route5c_final``, commit d58492c) gives 28 of 30 over all modules and 20 of 20 in control logic (86.7% and 95% by ``mds_tb`` alone). Extra benches do not count at a release, where these three survive ``mds_tb`` alone again.
+On ``route-5``'s sign-off run (``build/signoff/route5_final``) five mutants of the check's draw survive ``mds_tb``, and the check passes its bars with 26 of 30 over all modules and 19 of 20 in control logic. Three of them are the RTL edits on which the project's own testbenches above are shown to fail. These testbenches reach inside the design, so they are not benches of the sign-off command and its mutants check does not count them. ``route-5c`` ran them as extra benches of the command (28 of 30 and 20 of 20), against the command's rule that a bench does not reach inside the design, and they were taken out of its configuration after that run.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +165,13 @@ On ``route-5``'s sign-off run (``build/signoff/route5_final``) five mutants of t
      - Status
    * - ``u_sw.u_cg_hist.enable`` stuck at 1 (``rtl/mds_clock_gate.sv``)
      - the bank clock runs when no bank works, which changes power only
-     - killed by ``mds_gate_tb`` (bank clock in IDLE after power-up)
+     - survives ``mds_tb``; ``make test-gate-bench`` fails on the same edit (bank clock in IDLE after power-up)
    * - ``u_sw.u_ctrl.activity[5]`` stuck at 1 in the drain count (``rtl/mds_sw_ctrl.sv``)
      - the datapath clock gate stays open while the scan is armed, which changes power only
-     - killed by ``mds_gate_tb`` (datapath clock in WAIT with no input)
+     - survives ``mds_tb``; ``make test-gate-bench`` fails on the same edit (datapath clock in WAIT with no input)
    * - ``u_sw.u_mbist.pattern[0]`` stuck at 0 (``rtl/mds_mbist.sv``)
      - the checkerboard elements write and compare 0x5555...5 in every row, so faults between vertically adjacent cells go unseen; the histogram contents after BIST are undefined by the Interface chapter, so no read-back may test it
-     - killed by ``mds_bist_fault_tb`` (``+fault=h3``)
+     - survives ``mds_tb``; ``make test-bist-fault-bench`` fails on the same edit (``+fault=h3``)
    * - ``u_aon.u_ahb.transfer`` stuck at 0 as a condition in the logic of ``ahb_hresp`` (``rtl/mds_ahb.sv``)
      - the response is not cleared when a transfer is taken while the slave holds ``ahb_hreadyout`` low. Every path that opens a data phase pulls ``ahb_hreadyout`` low, and while it is high ``ahb_hresp`` is cleared anyway. AHB-Lite rules the case out, because the interconnect returns the addressed slave's own low ``HREADYOUT`` on ``ahb_hready``
      - survives, a listed miss: no legal transfer shows it, and the check's proof allows any input. A random simulation of ``mds_ahb`` alone over 200,000 cycles found no differing cycle with ``ahb_hready`` equal to ``ahb_hreadyout``, and 6,588 with it driven freely
@@ -191,6 +193,12 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - ``snapshot-hold``
      - The histogram unit alone in Verilator with assertions on, wedge closes 32 cycles apart (the interface's minimum): the assertion beside the bank sequencer, that no histogram macro writes at an edge where the snapshot changes, holds and the flushes write their rows. The constraints' one false hold path inside a clock, from the snapshot to the macros' ``A_DIN`` (``constraints/mds_exceptions.sdc``), rests on it; the same assertion runs in every bench run on the RTL. The check runs on the RTL, in CI and in ``make signoff``
      - closes 4 cycles apart, so a close falls on a flush's write (``snapshot_hold_tb.sv`` with ``+gap=4``)
+   * - ``gate-bench``
+     - ``mds_gate_tb`` on the RTL: the root gated clocks run and stop as the specification's gate enables say (see Clock gates). Runs in CI and in ``make signoff``
+     - the drain count's bit 5 stuck at 1, and the bank gate's enable held high (``drain_stuck.sed``, ``bank_gate_open.sed``)
+   * - ``bist-fault-bench``
+     - ``mds_bist_fault_tb`` on the RTL: BIST of both domains flags a cell disturb fault in H3 or L1, and passes without it (see Cell disturb fault). Runs in CI and in ``make signoff``
+     - the checkerboard's phase bit stuck at 0 (``checkerboard_stuck.sed``)
    * - ``scan-shift``
      - shifts a pattern through every chain of the netlist in Icarus and compares what comes out
      - one chain miswired (``scan_broken.tcl``)

@@ -408,7 +408,16 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0.000
      - +0.0640
      - 11 cells at the base global route (``route-5``'s)
-     - as ``route-5``; SIGNOFF PASS (30 checks, lock among them), mutants 28 of 30 and 20 of 20
+     - as ``route-5``; SIGNOFF PASS (30 checks, lock among them), mutants 28 of 30 and 20 of 20 with two extra benches that reach inside the design, taken out of the configuration after the run
+     - 1,260,003 (the sign-off's cell area)
+     - route-5.rst
+   * - ``route-5d``
+     - ``route-5``'s layout, every stage kept by its key, signed off by one ``make signoff`` from a clean clone of e26f432, whose sign-off inputs are ``route-5``'s; the clock-gate and BIST-fault testbenches run as own checks
+     - +0.0725 (sign-off, every check)
+     - 0.000
+     - +0.0640
+     - 11 cells at the base global route (``route-5``'s)
+     - as ``route-5``; SIGNOFF PASS (30 checks, lock among them), mutants 26 of 30 and 19 of 20
      - 1,260,003 (the sign-off's cell area)
      - route-5.rst
    * - ``grt-pocket``

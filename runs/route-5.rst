@@ -138,6 +138,45 @@ Two extra testbenches of the sign-off command were added after ``route-5`` (doc/
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mds: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The mutants check now catches 28 of 30 over all modules and 20 of 20 in control logic (``route-5``: 26 and 19); the check notes 86.7% and 95% for ``mds_tb`` alone, which binds at a release. Survivors 10 (``u_aon.u_ahb.transfer`` in the logic of ``ahb_hresp``) and 11 (``u_sw.u_region.wedge_end`` without reset) remain, listed in doc/verification.rst with the reason no legal test shows them. Coverage rose to 98.93% of lines and 97.79% of branches (``route-5``: 98.78% and 97.61%), since the fault run reaches the BIST controller's fail path. Every layout and timing figure equals ``route-5``'s: setup +0.0725 ns, hold +0.0640 ns, clock-pin slew 118.31 ps, utilization 59.51% by the command (59.45% by ``make layout-checks``), idle power 14.09%, IR 0.21%, 0.50% and 0.45% (VSS 2.164% during BIST), memory BIST 7,175 cycles. The own checks (``build/signoff/own_checks.txt``) all passed, each damaged case failing as it should.
+The mutants check caught 28 of 30 over all modules and 20 of 20 in control logic (``route-5``: 26 and 19); the check notes 86.7% and 95% for ``mds_tb`` alone, which binds at a release. Survivors 10 (``u_aon.u_ahb.transfer`` in the logic of ``ahb_hresp``) and 11 (``u_sw.u_region.wedge_end`` without reset) remain, listed in doc/verification.rst with the reason no legal test shows them. Coverage rose to 98.93% of lines and 97.79% of branches (``route-5``: 98.78% and 97.61%), since the fault run reaches the BIST controller's fail path. Both extra testbenches, however, reach inside the design through ``bind`` (a probe in the kit's gate cell, a fault in the kit's SRAM model), which the command's rules for a bench exclude, so the command's figures from them are not the bench's. Commit e26f432 takes them out of the sign-off configuration and runs them as the project's own checks on the RTL (``make gate-bench``, ``bist-fault-bench``, each with a damaged case), which leaves the command's inputs as ``route-5``'s. Every layout and timing figure equals ``route-5``'s: setup +0.0725 ns, hold +0.0640 ns, clock-pin slew 118.31 ps, utilization 59.51% by the command (59.45% by ``make layout-checks``), idle power 14.09%, IR 0.21%, 0.50% and 0.45% (VSS 2.164% during BIST), memory BIST 7,175 cycles. The own checks (``build/signoff/own_checks.txt``) all passed, each damaged case failing as it should.
 
 CI after ``route-5c`` (``.ci/run`` on clean clones with an empty HOME, alone on the machine): 02f22a6 passed in 1,264 s, with the extra testbenches' builds beside the global placement (728 s); 363c466, with the function checks at a lower priority, in 1,087 s; bc40dce, with the early run on the resized database beside detailed placement, in 895 s. A first try of the last change (6767daf) stopped after 943 s, because the stock steps of detailed placement ran in parallel under the make around them.
+
+``route-5d``: the same layout with the command's inputs of ``route-5``
+----------------------------------------------------------------------
+
+A fresh clone of commit e26f432 beside the locked limits (``/work/mds-route5d``), ``build/`` linked to the cache, ``SIGNOFF_JOBS=8 make signoff`` from 00:35: every stage kept by its key, then the sign-off command and every own check, now with ``gate-bench`` and ``bist-fault-bench`` and their damaged cases; status 0 after 1,989 s (``build/signoff/route5d_final``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  bench        14 of 14 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  placement    3 of 3 items passed, 89 s
+    PASS  antenna      1 of 1 items passed, 182 s
+    PASS  grid         9 of 9 items passed, 206 s
+    PASS  crossings    13 of 13 items passed, 258 s
+    PASS  coverage     3 of 3 items passed, 287 s
+    PASS  equiv        6 of 6 items passed, 301 s
+    PASS  macros       7 of 7 items passed, 361 s
+    PASS  parasitics   3 of 3 items passed, 536 s
+    PASS  electrical   37 of 37 items passed, 537 s
+    PASS  slack        84 of 84 items passed, 546 s
+    PASS  corners      18 of 18 items passed, 546 s
+    PASS  clocks       32 of 32 items passed, 979 s
+    PASS  exceptions   3 of 3 items passed, 979 s
+    PASS  constrained  33 of 33 items passed, 980 s
+    PASS  sdc          39 of 39 items passed, 980 s
+    PASS  routing      6 of 6 items passed, 1081 s
+    PASS  power        4 of 4 items passed, 1212 s
+    PASS  gatesim      20 of 20 items passed, 1243 s
+    PASS  lvs          10 of 10 items passed, 1463 s
+    PASS  ir           3 of 3 items passed, 1464 s
+    PASS  rtl          6 of 6 items passed, 1479 s
+    PASS  mutants      2 of 2 items passed, 1628 s
+    PASS  drc          3 of 3 items passed, 1795 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mds: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutants check gives 26 of 30 and 19 of 20 again, coverage 98.78% of lines and 97.61% of branches, and every other figure is ``route-5``'s. All 18 own checks and damaged cases passed (``build/signoff/own_checks.txt``). CI on a clean clone of e26f432 passed in 1,191 s beside this run.
