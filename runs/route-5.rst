@@ -179,4 +179,4 @@ A fresh clone of commit e26f432 beside the locked limits (``/work/mds-route5d``)
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mds: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The mutants check gives 26 of 30 and 19 of 20 again, coverage 98.78% of lines and 97.61% of branches, and every other figure is ``route-5``'s. All 18 own checks and damaged cases passed (``build/signoff/own_checks.txt``). CI on a clean clone of e26f432 passed in 1,191 s beside this run.
+The mutants check gives 26 of 30 and 19 of 20 again, coverage 98.78% of lines and 97.61% of branches, and every other figure is ``route-5``'s. All 18 own checks and damaged cases passed (``build/signoff/own_checks.txt``). CI on a clean clone of e26f432 passed in 1,191 s beside this run. CI on a clean clone of 84a1c42 passed in 1,084 s alone on the machine.

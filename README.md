@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the snapshot assertion's check and the two testbenches that reach inside the design, each with its damaged case (`make snapshot-hold test-snapshot-hold gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench`), the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database, whose netlist detailed placement does not change, beside detailed placement. It runs the function checks, at a lower priority, and the flow side by side, and the checks of the placed database side by side once the placement ends, and took 15 to 29 minutes on the 15-core machine; the two CI runs of `route-2`'s commits (c04702f and 2fc6103) took 21 and 29 minutes at a lower priority beside detailed routing and sign-off runs, the run on a clean clone of commit 6ab96a0 (`route-3`) passed in 1,298 s, also at a lower priority beside detailed routing, and the run on a clean clone of commit 7069761 (`route-4`, with the snapshot's assertion checks added) passed in 1,666 s at a lower priority beside the clock tree and global route stages, and the run on a clean clone of commit 689d6df passed in 1,307 s at a lower priority, alone on the machine after its first minutes; the CI run of commit 5861ba8 passed in 1,112 s; the runs on clean clones of commits de13542 and f741a75 (`eco-6`'s ECO stage) passed in 1,197 and 1,204 s at a lower priority beside the ECO's sessions and detailed route, and the run on a clean clone of commit 316f2bd passed in 1,016 s alone on the machine; the run on a clean clone of commit 8fcb31d (`eco-7`'s ECO stage) passed in 1,093 s beside the hand-off views' build. The run on a clean clone of commit 3a6f8ca (the ECO's antenna round in `make eco`) passed in 1,338 s at a lower priority beside `eco-8`'s sign-off. The run on a clean clone of commit 5bba640 (the ECO's closing round) passed in 1,333 s at a lower priority beside the closing round's trials and `eco-9`'s sign-off. The run on a clean clone of commit 3f466a1 (`eco-10`, the second closing round) passed in 1,175 s at a lower priority beside the hand-off views' build and a closing round's trial. The run on a clean clone of commit da114f1 (`eco-11`'s record, the ECO stage in parts) passed in 1,215 s at a lower priority beside the ECO's first try and the hand-off views' build. The run on a clean clone of commit 64553ea (the ECO's setup repair without buffer removal, its detailed route at fourteen threads) passed in 1,209 s at a lower priority beside the ECO's first antenna round. With the two extra testbenches the function checks' Verilator builds slowed the global placement beside them: alone on the machine, the run on a clean clone of commit 02f22a6 passed in 1,264 s (global placement 728 s). With the function checks at a lower priority the run on a clean clone of commit 363c466 passed in 1,087 s, and with the early run beside detailed placement the run on a clean clone of commit bc40dce passed in 895 s (global placement 533 s), both alone on the machine. The run on a clean clone of commit e26f432, which adds the two own testbenches and their damaged cases to the function checks, passed in 1,191 s beside `route-5d`'s sign-off run. The global placement, at its pinned six threads, took 533 to 728 s in these runs and sets most of the time.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the snapshot assertion's check and the two testbenches that reach inside the design, each with its damaged case (`make snapshot-hold test-snapshot-hold gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench`), the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database, whose netlist detailed placement does not change, beside detailed placement. It runs the function checks, at a lower priority, and the flow side by side, and the checks of the placed database side by side once the placement ends, and took 15 to 29 minutes on the 15-core machine; the two CI runs of `route-2`'s commits (c04702f and 2fc6103) took 21 and 29 minutes at a lower priority beside detailed routing and sign-off runs, the run on a clean clone of commit 6ab96a0 (`route-3`) passed in 1,298 s, also at a lower priority beside detailed routing, and the run on a clean clone of commit 7069761 (`route-4`, with the snapshot's assertion checks added) passed in 1,666 s at a lower priority beside the clock tree and global route stages, and the run on a clean clone of commit 689d6df passed in 1,307 s at a lower priority, alone on the machine after its first minutes; the CI run of commit 5861ba8 passed in 1,112 s; the runs on clean clones of commits de13542 and f741a75 (`eco-6`'s ECO stage) passed in 1,197 and 1,204 s at a lower priority beside the ECO's sessions and detailed route, and the run on a clean clone of commit 316f2bd passed in 1,016 s alone on the machine; the run on a clean clone of commit 8fcb31d (`eco-7`'s ECO stage) passed in 1,093 s beside the hand-off views' build. The run on a clean clone of commit 3a6f8ca (the ECO's antenna round in `make eco`) passed in 1,338 s at a lower priority beside `eco-8`'s sign-off. The run on a clean clone of commit 5bba640 (the ECO's closing round) passed in 1,333 s at a lower priority beside the closing round's trials and `eco-9`'s sign-off. The run on a clean clone of commit 3f466a1 (`eco-10`, the second closing round) passed in 1,175 s at a lower priority beside the hand-off views' build and a closing round's trial. The run on a clean clone of commit da114f1 (`eco-11`'s record, the ECO stage in parts) passed in 1,215 s at a lower priority beside the ECO's first try and the hand-off views' build. The run on a clean clone of commit 64553ea (the ECO's setup repair without buffer removal, its detailed route at fourteen threads) passed in 1,209 s at a lower priority beside the ECO's first antenna round. With the two extra testbenches the function checks' Verilator builds slowed the global placement beside them: alone on the machine, the run on a clean clone of commit 02f22a6 passed in 1,264 s (global placement 728 s). With the function checks at a lower priority the run on a clean clone of commit 363c466 passed in 1,087 s, and with the early run beside detailed placement the run on a clean clone of commit bc40dce passed in 895 s (global placement 533 s), both alone on the machine. The run on a clean clone of commit e26f432, which adds the two own testbenches and their damaged cases to the function checks, passed in 1,191 s beside `route-5d`'s sign-off run, and the run on a clean clone of commit 84a1c42 passed in 1,084 s alone on the machine (global placement 657 s). The global placement, at its pinned six threads, took 533 to 728 s in these runs and sets most of the time.
 
 | Target | What it does |
 |---|---|
