@@ -174,7 +174,7 @@ The limits and the measured figures are in the README's table of targets and res
 Switched supply off
 -------------------
 
-Firmware runs the power-down and power-up sequences of the Power sequences section of the Interface chapter through ``PWR_CTRL`` and ``PWR_STATUS``. The SoC may cut VDD_SW only after firmware has seen ``PWR_STATUS.ISOLATED`` and set ``HOLD``. On power-up VDD_SW must be up before firmware clears ``HOLD`` and then ``CLAMP``. A clamp request waits by itself until the sample domain has drained, the region buffer is empty and the merge is idle, so the last wedge's regions are in the list before the clamps close. A fabric reset sets ``CLAMP`` and ``HOLD``, so VDD_SW may rise together with VDD at power-on.
+Firmware runs the power-down and power-up sequences of the Power sequences section of the Interface chapter through ``PWR_CTRL`` and ``PWR_STATUS``. The SoC may cut VDD_SW or stop ``sample_clk`` only after firmware has seen ``PWR_STATUS.ISOLATED`` and set ``HOLD``. On power-up VDD_SW must be up before firmware clears ``HOLD`` and then ``CLAMP``. A clamp request waits by itself until the sample domain has drained, the region buffer is empty and the merge is idle, so the last wedge's regions are in the list before the clamps close. A fabric reset sets ``CLAMP`` and ``HOLD``, so VDD_SW may rise together with VDD at power-on.
 
 The clamps are 149 always-on gates in ``u_iso``, one on every signal from VDD_SW to VDD. Each gives the AND of its signal with the inverted clamp enable, so a clamped signal reads 0. The enable is the flat net ``clamp_enable``, driven from the always-on power control. While VDD_SW is off every output is driven from VDD. The bus slave and ``irq`` work as usual, so the always-on registers and the defect list read normally, while sample-side registers and histograms answer ERROR and ``PWR_STATUS.READY`` reads 0. ``scan_sw_out`` reads 0 through its clamps. ``make four-state`` checks on the final netlist that no output and no always-on flop becomes unknown with every VDD_SW net unknown.
 

@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      - 
-     - Sample clock, 120 MHz (ADC rate over four)
+     - Sample clock, 120 MHz (ADC rate over four). It may stop only while ``HOLD`` is set and ``PWR_STATUS.ISOLATED`` reads 1
    * - ``sample_rst_n``
      - in
      - 1
@@ -95,7 +95,7 @@ One word is accepted in every cycle in which ``rc_valid`` is high, without back 
 AHB-Lite slave
 --------------
 
-The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word access (``ahb_hsize`` = 2) at an address with bits 1:0 clear. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the usual two-cycle AHB response. While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low from the moment the reset is asserted, also when it falls in the middle of an ERROR response.
+The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word access (``ahb_hsize`` = 2) at an address with bits 1:0 clear. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY, and every other transfer has at least one wait state. Other than a list clear, a write to an always-on register takes effect at the clock edge that ends the first cycle of its data phase, and a read of one returns the value that the register holds in that cycle. The same-cycle rules of Requests that meet count from that edge. ERROR is the usual two-cycle AHB response. While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low from the moment the reset is asserted, also when it falls in the middle of an ERROR response.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word a
      - Histograms, macros H0 to H7, each 512 rows of 8 bytes
      - Read only, ERROR unless the sample domain is available
 
-An access answers ERROR when it is a write to list or histogram space, has a size other than a word, is misaligned, or falls on an address that no table below lists. A read of an always-on register or of the list never answers ERROR.
+An access answers ERROR when it is a write to list or histogram space, has a size other than a word, is misaligned, or falls on an address that no table below lists. An aligned word read of an always-on register or of the list never answers ERROR.
 
 The sample domain is available when the synchronized ready level is high, the clamps are off (``PWR_STATUS.ISOLATED`` = 0) and the hold bit is clear. A sample-side register access or a histogram read waits for the sample domain with wait states (typically 8 to 13 fabric cycles, more while a histogram flush or clear pass is running). If ready falls while the transfer waits, it ends with ERROR.
 
@@ -125,7 +125,7 @@ Defect-list reads wait with wait states while a merge pass or a list clear is ru
 Always-on registers
 -------------------
 
-Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bits not listed read 0 and ignore writes.
+Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bits not listed read 0 and ignore writes. Writes to RO registers are ignored and answered with OKAY, and the W registers (``LIST_CTRL``, ``BIST_CTRL``) read 0.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bi
      - 0 ``CLAMP``, 1 ``HOLD``
      - RW
      - 0x3
-     - ``CLAMP`` requests the clamps on. ``HOLD`` holds the sample domain in reset
+     - ``CLAMP`` requests the clamps on. ``HOLD`` holds the sample domain in reset. Writing ``CLAMP`` = 0 withdraws a waiting request
    * - 0x00C
      - ``PWR_STATUS``
      - 0 ``ISOLATED``, 1 ``READY``, 2 ``CLAMP_PENDING``, 3 ``DRAINED``
@@ -207,19 +207,19 @@ Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bi
      - 15:0
      - RW
      - 0
-     - Longest pass since reset. Any write clears it
+     - Longest completed pass since reset or the last write. Any write clears it
    * - 0x030
      - ``MERGE_STATUS``
      - 0 ``BUSY``, 3:1 ``QUEUED``, 4 ``BANK``
      - RO
      - 0
-     - Pass running, wedge records waiting, active bank
+     - Pass running, wedge records in the queue including the one being merged, active bank
    * - 0x034
      - ``BIST_CTRL``
      - 0 ``START``
      - W
      - 0
-     - Starts BIST of L0 and L1. Ignored unless the merge is idle and the record queue empty. List reads wait while it runs. ``LIST_COUNT`` is kept, so firmware clears the list afterwards
+     - Starts BIST of L0 and L1. Ignored unless the merge is idle, the record queue is empty and no BIST of L0 and L1 runs. List reads wait while it runs. ``LIST_COUNT`` is kept, so firmware clears the list afterwards
    * - 0x038
      - ``BIST_STATUS``
      - 0 ``DONE``, 1 ``FAIL``, 2 ``BUSY``, 31:16 ``CYCLES``
@@ -230,7 +230,7 @@ Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bi
 Sample-side registers
 ---------------------
 
-These live in the sample domain and are reached through a handshake across the clock boundary. Reset values apply after any reset of the sample domain (``sample_rst_n``, the hold bit or a fabric reset). Configuration registers (0x108 to 0x15C) take writes only while ``SCAN_STATUS.STATE`` is IDLE. A write at another time completes with OKAY and is ignored.
+These live in the sample domain and are reached through a handshake across the clock boundary. Reset values apply after any reset of the sample domain (``sample_rst_n``, the hold bit or a fabric reset). Bits not listed read 0 and ignore writes, and writes to ``SCAN_STATUS`` and ``BIST_CYCLES`` are ignored. Configuration registers (0x108 to 0x15C) take writes only while ``SCAN_STATUS.STATE`` is IDLE. A write at another time completes with OKAY and is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +244,12 @@ These live in the sample domain and are reached through a handshake across the c
      - ``SCAN_CTRL``
      - 0 ``START``, 1 ``STOP``, 2 ``HIST_CLEAR``, 3 ``BIST_START``
      - 0
-     - Commands, write 1 to issue, read 0
+     - Commands, write 1 to issue, read 0. Write one command at a time, or ``START`` with ``STOP``. Other combinations have no defined outcome
    * - 0x104
      - ``SCAN_STATUS``
      - 1:0 ``STATE``, 2 ``CLEAR_BUSY``, 3 ``BIST_BUSY``, 4 ``BIST_DONE``, 5 ``BIST_FAIL``, 15:8 ``REGIONS_QUEUED``
      - 0
-     - ``STATE`` is 0 IDLE, 1 WAIT (started, waiting for a strobe), 2 SCAN, 3 DRAIN
+     - ``STATE`` is 0 IDLE, 1 WAIT (started, waiting for a strobe), 2 SCAN, 3 DRAIN. ``REGIONS_QUEUED`` (0 to 128) counts the regions written to the region buffer that the read side has not yet fetched, as its synchronized read pointer shows. Regions in the read side's four-entry prefetch count as fetched
    * - 0x108
      - ``TRACK``
      - 19:0
@@ -264,7 +264,7 @@ These live in the sample domain and are reached through a handshake across the c
      - ``WEDGES_PER_TRACK``
      - 9:0
      - 512
-     - Wedge numbers wrap from this value minus one to 0. Values 0 and above 512 act as 512
+     - Wedge numbers wrap from this value minus one to 0. Values 0 and above 512 act as 512. A wedge numbered at or above this value is also followed by 0
    * - 0x114
      - ``EQ_CTRL``
      - 3:0 ``MU_SHIFT``, 8 ``ADAPT``
@@ -304,12 +304,12 @@ These live in the sample domain and are reached through a handshake across the c
      - ``REGION_DROPS``
      - 15:0
      - 0
-     - Regions dropped, saturating. Any write clears it
+     - Regions dropped, saturating. A write in IDLE clears it
    * - 0x134
      - ``WORDS``
      - 31:0
      - 0
-     - Words binned since reset, wrapping. Any write clears it
+     - Words binned since reset, wrapping. A write in IDLE clears it
    * - 0x140 + 4i
      - ``TAP[i]``
      - 11:0
@@ -362,7 +362,7 @@ A defect-list entry is 64 bits, read as two words at 0x1000 + 8n (bits 31:0) and
      - severity
      - Largest word severity in the region
 
-Entries are sorted by the 42-bit key {track, wedge, offset}. A read of an entry's low word also latches its high word. The next read of that same entry's high word returns the latched value, even if a pass has changed the list in between. A high-word read of any other entry, or one without a preceding low-word read, returns the bank's current contents. Firmware that needs a consistent view reads ``LIST_GENERATION`` before and after the list.
+Entries are sorted by the 42-bit key {track, wedge, offset}. A read of an entry's low word also latches its high word, replacing any earlier latch. Only the first read of that entry's high word after its low word returns the latched value, even if the list has changed in between, and it is answered without waiting for a pass or BIST. Every other high-word read returns the bank's current contents. Firmware that needs a consistent view reads ``LIST_GENERATION`` before and after the list.
 
 Histograms
 ----------
@@ -384,7 +384,7 @@ Interrupt
    * - ``LIST_OVERFLOW``
      - A pass dropped at least one entry at the 512-entry limit
    * - ``ISOLATED``
-     - A clamp request took effect
+     - A clamp request took effect. A write of ``CLAMP`` = 1 while the clamps are already on raises no event
    * - ``PASS_ABORT``
      - A pass was abandoned because the ready level fell
    * - ``BIST_DONE``
@@ -402,12 +402,16 @@ Requests that meet
      - Held with wait states until the pass ends, then served from the new active bank
    * - A list clear during a pass
      - Held until the pass ends, then applied
+   * - A list clear during the BIST of L0 and L1
+     - Applied at once
    * - A list high-word read after its low word, with a swap in between
      - Returns the latched high word of the entry that was read
    * - A histogram read during a flush or clear pass
      - Served after it
    * - A histogram flush and a histogram read in the same cycle
      - The flush goes first
+   * - A histogram read during the histogram BIST
+     - Held until the BIST ends, then served. The contents are undefined
    * - A tap write while scanning
      - Ignored, because configuration takes writes only in IDLE
    * - ``START`` and ``STOP`` in one write
@@ -422,9 +426,9 @@ Requests that meet
      - The bus access goes first, then the pass starts
    * - A status event and a write-1-to-clear of the same ``IRQ_STATUS`` bit in one cycle
      - The event wins and the bit stays set
-   * - A write to ``LIST_OVERFLOW`` in the cycle a pass adds to it
+   * - A write to ``LIST_OVERFLOW`` or ``MERGE_MAX`` in the cycle a pass changes it
      - The write wins
-   * - A region when the region buffer is full, or the 65th region of a wedge
+   * - A region when the region buffer is full, or when 64 regions of its wedge are in the buffer
      - Dropped and counted in ``REGION_DROPS``
    * - A wedge end when the wedge-record queue is full
      - The wedge's regions are withdrawn from the buffer and counted in ``REGION_DROPS``
@@ -438,7 +442,7 @@ A fabric reset alone returns every always-on register to its reset value, emptie
 
 A sample reset alone returns every sample-side register to its reset value, returns the scanner to IDLE, and empties the region buffer and the wedge-record queue. Regions of wedges whose passes had not started are lost, and a pass in progress is abandoned without swapping banks (``PASS_ABORT``). The list, its count and the histograms are kept. A waiting sample-side access ends with ERROR. The sample domain leaves reset only after the always-on side has seen the ready level low, so a short sample reset is never missed by the fabric side.
 
-The sample domain is also held in reset while the clamps are on, so clamping and unclamping with the rail up can never leave the two halves of a crossing out of step. The ready level rises about 6 sample cycles plus 3 fabric cycles after the last of ``sample_rst_n`` release, ``HOLD`` clear, ``CLAMP`` clear and the fabric side's ready seen low. Because ready reaches the fabric side through a clamp, ``PWR_STATUS.READY`` reads 0 while the clamps are on.
+The sample domain is also held in reset while the clamps are on, so clamping and unclamping with the rail up can never leave the two halves of a crossing out of step. The ready level rises about 6 sample cycles plus 3 fabric cycles after the last of ``sample_rst_n`` release, ``HOLD`` clear, ``CLAMP`` clear and the fabric side's ready seen low. ``PWR_STATUS.READY`` and ``PWR_STATUS.DRAINED`` reach the fabric side through a clamp and a two-flop synchronizer. They read 0 from two fabric cycles after ``ISOLATED`` sets for as long as the clamps stay on.
 
 Power sequences
 ---------------

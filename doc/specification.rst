@@ -89,7 +89,7 @@ Every sample-clock register is on VDD_SW and every fabric-clock register on VDD,
 Clocks and resets
 -----------------
 
-``sample_clk`` (8.333 ns) and ``fabric_clk`` (10 ns) are asynchronous. In scan shift both run at 50 ns, each chain on its own domain's clock.
+``sample_clk`` (8.333 ns) and ``fabric_clk`` (10 ns) are asynchronous. Each runs at its rated frequency, with any phase relation between the two. In scan shift both run at 50 ns, each chain on its own domain's clock.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -217,7 +217,7 @@ Word offsets count valid words from 0 at the strobe and saturate at 8,191. A reg
 - at the wedge strobe, or at ``STOP``,
 - when a flagged word comes 4,095 or more words after the region's first word. That word then opens a new region.
 
-A closed region becomes a 35-bit buffer entry {offset 13, length 12, type 4, severity 6}, written into the region buffer unless the buffer is full or the wedge already has 64 regions. Dropped regions are counted. When a wedge closes with at least one region, a 36-bit wedge record {track 20, wedge 9, count 7} is written to the record queue. The record's queue pointer is published to the fabric side only after its regions are in the buffer, so the read side never sees a record without its regions. If the record queue is full, the wedge's regions are withdrawn and counted as dropped.
+A closed region becomes a 35-bit buffer entry {offset 13, length 12, type 4, severity 6}, written into the region buffer unless the buffer is full or the wedge already has 64 regions in the buffer. Dropped regions are counted. When a wedge closes with at least one region in the buffer, a 36-bit wedge record {track 20, wedge 9, count 7} is written to the record queue. The record's queue pointer is published to the fabric side only after its regions are in the buffer, so the read side never sees a record without its regions. If the record queue is full, the wedge's regions are withdrawn and counted as dropped.
 
 Region buffer
 ~~~~~~~~~~~~~
@@ -231,7 +231,7 @@ A pass starts when a wedge record is queued and the merge is idle. It reads the 
 
 The pass emits one candidate per cycle. The old bank is read two cycles ahead into a four-entry prefetch buffer, because the macro's output must be captured in a flop before use. A pass of N old entries and c new regions takes N + c + 8 cycles or fewer, which is 584 for a full list and 64 regions, within the 600-cycle limit.
 
-If the ready level falls during a pass, the pass is abandoned. The banks do not swap, ``LIST_COUNT`` is kept, ``PASS_ABORT`` is set, and held list reads are served from the unchanged active bank.
+If the ready level falls during a pass, the pass is abandoned. The banks do not swap, ``LIST_COUNT``, ``LIST_OVERFLOW``, ``MERGE_LAST`` and ``MERGE_MAX`` are unchanged, ``PASS_ABORT`` is set, and held list reads are served from the unchanged active bank.
 
 Memory BIST
 -----------
@@ -304,7 +304,7 @@ Domain boundary
      - to port, clamped
      - scan only
 
-A clamp is the AND of the signal with the inverted clamp enable, so a clamped signal reads 0. ``sample_drained`` is high while the scan state is IDLE and no histogram flush, clear pass or region write is pending.
+A clamp is the AND of the signal with the inverted clamp enable, so a clamped signal reads 0. ``sample_drained`` is high while the scan state is IDLE and no histogram flush, clear pass, BIST of H0 to H7 or region write is pending.
 
 An access is a request toggle with its fields held stable. The sample side synchronizes the toggle, performs the register access or histogram read, places the data on ``access_read_data`` (a register read in bits 31:0, a histogram read as the whole 64-bit row) and toggles ``access_acknowledge``. The fabric side captures the read data in the cycle after the synchronized acknowledge arrives and ends the transfer two cycles later, with OKAY only if ready is still high. A sample reset clears the read data at once but reaches the synchronized ready level up to two cycles later, so data that a reset has cleared always ends with ERROR. A request with an address at or above 0x8000 is a histogram read with ``access_address[14:0]`` as in the histogram map. Any other address is a sample-side register offset. The fabric side decodes the register map itself and sends only listed registers across, so the sample side never answers an error. The fabric side picks the word of a histogram row by address bit 2.
 
