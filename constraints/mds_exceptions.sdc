@@ -1,9 +1,10 @@
-# The snapshot registers of the histogram unit change only when a wedge closes, and no histogram macro
-# writes at that edge: strobes come at least 32 cycles apart (Interface chapter, read channel) and a flush
-# writes its row 4 cycles after the close, 7 behind a histogram read. Their paths into the macros' write
-# data therefore have no hold check. The assertion beside the bank sequencer (rtl/mds_hist.sv) checks the
-# condition in every bench run on the RTL, and make test-snapshot-hold shows it failing on closes 4 cycles
-# apart. In mode shift the bank enables come from the chains, so a scan test keeps no histogram row in any
+# The snapshot registers of the histogram unit load only when no flush of their last contents is pending or
+# in progress: a close that comes earlier, such as a STOP a few cycles after a strobe, is held until that
+# flush has written its row. So the snapshot never changes at an edge where a histogram macro writes, and
+# changes at the earliest one cycle after one. Their paths into the macros' write data therefore have no hold
+# check. The assertions beside the bank sequencer (rtl/mds_hist.sv) check the condition in every bench run
+# on the RTL, and make snapshot-hold runs them with closes 1 to 4 cycles apart, with and without a histogram
+# read. In mode shift the bank enables come from the chains, so a scan test keeps no histogram row in any
 # case.
 # The file is read by the sign-off modes and by the flow from the clock tree stage on (flow/cts.tcl), once the
 # scan flops that replace the synthesized ones exist: a constraint on the replaced cells was written out

@@ -97,7 +97,7 @@ The two clocks are asynchronous, and the block synchronizes every crossing. The 
 
 ``fabric_rst_n`` resets the bus slave's address phase straight from the port, so its release is timed at those flops against ``fabric_clk`` with the bus budget, as recovery and removal. Outside test mode ``sample_rst_n`` reaches only the reset and ready synchronizers and the sticky reset request. It takes the read channel's budget, which binds in test mode, where it resets every sample flop directly. A fabric reset also sets ``CLAMP`` and ``HOLD`` and so resets the sample domain. What each reset does is in the Resets section of the Interface chapter.
 
-The ten SRAM macros hang on short clock trees of their own from the roots of their branches, so they are clocked earlier than the registers of their domain. The list macros stay at that early point, which meets their input hold time without hold buffers at their pins. Each histogram macro's clock is delayed from there to 0.5 ns before the mean arrival of the bank registers that take its read data, which shares the cycle between the read path into those registers and the write data computed from them (Clock tree, in the Physical implementation chapter). The paths from the histogram unit's snapshot registers into the histogram macros' write data have no hold check, since the snapshot never changes at an edge where a macro writes (``constraints/mds_exceptions.sdc``, with its reason); the hand-off SDC carries the same exception. The skew that results is a designed figure, and it is in the README's table of targets and results with the run that measured it. It is internal to the block and needs nothing from the SoC.
+The ten SRAM macros hang on short clock trees of their own from the roots of their branches, so they are clocked earlier than the registers of their domain. The list macros stay at that early point, which meets their input hold time without hold buffers at their pins. Each histogram macro's clock is delayed from there to 0.5 ns before the mean arrival of the bank registers that take its read data, which shares the cycle between the read path into those registers and the write data computed from them (Clock tree, in the Physical implementation chapter). The paths from the histogram unit's snapshot registers into the histogram macros' write data have no hold check, since the snapshot loads only when no flush of its previous contents is pending and so never changes at an edge where a macro writes (``constraints/mds_exceptions.sdc``, with its reason); the hand-off SDC carries the same exception. The skew that results is a designed figure, and it is in the README's table of targets and results with the run that measured it. It is internal to the block and needs nothing from the SoC.
 
 Ports and boundary timing
 -------------------------

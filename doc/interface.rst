@@ -118,7 +118,7 @@ The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word a
 
 An access answers ERROR when it is a write to list or histogram space, has a size other than a word, is misaligned, or falls on an address that no table below lists. An aligned word read of an always-on register or of the list never answers ERROR.
 
-The sample domain is available when the synchronized ready level is high, the clamps are off (``PWR_STATUS.ISOLATED`` = 0) and the hold bit is clear. A sample-side register access or a histogram read waits for the sample domain with wait states (typically 8 to 13 fabric cycles, more while a histogram flush or clear pass is running). If ready falls while the transfer waits, it ends with ERROR.
+The sample domain is available when the synchronized ready level is high, the clamps are off (``PWR_STATUS.ISOLATED`` = 0) and the hold bit is clear. A sample-side register access or a histogram read waits for the sample domain with wait states (typically 9 to 14 fabric cycles, more while a histogram flush or clear pass is running). If ready falls while the transfer waits, it ends with ERROR.
 
 Defect-list reads wait with wait states while a merge pass or a list clear is running and complete after it. A list read of an index at or above ``LIST_COUNT`` returns 0.
 
@@ -230,7 +230,7 @@ Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bi
 Sample-side registers
 ---------------------
 
-These live in the sample domain and are reached through a handshake across the clock boundary. Reset values apply after any reset of the sample domain (``sample_rst_n``, the hold bit or a fabric reset). Bits not listed read 0 and ignore writes, and writes to ``SCAN_STATUS`` and ``BIST_CYCLES`` are ignored. Configuration registers (0x108 to 0x15C) take writes only while ``SCAN_STATUS.STATE`` is IDLE. A write at another time completes with OKAY and is ignored.
+These live in the sample domain and are reached through a handshake across the clock boundary. Reset values apply after any reset of the sample domain (``sample_rst_n``, the hold bit or a fabric reset). Bits not listed read 0 and ignore writes, and writes to ``SCAN_STATUS`` and ``BIST_CYCLES`` are ignored. Configuration registers (0x108 to 0x13C + 4 × ``TAPS``, which ends at the last ``TAP``) take writes only while ``SCAN_STATUS.STATE`` is IDLE. A write at another time completes with OKAY and is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,7 @@ Scan commands
 
 ``STOP`` in WAIT or SCAN stops input at once. Words captured after the command are ignored. The block enters DRAIN, keeps its datapath clock on, lets the words in the pipeline finish, closes the open region, flushes the open wedge's histogram row and writes its wedge record as a strobe would, and returns to IDLE. ``START`` outside IDLE and ``STOP`` in IDLE or DRAIN are ignored.
 
-``HIST_CLEAR`` in IDLE writes zero to every row of H0 to H7 in 512 cycles, with ``CLEAR_BUSY`` high meanwhile. ``BIST_START`` in IDLE runs March C- and checkerboard on H0 to H7 (see Memory BIST in the specification), after which their contents are undefined and must be cleared. Both commands are ignored outside IDLE or while the other runs.
+``HIST_CLEAR`` in IDLE writes zero to every row of H0 to H7 in 512 cycles, with ``CLEAR_BUSY`` high meanwhile. ``BIST_START`` in IDLE runs March C- and checkerboard on H0 to H7 (see Memory BIST in the specification), after which their contents are undefined and must be cleared. Both commands are ignored outside IDLE or while the other runs. ``START`` is ignored while either runs and in the same write as either, so ``STATE`` stays IDLE.
 
 Defect list
 -----------
@@ -440,7 +440,7 @@ Resets
 
 A fabric reset alone returns every always-on register to its reset value, empties the list (count 0), abandons any pass, sets ``CLAMP`` and ``HOLD``, and through the hold bit resets the sample domain too. The histogram macros keep their contents. The address phase of the AHB slave is reset straight from ``fabric_rst_n``, so a transfer in the first cycle after its release is captured and held with wait states until the rest of the always-on logic has left reset (two cycles).
 
-A sample reset alone returns every sample-side register to its reset value, returns the scanner to IDLE, and empties the region buffer and the wedge-record queue. Regions of wedges whose passes had not started are lost, and a pass in progress is abandoned without swapping banks (``PASS_ABORT``). The list, its count and the histograms are kept. A waiting sample-side access ends with ERROR. The sample domain leaves reset only after the always-on side has seen the ready level low, so a short sample reset is never missed by the fabric side.
+A sample reset alone returns every sample-side register to its reset value, returns the scanner to IDLE, and empties the region buffer and the wedge-record queue. Regions of wedges whose passes had not started are lost, and a pass in progress is abandoned without swapping banks (``PASS_ABORT``). The list, its count and the histograms are kept. A histogram flush or clear pass stops at a clock edge, so at most the interrupted wedge's counts are missing, and a clear pass that was cut short must be repeated. A waiting sample-side access ends with ERROR. The sample domain leaves reset only after the always-on side has seen the ready level low, so a short sample reset is never missed by the fabric side.
 
 The sample domain is also held in reset while the clamps are on, so clamping and unclamping with the rail up can never leave the two halves of a crossing out of step. The ready level rises about 6 sample cycles plus 3 fabric cycles after the last of ``sample_rst_n`` release, ``HOLD`` clear, ``CLAMP`` clear and the fabric side's ready seen low. ``PWR_STATUS.READY`` and ``PWR_STATUS.DRAINED`` reach the fabric side through a clamp and a two-flop synchronizer. They read 0 from two fabric cycles after ``ISOLATED`` sets for as long as the clamps stay on.
 

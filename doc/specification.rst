@@ -115,6 +115,8 @@ The input capture of ``rc_*``, the synchronizers, the control and the bus side r
 
 Each domain has one reset port, asserted asynchronously and released through a two-flop synchronizer (``mds_sync``) in its own domain. The sample domain's reset request is the OR of ``sample_rst_n`` low, the hold bit, and a sticky request flop that is set by either of them and cleared only once the fabric side's ready copy, synchronized back into the sample domain, reads 0. The sample domain drives ``sample_ready``, a flop that rises one cycle after its synchronized reset is released. The fabric side synchronizes it, holds every crossing's fabric half (buffer read pointers, record queue read pointer, access handshake) in reset while it is low, and returns it to the sample side as ``fabric_ready``.
 
+The histogram macros' controls (enables, write, address and the sequencer's state) take the sample domain's reset through two more flops on the sample clock (``u_bank_reset_sync``), synchronously at an edge of the bank clock, so a reset that arrives just before a write edge never changes what a macro sees inside its setup window. Their clock gate stays open until the sequencer is idle. The snapshot and the captured macro outputs have no reset, because each is read only after its own load.
+
 The AHB address-phase registers are reset directly by ``fabric_rst_n``. While the synchronized fabric reset is still asserted, a captured transfer waits with ``ahb_hreadyout`` low.
 
 In test mode (``test_mode`` = 1) each domain's reset comes from its port, the clamp enable and the hold bit are forced to 0, and every clock gate is open.
@@ -206,7 +208,7 @@ A word is flagged when any of its four flags is set and enabled in ``REGION_CTRL
 Histograms
 ~~~~~~~~~~
 
-In SCAN every valid word adds one to its energy bin and one to its envelope bin in 32 per-wedge counters of 13 bits. At the wedge strobe, delayed to match the pipeline so the last word of a wedge counts in its own wedge, the counters are copied to a snapshot and cleared. The flush then reads row w (the closing wedge's number) of all eight macros, adds each snapshot count to its 16-bit bin with saturation at 65,535, and writes the row back. The flush takes 4 cycles. Words of later wedges keep counting meanwhile. Counters saturate at 8,191. ``WORDS`` counts the binned words.
+In SCAN every valid word adds one to its energy bin and one to its envelope bin in 32 per-wedge counters of 13 bits. At the wedge strobe, delayed to match the pipeline so the last word of a wedge counts in its own wedge, the counters are copied to a snapshot and cleared. The flush then reads row w (the closing wedge's number) of all eight macros, adds each snapshot count to its 16-bit bin with saturation at 65,535, and writes the row back. The flush takes 4 cycles. Words of later wedges keep counting meanwhile. A close that comes while the previous flush is still pending or running (a ``STOP`` a few cycles after a strobe) is held, with its counts left in the counters, until that flush has written its row, and is then copied and flushed in the same way, so every close flushes its own counts into its own row. Counters saturate at 8,191. ``WORDS`` counts the binned words.
 
 Region builder
 ~~~~~~~~~~~~~~
@@ -306,7 +308,7 @@ Domain boundary
 
 A clamp is the AND of the signal with the inverted clamp enable, so a clamped signal reads 0. ``sample_drained`` is high while the scan state is IDLE and no histogram flush, clear pass, BIST of H0 to H7 or region write is pending.
 
-An access is a request toggle with its fields held stable. The sample side synchronizes the toggle, performs the register access or histogram read, places the data on ``access_read_data`` (a register read in bits 31:0, a histogram read as the whole 64-bit row) and toggles ``access_acknowledge``. The fabric side captures the read data in the cycle after the synchronized acknowledge arrives and ends the transfer two cycles later, with OKAY only if ready is still high. A sample reset clears the read data at once but reaches the synchronized ready level up to two cycles later, so data that a reset has cleared always ends with ERROR. A request with an address at or above 0x8000 is a histogram read with ``access_address[14:0]`` as in the histogram map. Any other address is a sample-side register offset. The fabric side decodes the register map itself and sends only listed registers across, so the sample side never answers an error. The fabric side picks the word of a histogram row by address bit 2.
+An access is a request toggle with its fields held stable. The sample side synchronizes the toggle, performs the register access or histogram read, places the data on ``access_read_data`` (a register read in bits 31:0, a histogram read as the whole 64-bit row) and toggles ``access_acknowledge``. The fabric side captures the read data in the cycle after the synchronized acknowledge arrives and ends the transfer three cycles later, with OKAY only if ready is still high. A sample reset clears the read data at once but reaches the synchronized ready level up to two cycles later. The ready level that the response tests was sampled one edge after the capture, so data that a reset has cleared always ends with ERROR. A request with an address at or above 0x8000 is a histogram read with ``access_address[14:0]`` as in the histogram map. Any other address is a sample-side register offset. The fabric side decodes the register map itself and sends only listed registers across, so the sample side never answers an error. The fabric side picks the word of a histogram row by address bit 2.
 
 The number of taps is the constant ``TAPS`` of the package ``mds_pkg``, shared by the equalizer and the register decode. Its value is set from trial synthesis within 6 to 10.
 

@@ -2,6 +2,7 @@ module mds_hist (
   input  logic         datapath_clock,
   input  logic         bank_clock,
   input  logic         reset_n,
+  input  logic         bank_reset_n,
 
   input  logic         counted,
   input  logic         wedge_open,
@@ -43,6 +44,10 @@ module mds_hist (
   logic [31:0] hit;
 
   logic [2:0]  bank_state;
+  logic        snapshot_busy;
+  logic        close_held;
+  logic [8:0]  held_row;
+  logic        snapshot_load;
   logic        flush_pending;
   logic        clear_pending;
   logic        read_pending;
@@ -65,13 +70,19 @@ module mds_hist (
     end
   end
 
+  // A close that comes while the snapshot still waits for its flush (a STOP a few cycles after a
+  // strobe) is held, with its counts left in the counters, until that flush has written its row.
+  // The snapshot therefore never changes at an edge where a macro writes it.
+  assign snapshot_busy = flush_pending || (bank_state == FLUSH_READ) || (bank_state == FLUSH_WAIT) || (bank_state == FLUSH_WRITE);
+  assign snapshot_load = (wedge_close || close_held) && !snapshot_busy;
+
   always_ff @(posedge datapath_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i < 32; i++)
         count[i] <= '0;
     end else begin
       for (int i = 0; i < 32; i++) begin
-        if (wedge_open || wedge_close)
+        if (wedge_open || snapshot_load)
           count[i] <= {12'd0, hit[i]};
         else if (hit[i] && count[i] != 13'h1FFF)
           count[i] <= count[i] + 1'b1;
@@ -79,20 +90,23 @@ module mds_hist (
     end
   end
 
-  always_ff @(posedge datapath_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int i = 0; i < 32; i++)
-        snapshot[i] <= '0;
-    end else if (wedge_close) begin
+  // The snapshot has no reset. It is read only after a load, and a reset must not change
+  // the macros' write data inside their setup or hold window.
+  always_ff @(posedge datapath_clock) begin
+    if (snapshot_load) begin
       for (int i = 0; i < 32; i++)
         snapshot[i] <= count[i];
     end
   end
 
   // bank sequencer
-  always_ff @(posedge bank_clock or negedge reset_n) begin
-    if (!reset_n) begin
+  // Controls take the reset at a clock edge, so that a reset never changes them inside a
+  // macro's setup window.
+  always_ff @(posedge bank_clock) begin
+    if (!bank_reset_n) begin
       bank_state <= BANK_IDLE;
+      close_held <= 1'b0;
+      held_row <= '0;
       flush_pending <= 1'b0;
       clear_pending <= 1'b0;
       read_pending <= 1'b0;
@@ -102,9 +116,15 @@ module mds_hist (
       bank_zero <= 1'b0;
       bank_address <= '0;
     end else begin
-      if (wedge_close) begin
+      if (wedge_close && snapshot_busy) begin
+        close_held <= 1'b1;
+        held_row <= wedge;
+      end else if (snapshot_load) begin
+        close_held <= 1'b0;
+      end
+      if (snapshot_load) begin
         flush_pending <= 1'b1;
-        flush_row <= wedge;
+        flush_row <= close_held ? held_row : wedge;
       end
       if (clear_start)
         clear_pending <= 1'b1;
@@ -114,7 +134,7 @@ module mds_hist (
       case (bank_state)
         BANK_IDLE: begin
           if (flush_pending) begin
-            flush_pending <= wedge_close;
+            flush_pending <= 1'b0;
             bank_enable <= '1;
             bank_write <= 1'b0;
             bank_address <= flush_row;
@@ -173,27 +193,23 @@ module mds_hist (
     end
   end
 
-  assign flush_busy = flush_pending || (bank_state == FLUSH_READ) || (bank_state == FLUSH_WAIT) || (bank_state == FLUSH_WRITE);
+  assign flush_busy = close_held || snapshot_busy;
   assign clear_busy = clear_pending || (bank_state == CLEARING);
-  assign bank_busy = flush_pending || clear_pending || read_pending || (bank_state != BANK_IDLE);
+  assign bank_busy = close_held || flush_pending || clear_pending || read_pending || (bank_state != BANK_IDLE) || (bank_enable != '0);
 
-  // the constraints check no hold from the snapshot to the macros' write data, since the snapshot changes
-  // only at a wedge's close and no macro writes at that edge: strobes come at least 32 cycles apart and a
-  // flush writes its row 4 cycles after the close, 7 behind a histogram read
+  // the constraints check no hold from the snapshot to the macros' write data, which rests on these
   always_ff @(posedge bank_clock) begin
-    if (reset_n && (bank_enable != '0) && bank_write)
-      assert (!wedge_close);
+    if (bank_reset_n && (bank_enable != '0) && bank_write)
+      assert (!snapshot_load);
+    if (bank_reset_n && close_held)
+      assert (!wedge_close && !wedge_open && !counted);
   end
 
-  // macro outputs are captured before any logic
-  always_ff @(posedge bank_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int m = 0; m < 8; m++)
-        capture[m] <= '0;
-    end else begin
-      for (int m = 0; m < 8; m++)
-        capture[m] <= macro_data[m];
-    end
+  // Macro outputs are captured before any logic, with no reset, since a captured row is used only in
+  // the cycles after its own read.
+  always_ff @(posedge bank_clock) begin
+    for (int m = 0; m < 8; m++)
+      capture[m] <= macro_data[m];
   end
 
   // read-add-write with 16-bit saturation

@@ -80,6 +80,7 @@ module mds_regs (
   logic        access_acknowledge_sync;
   logic        access_acknowledge_delayed;
   logic        access_acknowledge_late;
+  logic        access_acknowledge_checked;
   logic [31:0] access_word;
   logic [8:0]  entry_index;
   logic        high_word;
@@ -138,18 +139,20 @@ module mds_regs (
     .data_out (access_acknowledge_sync)
   );
 
-  // A sample reset clears the read data at once but reaches the ready
-  // synchronizer's output up to two cycles later. The data is captured in the
-  // cycle after the acknowledge arrives, and the response waits two more
-  // cycles, so data cleared before the capture always ends with ERROR.
+  // A sample reset clears the read data at once but reaches the ready synchronizer's
+  // output up to two cycles later. The data is captured in the cycle after the
+  // acknowledge arrives, and the response tests ready as sampled one edge after that
+  // capture, so data cleared before the capture always ends with ERROR.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       access_acknowledge_delayed <= 1'b0;
       access_acknowledge_late <= 1'b0;
+      access_acknowledge_checked <= 1'b0;
       access_word <= '0;
     end else begin
       access_acknowledge_delayed <= access_acknowledge_sync;
       access_acknowledge_late <= access_acknowledge_delayed;
+      access_acknowledge_checked <= access_acknowledge_late;
       if (access_acknowledge_sync != access_acknowledge_delayed) begin
         access_word <= (request_space == SPACE_HISTOGRAM) && high_word ? access_read_data[63:32] : access_read_data[31:0];
       end
@@ -161,7 +164,7 @@ module mds_regs (
   assign clear_done = request_valid & clear_write & operation_active & (list_clear_acknowledge == list_clear_request);
   assign access_refused = request_valid & access_space & !operation_active & !available;
   assign access_failed = request_valid & access_space & operation_active & !ready;
-  assign access_done = request_valid & access_space & operation_active & ready & (access_acknowledge_late == access_request);
+  assign access_done = request_valid & access_space & operation_active & ready & (access_acknowledge_checked == access_request);
   assign list_latched = request_valid & list_space & !operation_active & latch_hit;
   assign list_done = request_valid & list_space & operation_active & (list_read_acknowledge == list_read_request);
 

@@ -30,6 +30,7 @@ module mds_sw (
   localparam int TAPS = mds_pkg::TAPS;
 
   logic               reset_n;
+  logic               bank_reset_n;
   logic               datapath_clock;
   logic               bank_clock;
   logic               datapath_clock_enable;
@@ -111,6 +112,7 @@ module mds_sw (
     .sw_hold               (sw_hold),
     .fabric_ready          (fabric_ready),
     .reset_n               (reset_n),
+    .bank_reset_n          (bank_reset_n),
     .sample_ready          (sample_ready),
     .sample_drained        (sample_drained),
     .rc_data               (rc_data),
@@ -240,6 +242,7 @@ module mds_sw (
     .datapath_clock     (datapath_clock),
     .bank_clock         (bank_clock),
     .reset_n            (reset_n),
+    .bank_reset_n       (bank_reset_n),
     .counted            (counted),
     .wedge_open         (wedge_open),
     .wedge_close        (wedge_close),

@@ -8,6 +8,7 @@ module mds_sw_ctrl #(
   input  logic               sw_hold,
   input  logic               fabric_ready,
   output logic               reset_n,
+  output logic               bank_reset_n,
   output logic               sample_ready,
   output logic               sample_drained,
 
@@ -81,6 +82,7 @@ module mds_sw_ctrl #(
   localparam int DRAIN_WAIT = LATENCY + 6;
   localparam logic [4:0] DRAIN_CYCLES = DRAIN_WAIT[4:0];
   localparam logic [4:0] TAP_COUNT = TAPS[4:0];
+  localparam logic [7:0] CONFIG_LAST = 8'(8'h3C + 4 * TAPS);
   localparam logic [5:0] ACTIVITY_CYCLES = 6'd32;
 
   logic        port_reset_n;
@@ -97,7 +99,6 @@ module mds_sw_ctrl #(
   logic        wedge_first;
   logic        banks_owned;
   logic        accepting;
-  logic        strobe_accepting;
   logic        first_strobe;
   logic        tap_settle;
   logic [3:0]  word_state [1:LATENCY];
@@ -155,6 +156,15 @@ module mds_sw_ctrl #(
 
   assign reset_n = test_mode ? sample_rst_n : reset_synced_n;
 
+  // The histogram macros' controls take the reset two edges late and only at an edge, since an
+  // asynchronous clear could change them inside a macro's setup window and write a wrong row.
+  mds_sync #(.WIDTH(1)) u_bank_reset_sync (
+    .clock    (clock),
+    .reset_n  (1'b1),
+    .data_in  (reset_n),
+    .data_out (bank_reset_n)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n)
       sample_ready <= 1'b0;
@@ -207,11 +217,11 @@ module mds_sw_ctrl #(
   // register decode
   assign offset = access_address[7:0];
   assign register_write = register_access && access_write;
-  assign config_write = register_write && (state == IDLE) && (offset >= 8'h08) && (offset <= 8'h5C);
+  assign config_write = register_write && (state == IDLE) && (offset >= 8'h08) && (offset <= CONFIG_LAST);
   assign command_write = register_write && (offset == 8'h00);
 
   assign banks_owned = clear_start || clear_busy || bist_start || bist_busy;
-  assign start_command = command_write && access_write_data[0] && !access_write_data[1] && (state == IDLE);
+  assign start_command = command_write && access_write_data[0] && !access_write_data[1] && !access_write_data[2] && !access_write_data[3] && (state == IDLE) && !banks_owned;
   assign stop_command = command_write && access_write_data[1] && ((state == WAIT) || (state == SCAN));
   assign clear_command = command_write && access_write_data[2] && (state == IDLE) && !banks_owned;
   assign bist_command = command_write && access_write_data[3] && !access_write_data[2] && (state == IDLE) && !banks_owned;
@@ -334,7 +344,6 @@ module mds_sw_ctrl #(
 
   // input capture on the free clock
   assign accepting = ((state == WAIT) || (state == SCAN)) && !stop_command;
-  assign strobe_accepting = accepting && !((state == WAIT) && banks_owned);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -343,7 +352,7 @@ module mds_sw_ctrl #(
       word_data <= '0;
     end else begin
       word_valid <= rc_valid && accepting;
-      wedge_strobe <= rc_wedge && strobe_accepting;
+      wedge_strobe <= rc_wedge && accepting;
       if (rc_valid && accepting)
         word_data <= rc_data;
     end
