@@ -141,7 +141,8 @@ eco: eco_close3
 
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case
-OWN_CHECKS := snapshot-hold test-snapshot-hold gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench \
+OWN_CHECKS := snapshot-hold test-snapshot-hold gate-bench test-gate-bench taps-bench test-taps-bench bist-fault-bench test-bist-fault-bench \
+              read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench \
               scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
               idle-power test-idle-power ir-maps test-ir-maps
 signoff: eco
@@ -385,7 +386,8 @@ ci:
 
 ci-function:
 	nice -n 15 signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
-	nice -n 15 $(MAKE) --no-print-directory snapshot-hold test-snapshot-hold gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench
+	nice -n 15 $(MAKE) --no-print-directory snapshot-hold test-snapshot-hold gate-bench test-gate-bench taps-bench test-taps-bench bist-fault-bench test-bist-fault-bench \
+	  read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench
 
 # the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
 # checks of the placed database then run side by side
@@ -419,6 +421,20 @@ test-gate-bench:
 	  fi; \
 	done
 
+# the top-level bench's tap run on a copy of the RTL with 10 taps, the most that the specification allows
+taps-bench:
+	MDS_TAPS=10 scripts/rtl_bench.sh mds_tb build/taps_bench +test=taps
+
+test-taps-bench:
+	@if MDS_TAPS=10 MDS_DAMAGE=tests/cases/config_range_short.sed scripts/rtl_bench.sh mds_tb build/taps_bench_bad +test=taps \
+	    > build/taps_bench_bad.log 2>&1; then \
+	  echo "the tap bench passed the RTL with the configuration range ending at TAP[7]" >&2; exit 1; \
+	elif grep -q "^ERROR.*TAP\[8\]" build/taps_bench_bad.log; then \
+	  grep -m 2 -E "^(damage|ERROR)" build/taps_bench_bad.log; echo "the tap bench failed on the short configuration range as expected"; \
+	else \
+	  tail -5 build/taps_bench_bad.log; echo "the tap bench did not run with the short configuration range" >&2; exit 1; \
+	fi
+
 bist-fault-bench:
 	scripts/rtl_bench.sh mds_bist_fault_tb build/bist_fault +fault=none +fault=h3 +fault=l1
 
@@ -432,20 +448,57 @@ test-bist-fault-bench:
 	  tail -5 build/bist_fault_bad.log; echo "the BIST fault bench did not run with the stuck checkerboard phase" >&2; exit 1; \
 	fi
 
-.PHONY: gate-bench test-gate-bench bist-fault-bench test-bist-fault-bench
+.PHONY: gate-bench test-gate-bench taps-bench test-taps-bench bist-fault-bench test-bist-fault-bench
 
-# the assertion behind the false hold path from the snapshot to the histogram macros' write data: it holds at
-# the interface's minimum strobe distance and must fail when closes come 4 cycles apart
+# the histogram unit alone, with a STOP close 1 to 4 or 32 cycles after a strobe close, without a histogram
+# read or with one started 1 to 3 cycles ahead of the strobe close. Every close's counts must reach its own
+# row, and the assertion behind the false hold path from the snapshot to the macros' write data must hold.
+SNAPSHOT_CASES := $(foreach gap,1 2 3 4 32,$(foreach read,0 1 2 3,$(gap),$(read)))
+
 snapshot-hold:
-	scripts/snapshot_hold.sh 32 build/snapshot_hold
+	scripts/snapshot_hold.sh build/snapshot_hold $(SNAPSHOT_CASES)
 
 test-snapshot-hold:
-	@if scripts/snapshot_hold.sh 4 build/snapshot_hold_bad > build/snapshot_hold_bad.log 2>&1; then \
-	  echo "the snapshot assertion passed closes 4 cycles apart" >&2; exit 1; \
-	elif grep -q "mds_hist.sv:[0-9]*: Assertion failed" build/snapshot_hold_bad.log; then \
-	  grep "Assertion failed" build/snapshot_hold_bad.log; echo "the snapshot assertion failed as expected"; \
+	@if MDS_DAMAGE=tests/cases/snapshot_every_close.sed scripts/snapshot_hold.sh build/snapshot_hold_bad $(SNAPSHOT_CASES) \
+	    > build/snapshot_hold_bad.log 2>&1; then \
+	  echo "the snapshot bench passed the RTL with a snapshot load at every close" >&2; exit 1; \
+	elif grep -q "^SNAPSHOT HOLD FAIL: H[0-7] row" build/snapshot_hold_bad.log; then \
+	  grep -m 3 -E "^(damage|SNAPSHOT HOLD FAIL|FAIL)" build/snapshot_hold_bad.log; \
+	  echo "the snapshot bench failed on a snapshot load at every close as expected"; \
 	else \
-	  tail -5 build/snapshot_hold_bad.log; echo "the snapshot bench did not run" >&2; exit 1; \
+	  tail -5 build/snapshot_hold_bad.log; echo "the snapshot bench did not run with a snapshot load at every close" >&2; exit 1; \
 	fi
 
-.PHONY: ci-function ci-layout snapshot-hold test-snapshot-hold
+# a sample reset just before each fabric edge of a sample-side read, with the fall of ready one fabric cycle
+# late on the fabric side, and a sample reset, HOLD write or fabric reset 0.2 ns before a write edge of a
+# histogram flush or clear, with setup monitors on the histogram macros and the bank clock gate
+read-reset-bench:
+	scripts/rtl_bench.sh mds_read_reset_tb build/read_reset +test=read_reset
+
+test-read-reset-bench:
+	@if MDS_DAMAGE=tests/cases/ready_checked_early.sed scripts/rtl_bench.sh mds_read_reset_tb build/read_reset_bad +test=read_reset \
+	    > build/read_reset_bad.log 2>&1; then \
+	  echo "the read reset bench passed the RTL with ready tested at the capture edge" >&2; exit 1; \
+	elif grep -q "^ERROR.*sample reset .* before F3: OKAY with 0x00000000" build/read_reset_bad.log; then \
+	  grep -m 2 -E "^(damage|ERROR)" build/read_reset_bad.log; echo "the read reset bench failed on ready tested at the capture edge as expected"; \
+	else \
+	  tail -5 build/read_reset_bad.log; echo "the read reset bench did not run with ready tested at the capture edge" >&2; exit 1; \
+	fi
+
+BANK_RESET_CASES := $(foreach kind,flush clear,$(foreach source,sample hold fabric,+case=$(kind)_$(source)))
+
+bank-reset-bench:
+	scripts/rtl_bench.sh mds_bank_reset_tb build/bank_reset $(BANK_RESET_CASES)
+
+test-bank-reset-bench:
+	@if MDS_DAMAGE=tests/cases/bank_reset_async.sed scripts/rtl_bench.sh mds_bank_reset_tb build/bank_reset_bad $(BANK_RESET_CASES) \
+	    > build/bank_reset_bad.log 2>&1; then \
+	  echo "the bank reset bench passed the RTL with the bank controls reset at once" >&2; exit 1; \
+	elif [ "$$(grep -c '^FAIL mds_bank_reset_tb' build/bank_reset_bad.log)" = 6 ] && grep -q "^ERROR .* \[setup\] " build/bank_reset_bad.log; then \
+	  grep -m 1 "^ERROR .* \[setup\] " build/bank_reset_bad.log; echo "the bank reset bench failed in all six cases on the bank controls reset at once as expected"; \
+	else \
+	  tail -5 build/bank_reset_bad.log; echo "the bank reset bench did not fail in every case with the bank controls reset at once" >&2; exit 1; \
+	fi
+
+.PHONY: ci-function ci-layout snapshot-hold test-snapshot-hold read-reset-bench test-read-reset-bench bank-reset-bench \
+        test-bank-reset-bench

@@ -48,7 +48,8 @@
       "+test=overflow",
       "+test=long_wedges",
       "+test=race",
-      "+test=numbering"
+      "+test=numbering",
+      "+test=stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,6 +27,12 @@ Files
      - Behavioural views of ``sg13g2_slgcp_1`` and ``sg13g2_nor2b_1`` for the RTL simulations of ``scripts/rtl_bench.sh``
    * - ``tests/cases/mds_bist_fault_tb.sv``
      - Module ``mds_bist_fault_tb``, the BIST testbench with a cell disturb fault, and module ``mds_neighbourhood_fault``, bound into the kit's SRAM model, which injects it
+   * - ``tests/cases/mds_read_reset_tb.sv``
+     - Module ``mds_read_reset_tb``, the testbench of a sample reset against a sample-side read
+   * - ``tests/cases/mds_bank_reset_tb.sv``
+     - Module ``mds_bank_reset_tb``, the testbench of a reset at a histogram macro write, and the setup monitors bound into the kit's SRAM model and gate cell
+   * - ``tests/cases/snapshot_hold_tb.sv``
+     - Module ``snapshot_hold_tb``, a testbench of the histogram unit alone
 
 The bench's tasks are methods of a class, because Verilator inlines module tasks at every call, and a bench of this size then takes longer to compile than to run.
 
@@ -54,9 +60,10 @@ The model follows the Datapath section of the specification bit for bit.
 - The energy window, the envelope with its decay, the dropout run and the drift distance are computed per word. The drift snapshot is taken at the first strobe after ``START`` from the coefficients that would equalize a word captured in the strobe's cycle.
 - Histogram counters, the flush of row w at each strobe and at ``STOP``, 13-bit counter and 16-bit bin saturation.
 - The region builder with the gap limit, the 4,095-word split, the close at a strobe or ``STOP`` and the 64-region limit per wedge.
+- The scan commands. ``START`` is not taken while a histogram clear or BIST runs, nor in the write that starts one.
 - The merge of each wedge record into the list in key order, with old entries first on equal keys, joining of overlapping entries up to 4,095 words, truncation at 512 entries and the overflow count. Every list is kept by its generation number, so a read can be checked against the list that was active when it was served.
 
-The model reads the number of taps from ``CONFIG``. The bench compares the value with ``mds_pkg::TAPS``.
+The model reads the number of taps from ``CONFIG`` and maps ``TAP[0]`` to ``TAP[TAPS-1]``. The bench compares the value with ``mds_pkg::TAPS``.
 
 Runs
 ----
@@ -75,8 +82,8 @@ Runs
      - Armed in WAIT with clocks running and no word, strobe or bus transfer for 3,000 sample cycles (``idle_start_ns`` to ``idle_end_ns``). The first word after the stretch comes with the strobe and must open a region at offset 0. A gap of 300 idle cycles inside a wedge is followed by flagged words. Eleven wedges then start with a strobe alone in an idle stretch, after gaps of 28 to 38 cycles on both sides of the 32-cycle drain count, so a strobe that finds the datapath clock closed must still start its wedge, and a dropout has two idle cycles after each of its words, so its run must count words and not cycles. Checks the list, histograms and counters
      - R2, strobe in a gap around the drain count
    * - ``mbist``
-     - ``BIST_CTRL.START`` and ``SCAN_CTRL.BIST_START`` together. Checks done and fail flags, the ``BIST_DONE`` interrupt, and both cycle counts at 7,168 or more and below 10,000. Prints ``mbist_cycles``, the larger count. Then clears the list and histograms and runs a scan to show that all ten macros work normally
-     - BIST limit
+     - ``BIST_CTRL.START`` and ``SCAN_CTRL`` with ``BIST_START`` and ``START`` in one write. Checks done and fail flags, the ``BIST_DONE`` interrupt, and both cycle counts at 7,168 or more and below 10,000. Prints ``mbist_cycles``, the larger count. Then a second BIST with ``START`` written while ``BIST_BUSY`` reads 1, ``HIST_CLEAR`` with ``START`` in one write, and ``START`` written while ``CLEAR_BUSY`` reads 1. After each such ``START``, ``STATE`` must read IDLE, and 16 wedges of words and strobes while the banks are busy must change nothing. Each case ends with a ``STOP``, so that the cases stay apart. After each clear, a ``START`` and 16 wedges of 40 words on a track of 8 wedges must give ``WORDS`` = 640 and rows 0 to 7 and the list as the model has them. Then clears the list and histograms and runs a scan to show that all ten macros work normally
+     - BIST limit, ``START`` during a clear or BIST
    * - ``resets``
      - Power-on with both resets at their minimum of four cycles and a transfer in the first cycle after release. Fabric reset alone, sample reset alone and both together, each in the middle of a scan, with reset values, list, histograms and the power-up sequence checked after each. A histogram read during each step of power-up, with the clamps released before the hold bit, and during a held sample reset, must answer ERROR without a hang. A sample-side access in the first cycle after a sample reset answers ERROR and the first one after ``READY`` succeeds. A sample reset swept over 16 cycles of a histogram read and a fabric reset over 12, each followed by a read that must return the right row. A sample reset swept over 32 cycles after a wedge strobe, across the region buffer and record transfer, after which the list must match the model at the generation read back, and a final scan must add no stale region
      - R3, R4, reset rules
@@ -84,7 +91,7 @@ Runs
      - A scan whose last wedge ends inside an open region, ``STOP`` and the clamp request written at once. The request must wait until every pass is done. With the clamps on and ``HOLD`` set, the whole list is read and compared, histogram and sample-side accesses answer ERROR, and toggling read-channel inputs change nothing. Power-up, reset values, histogram clear and a further scan follow
      - R6, power sequences
    * - ``errors``
-     - Reset values of every register. ERROR for unmapped always-on, sample-side and tap addresses, sizes other than a word, misaligned addresses, writes to list and histogram space, and sample-side or histogram accesses while the domain is held. IDLE and BUSY transfers get a zero-wait OKAY. Register widths, read-only and W1C behaviour, commands in the wrong state, ``START`` with ``STOP``, configuration and tap writes outside IDLE, counter clears, list clear, a list read past ``LIST_COUNT`` and the interrupt pin. A fabric reset in the first cycle of an ERROR response, after which ``ahb_hresp`` must be low and ``ahb_hreadyout`` high before the next clock edge
+     - Reset values of every register. ERROR for unmapped always-on, sample-side and tap addresses, sizes other than a word, misaligned addresses, writes to list and histogram space, and sample-side or histogram accesses while the domain is held. IDLE and BUSY transfers get a zero-wait OKAY. Register widths, every ``TAP[i]`` up to the count in ``CONFIG`` written in IDLE with a distinct value and read back, read-only and W1C behaviour, commands in the wrong state, ``START`` with ``STOP``, configuration and tap writes outside IDLE, counter clears, list clear, a list read past ``LIST_COUNT`` and the interrupt pin. A fabric reset in the first cycle of an ERROR response, after which ``ahb_hresp`` must be low and ``ahb_hreadyout`` high before the next clock edge
      - Bus rules
    * - ``overflow``
      - A full list of 512 entries, then 70 regions into an early wedge, so that some join existing entries, some are inserted and six are dropped at the 64-region limit. The pass truncates in key order. Checks the kept entries, ``REGION_DROPS``, ``LIST_OVERFLOW``, the interrupt, a further pass that leaves the count unchanged, and the clears
@@ -98,6 +105,12 @@ Runs
    * - ``numbering``
      - ``TRACK``, ``WEDGE_START`` = 3 and ``WEDGES_PER_TRACK`` = 5 over seven wedges, so wedges wrap and rows accumulate. Adaptation on noisy words in WAIT moves the taps before the snapshot, and words arrive with random idle cycles. Checks the adapted taps read over the bus, the list and the histograms against the model, then a second scan with a new snapshot
      - LMS loop timing, numbering, drift snapshot
+   * - ``stop``
+     - One scan for each distance of 0 to 6 cycles between a strobe and the first word that a ``STOP`` cuts off. Every cycle of a scan has a valid word. Wedge w holds about 201 words with flagged words, and a dropout runs across the strobe of wedge w+1 and the ``STOP``. The bench starts the ``STOP`` write at a fabric edge of the same phase against the sample clock in every scan and places the strobe from the cycles that the scan before measured between that edge and the ``STOP``'s effect. A scan that lands at another distance counts for that distance, and every distance must be covered. Checks rows w and w+1 of all eight macros, the counters and the list. Six more scans start a histogram read that is served in the cycles around the strobe's close, with the ``STOP`` written after the read, which puts it 23 to 31 cycles after the strobe
+     - ``STOP`` close to a strobe
+   * - ``taps``
+     - Every ``TAP[i]`` as in ``errors``, alone. It is not one of the sign-off command's runs. ``make taps-bench`` runs it on a copy of the RTL with 10 taps
+     - ``TAP[6]`` to ``TAP[9]`` on a 10-tap build
 
 Figures
 -------
@@ -152,6 +165,20 @@ Cell disturb fault
 
 The testbench ``mds_bist_fault_tb`` runs memory BIST of both domains through the ports with a cell disturb fault in the SRAM model of one macro. Like ``mds_gate_tb`` it reaches inside the design and is one of the project's own checks (``make bist-fault-bench``), and ``make test-bist-fault-bench`` shows it failing on the RTL with the checkerboard's phase bit stuck at 0 (``tests/cases/checkerboard_stuck.sed``). Bit 21 of row 100 reads inverted while bits 20 and 22 of its row and bit 21 of rows 99 and 101 all hold the opposite value (Memory and Logic Chip Testing, checkerboard patterns). Only the checkerboard sets up that pattern: March C- writes solid rows, and the checkerboard's phase follows the parity of the whole address, which is odd for row 100 and even for rows 99 and 101. A module bound into the kit's model ``SRAM_1P_behavioral_bm_bist`` finds its macro by instance name and inverts the read bit 1 ns after the model loads it. The runs ``+fault=none``, ``+fault=h3`` and ``+fault=l1`` check that only the faulty macro's controller reports a failure and that both finish. The fault module names the model's own signals (``memory``, ``dr_r`` and the multiplexed port signals), so another version of the kit's model stops the build rather than passing. It is not run on the netlists.
 
+Reset against a read
+--------------------
+
+A sample reset clears the read data of a sample-side access at once, while the fabric side may see the ready level fall up to two cycles later, because the two take separate paths through the clamps. A zero-delay simulation clears both together, so the testbench ``mds_read_reset_tb`` forces the clamped ``sample_ready``, between the clamp and the fabric side's synchronizer, to a copy whose fall comes one fabric cycle late. The fabric edges of a read are counted from F1, at which the acknowledge enters its synchronizer, and the read data is captured at F3, which the run first checks on reads without a reset. It then places a sample reset 0.5 ns and 4 ns before each edge from F2 to F5, in a read of ``TRACK`` and in a read of a histogram word that the run writes into the SRAM model beforehand. Every read must end with ERROR or with the data from before the reset, and the sweep must give some of both. ``make read-reset-bench`` runs it on the RTL, and ``make test-read-reset-bench`` shows it failing when the response tests ready as sampled at the capture edge (``tests/cases/ready_checked_early.sed``), where the reads cut just before F3 end OKAY with 0. Without the late copy of ready that edit passes.
+
+Reset at the histogram macros
+-----------------------------
+
+The testbench ``mds_bank_reset_tb`` lets the sample domain's reset fall 0.2 ns before a write edge of the histogram macros. Modules bound into the kit's SRAM model and gate cell find the eight histogram macros and the bank clock gate ``u_cg_hist`` by instance name. From the end of power-up, no change of ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` or ``A_DIN`` may come within 1.0 ns before a rising ``A_CLK``, and no ``A_CLK`` high pulse may be shorter than 0.4 ns. The gate's enable has the same 1.0 ns window before its clock rises, because in zero-delay simulation a change there drops or passes the whole pulse where the cell can clip it. The window is the largest setup time in the macro's slow Liberty (0.97 ns at ``A_MEN`` and ``A_WEN``) rounded up, and it covers the gate cell's (0.69 ns). The pulse limit is the macro's minimum pulse width on ``A_CLK``.
+
+The flush runs scan three revolutions of an 8-wedge track and interrupt the flush of row 5 in the third. The clear runs scan wedges 504 to 511 three times, start ``HIST_CLEAR`` and interrupt its write of row 300. The reset comes from ``sample_rst_n``, from ``fabric_rst_n``, or from a write of ``PWR_CTRL`` with ``HOLD`` set, whose data-phase edge is placed by holding the fabric clock low, one run each (``+case=flush_sample``, ``flush_hold``, ``flush_fabric``, ``clear_sample``, ``clear_hold``, ``clear_fabric``). Each run measures the 0.2 ns between the fall of the sample domain's reset and the edge. The rows are compared with the model before the reset and with their own earlier contents after it. After an interrupted flush every row but row 5 is unchanged, and row 5 holds its earlier counts with or without the interrupted wedge's. After an interrupted clear the rows below 300 are zero, rows 300 to 302 are zero or unchanged, and every other row is unchanged.
+
+``make bank-reset-bench`` runs the six cases on the RTL, and ``make test-bank-reset-bench`` shows all six failing when the bank sequencer takes the sample domain's reset at once (``tests/cases/bank_reset_async.sed``). In zero-delay simulation that clear also drops the bank clock gate's enable before the edge, so the macros see no edge and keep their rows, and the gate's window reports the fault.
+
 Surviving mutants
 -----------------
 
@@ -191,14 +218,23 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
      - Check
      - Damaged input
    * - ``snapshot-hold``
-     - The histogram unit alone in Verilator with assertions on, wedge closes 32 cycles apart (the interface's minimum): the assertion beside the bank sequencer, that no histogram macro writes at an edge where the snapshot changes, holds and the flushes write their rows. The constraints' one false hold path inside a clock, from the snapshot to the macros' ``A_DIN`` (``constraints/mds_exceptions.sdc``), rests on it; the same assertion runs in every bench run on the RTL. The check runs on the RTL, in CI and in ``make signoff``
-     - closes 4 cycles apart, so a close falls on a flush's write (``snapshot_hold_tb.sv`` with ``+gap=4``)
+     - The histogram unit alone in Verilator with assertions on. A run closes wedges 0 to 2 with strobes and wedge 3 with a STOP close 1, 2, 3, 4 or 32 cycles after the last strobe close, with no histogram read or with one started 1 to 3 cycles before that strobe close, twice over so that rows accumulate. Every row of every macro must hold the counts of the closes to it, and the assertion beside the bank sequencer must hold, on which the constraints' one false hold path inside a clock, from the snapshot to the macros' ``A_DIN`` (``constraints/mds_exceptions.sdc``), rests. The same assertion runs in every bench run on the RTL. The check runs on the RTL, in CI and in ``make signoff``
+     - the snapshot loaded at every close, also while the flush before it still has to write it (``snapshot_every_close.sed``)
    * - ``gate-bench``
      - ``mds_gate_tb`` on the RTL: the root gated clocks run and stop as the specification's gate enables say (see Clock gates). Runs in CI and in ``make signoff``
      - the drain count's bit 5 stuck at 1, and the bank gate's enable held high (``drain_stuck.sed``, ``bank_gate_open.sed``)
+   * - ``taps-bench``
+     - The ``taps`` run of ``mds_tb`` on a copy of the RTL whose ``mds_pkg`` has 10 taps (``scripts/rtl_bench.sh`` with ``MDS_TAPS``), so that ``TAP[8]`` and ``TAP[9]``, which the package's 6 taps leave out, are written and read back. Only that run is made on the copy. Runs in CI and in ``make signoff``
+     - the configuration range ending at ``TAP[7]`` (``config_range_short.sed``)
    * - ``bist-fault-bench``
      - ``mds_bist_fault_tb`` on the RTL: BIST of both domains flags a cell disturb fault in H3 or L1, and passes without it (see Cell disturb fault). Runs in CI and in ``make signoff``
      - the checkerboard's phase bit stuck at 0 (``checkerboard_stuck.sed``)
+   * - ``read-reset-bench``
+     - ``mds_read_reset_tb`` on the RTL: a sample reset placed before each fabric edge of a sample-side read, with ready falling one fabric cycle late at the fabric side, ends every read with ERROR or the data from before the reset (see Reset against a read). Runs in CI and in ``make signoff``
+     - the response tests ready as sampled at the capture edge (``ready_checked_early.sed``)
+   * - ``bank-reset-bench``
+     - ``mds_bank_reset_tb`` on the RTL: a sample reset, a ``HOLD`` write or a fabric reset 0.2 ns before a write edge of a flush or of ``HIST_CLEAR`` changes no histogram macro input within its setup window and keeps every row (see Reset at the histogram macros). Runs in CI and in ``make signoff``
+     - the bank sequencer reset at once by the sample domain's reset (``bank_reset_async.sed``)
    * - ``scan-shift``
      - shifts a pattern through every chain of the netlist in Icarus and compares what comes out
      - one chain miswired (``scan_broken.tcl``)
@@ -236,6 +272,7 @@ Interpretations
 The bench relies on these readings of the specification.
 
 - The detectors run on words in WAIT, but flag and count nothing there. The stimulus ends WAIT with at least 19 words whose error is zero and starts SCAN with a word whose envelope is above the dropout level, so the results are the same if the detectors were instead held until the first strobe.
-- ``STOP`` is written only after the last word has left the pipeline, so no word is near the command.
+- ``STOP`` is written only after the last word has left the pipeline, so no word is near the command, except in the ``stop`` run. There every cycle of the scan has a valid word, so the first word that the ``STOP`` cut off is the first strobe's cycle plus ``WORDS``. The model sees the scan up to that cycle. A strobe in that cycle is taken as cut off, which gives the same rows and list as a strobe that opens an empty wedge.
+- A histogram clear or BIST runs from its command until the bench reads ``CLEAR_BUSY`` and ``BIST_BUSY`` low.
 - Resets and strobes are kept apart except where a run sweeps a reset across a strobe. There the model marks the flushed histogram row as unknown and takes the completed passes from ``LIST_GENERATION``.
 - A region buffer that fills or a record queue that fills is not modelled. The runs keep both from filling, and ``REGION_DROPS`` then counts only regions past the 64th of a wedge.

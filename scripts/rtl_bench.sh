@@ -1,15 +1,18 @@
 #!/bin/sh
 # usage: rtl_bench.sh TOP WORK PLUSARGS...
-# Builds a testbench of the RTL that reaches inside the design (tests/cases/TOP.sv) in Verilator and runs it
-# once for each plusargs entry. With MDS_DAMAGE set to a sed script, the RTL is a copy with that edit. Exits 0
-# only when every run prints BENCH PASS, and no run prints BENCH FAIL or an error.
+# Builds a testbench of the RTL (tests/cases/TOP.sv, else tb/TOP.sv) in Verilator and runs it once for each
+# plusargs entry. With MDS_DAMAGE set to a sed script, the RTL is a copy with that edit. With MDS_TAPS set, the
+# copy of mds_pkg has that many taps. Exits 0 only when every run prints BENCH PASS, and no run prints BENCH
+# FAIL or an error.
 set -e
 top=$1
 work=$2
 shift 2
 [ -n "$top" ] && [ -n "$work" ] && [ $# -gt 0 ] || { echo "usage: rtl_bench.sh TOP WORK PLUSARGS..." >&2; exit 2; }
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "tests/cases/$top.sv"; do
+bench=tests/cases/$top.sv
+[ -f "$bench" ] || bench=tb/$top.sv
+for file in "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$bench"; do
   [ -f "$file" ] || { echo "FAIL $top: missing $file" >&2; exit 1; }
 done
 rm -rf "$work"
@@ -22,6 +25,11 @@ if [ -n "$MDS_DAMAGE" ]; then
   [ "$before" != "$(md5sum < "$work/rtl/$file")" ] || { echo "FAIL $top: $MDS_DAMAGE changed nothing in $file" >&2; exit 1; }
   echo "damage: $(grep -v '^#' "$MDS_DAMAGE") in $file"
 fi
+if [ -n "$MDS_TAPS" ]; then
+  sed -i "s/localparam int TAPS = [0-9]*;/localparam int TAPS = $MDS_TAPS;/" "$work/rtl/mds_pkg.sv"
+  grep -q "localparam int TAPS = $MDS_TAPS;" "$work/rtl/mds_pkg.sv" || { echo "FAIL $top: TAPS not set in mds_pkg.sv" >&2; exit 1; }
+  echo "TAPS = $MDS_TAPS in the copy of mds_pkg.sv"
+fi
 
 # the design's files in the order of design.json
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#rtl/#$work/rtl/#g")
@@ -30,7 +38,7 @@ extra=
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
   -Wno-UNOPTFLAT -DFUNCTIONAL -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$work/obj" --top-module "$top" -o bench \
   -Itb -I"$work/rtl" tests/cases/kit_cells.sv "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  $files tb/mds_model.sv tb/mds_stimulus.sv tb/mds_bench.sv $extra "tests/cases/$top.sv" \
+  $files tb/mds_model.sv tb/mds_stimulus.sv tb/mds_bench.sv $extra "$bench" \
   > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "FAIL $top: the bench did not build" >&2; exit 1; }
 
 failed=0

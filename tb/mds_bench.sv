@@ -166,6 +166,11 @@ package mds_bench_pkg;
     bit [23:0] data;
   } item_t;
 
+  typedef struct {
+    longint cycle;
+    item_t item;
+  } held_t;
+
   class mds_bench;
 
   virtual mds_bench_if bus;
@@ -206,18 +211,36 @@ package mds_bench_pkg;
 
     item_t stimulus[$];
     longint sample_cycle = 0;
+    realtime sample_edge_time = 0;
     longint words_offered = 0;
     bit junk_enable = 1;
     mds_model model;
 
+    // while held, the driven items wait for the bench to hand them to the model
+    bit model_held = 0;
+    held_t held[$];
+
+    function void feed_model(longint cycle, item_t item);
+      model.now = cycle;
+      if (item.wedge)
+        model.strobe(cycle);
+      if (item.valid) begin
+        if (model.state == SCAN)
+          words_offered++;
+        model.word(cycle, item.data);
+      end
+    endfunction
+
     task drive();
       item_t item;
+      held_t entry;
       bus.drive_rc_data(0);
       bus.drive_rc_valid(0);
       bus.drive_rc_wedge(0);
       forever begin
         @(posedge bus.sample_clk);
         sample_cycle++;
+        sample_edge_time = $realtime;
         #0.5;
         if (stimulus.size() > 0) begin
           item = stimulus.pop_front();
@@ -232,15 +255,12 @@ package mds_bench_pkg;
           bus.drive_rc_data(item.data);
         else if (junk_enable)
           bus.drive_rc_data(24'(random()));
-        if (model != null) begin
-          model.now = sample_cycle;
-          if (item.wedge)
-            model.strobe(sample_cycle);
-          if (item.valid) begin
-            if (model.state == SCAN)
-              words_offered++;
-            model.word(sample_cycle, item.data);
-          end
+        if (model != null && model_held) begin
+          entry.cycle = sample_cycle;
+          entry.item = item;
+          held.push_back(entry);
+        end else if (model != null) begin
+          feed_model(sample_cycle, item);
         end
       end
     endtask
@@ -510,6 +530,7 @@ package mds_bench_pkg;
       bit seen;
       sample_write(SCAN_CTRL, 32'h4);
       poll(SCAN_STATUS, 32'h4, 32'h0, 200, "histogram clear finishes", seen);
+      model.banks_done();
     endtask
 
     task start_scan();
@@ -629,12 +650,16 @@ package mds_bench_pkg;
           if (m < 4)
             for (int j = 0; j < 4; j++)
               binned += value[16*j +: 16];
-          if (model.row_known[rows[r]]) begin
-            compared++;
+          if (model.row_known[rows[r]])
             check_value(value, model.histogram_row(m, rows[r]), $sformatf("%s: H%0d row %0d", what, m, rows[r]));
-          end
         end
       end
+
+      // counted apart from the reads, since Verilator 5.046 loses a local's increments made in nested loops
+      // around a wait
+      foreach (rows[r])
+        if (model.row_known[rows[r]])
+          compared += 8;
       note($sformatf("%s: %0d histogram rows compared", what, compared));
     endtask
 
@@ -850,6 +875,46 @@ package mds_bench_pkg;
       check_taps("idle");
     endtask
 
+    // words and strobes while a clear or BIST runs, which the idle scanner ignores
+    task queue_ignored_wedges();
+      for (int w = 0; w < 16; w++)
+        queue_slot_wedge(2, 40, 1);
+    endtask
+
+    // once the banks are free after a START that must not be taken: the words and strobes meanwhile changed
+    // nothing, and a STOP returns a scanner that took the START to IDLE, so that each case stands apart
+    task end_ignored_start(input string what);
+      bit [31:0] value;
+      bit seen;
+      drain_stimulus(40);
+      read32(SCAN_STATUS, value);
+      check_value(value[1:0], IDLE, {what, ": STATE once the banks are free"});
+      check_counters(what);
+      sample_write(SCAN_CTRL, 32'h2);
+      poll(SCAN_STATUS, 32'h3, 32'h0, 100, {what, ": IDLE after STOP"}, seen);
+    endtask
+
+    // 16 wedges of 40 words on a track of 8 wedges, so every row is flushed twice
+    task scan_short_wedges(input int track, input string what);
+      bit [31:0] value;
+      longint binned;
+      int rows[$];
+      configure_slots(track, 0, 8);
+      sample_write(WORDS, 0);
+      start_scan();
+      queue_clean(20, 0);
+      for (int w = 0; w < 16; w++)
+        queue_slot_wedge(2, 40, 1);
+      stop_scan();
+      wait_merges();
+      read_check(WORDS, 640, {what, ": WORDS"});
+      check_counters(what);
+      for (int w = 0; w < 8; w++)
+        rows.push_back(w);
+      check_histograms(rows, what, binned);
+      check_list(what);
+    endtask
+
     task test_mbist();
       bit [31:0] fabric_status;
       bit [31:0] sample_status;
@@ -863,11 +928,15 @@ package mds_bench_pkg;
       bring_up();
       write32(IRQ_ENABLE, 32'h1 << BIST_DONE);
       write32(BIST_CTRL, 32'h1);
-      sample_write(SCAN_CTRL, 32'h8);
+
+      // START in the write that starts BIST is not taken
+      sample_write(SCAN_CTRL, 32'h9);
       read32(SCAN_STATUS, sample_status);
       read32(BIST_STATUS, fabric_status);
       check(sample_status[3] || sample_status[4], "SCAN_STATUS shows BIST busy or done after BIST_START");
+      check_value(sample_status[1:0], IDLE, "STATE after START with BIST_START");
       check(fabric_status[2] || fabric_status[0], "BIST_STATUS shows busy or done after START");
+      queue_ignored_wedges();
 
       // both runs in parallel; poll slowly
       for (int n = 0; n < 400; n++) begin
@@ -881,6 +950,8 @@ package mds_bench_pkg;
       check(sample_status[4] && !sample_status[3], $sformatf("BIST of H0 to H7 done, SCAN_STATUS 0x%08h", sample_status));
       check(!fabric_status[1], "BIST of L0 and L1 passes");
       check(!sample_status[5], "BIST of H0 to H7 passes");
+      model.banks_done();
+      end_ignored_start("START with BIST_START");
       fabric_cycles = fabric_status[31:16];
       read32(BIST_CYCLES, value);
       sample_cycles = value[15:0];
@@ -894,10 +965,51 @@ package mds_bench_pkg;
       check_irq_pin("mbist");
       write32(IRQ_STATUS, 32'h1F);
 
+      // START while BIST_BUSY reads 1
+      sample_write(SCAN_CTRL, 32'h8);
+      read32(SCAN_STATUS, sample_status);
+      check(sample_status[3], "stimulus: BIST_BUSY reads 1 before START");
+      sample_write(SCAN_CTRL, 32'h1);
+      read32(SCAN_STATUS, sample_status);
+      check_value(sample_status[1:0], IDLE, "STATE after START while BIST_BUSY reads 1");
+      check(sample_status[3], "stimulus: BIST_BUSY still reads 1 after START");
+      queue_ignored_wedges();
+      poll(SCAN_STATUS, 32'h18, 32'h10, 1000, "second BIST of H0 to H7 finishes", seen);
+      read32(SCAN_STATUS, sample_status);
+      check(!sample_status[5], "second BIST of H0 to H7 passes");
+      model.banks_done();
+      end_ignored_start("START while BIST_BUSY reads 1");
+
+      // START in the write that starts a histogram clear is not taken
+      write32(LIST_CTRL, 32'h1);
+      model.list_clear();
+      sample_write(SCAN_CTRL, 32'h5);
+      read32(SCAN_STATUS, sample_status);
+      check_value(sample_status[1:0], IDLE, "STATE after START with HIST_CLEAR");
+      check(sample_status[2], "CLEAR_BUSY after HIST_CLEAR with START");
+      queue_ignored_wedges();
+      poll(SCAN_STATUS, 32'h4, 32'h0, 200, "histogram clear with START finishes", seen);
+      model.banks_done();
+      end_ignored_start("START with HIST_CLEAR");
+      scan_short_wedges(1, "after START with HIST_CLEAR");
+
+      // START while CLEAR_BUSY reads 1
+      sample_write(SCAN_CTRL, 32'h4);
+      read32(SCAN_STATUS, sample_status);
+      check(sample_status[2], "stimulus: CLEAR_BUSY reads 1 before START");
+      sample_write(SCAN_CTRL, 32'h1);
+      read32(SCAN_STATUS, sample_status);
+      check_value(sample_status[1:0], IDLE, "STATE after START while CLEAR_BUSY reads 1");
+      check(sample_status[2], "stimulus: CLEAR_BUSY still reads 1 after START");
+      queue_ignored_wedges();
+      poll(SCAN_STATUS, 32'h4, 32'h0, 200, "histogram clear finishes", seen);
+      model.banks_done();
+      end_ignored_start("START while CLEAR_BUSY reads 1");
+      scan_short_wedges(2, "after START during a histogram clear");
+
       // the macros work normally after BIST
       write32(LIST_CTRL, 32'h1);
       model.list_clear();
-      model.histogram_lost();
       hist_clear();
       configure_slots(1, 0, 512);
       start_scan();
@@ -1212,6 +1324,21 @@ package mds_bench_pkg;
       check(bus.ahb_hreadyout && !bus.ahb_hresp, $sformatf("HTRANS %0d answers a zero-wait OKAY", kind));
     endtask
 
+    // every tap that CONFIG reports, in IDLE
+    task tap_round_trip();
+      for (int i = 0; i < taps; i++)
+        sample_write(TAP0 + 16'(4 * i), (32'h12B + 32'h101 * i) & 32'hFFF);
+      check_taps("a distinct value in every tap");
+      for (int i = 0; i < taps; i++)
+        sample_write(TAP0 + 16'(4 * i), i == 0 ? 32'h100 : 32'h0);
+      check_taps("taps back at their reset values");
+    endtask
+
+    task test_taps();
+      bring_up();
+      tap_round_trip();
+    endtask
+
     task test_errors();
       bit [31:0] value;
       bit [63:0] entry;
@@ -1295,6 +1422,7 @@ package mds_bench_pkg;
         sample_write(address, 0);
       end
       check_configuration();
+      tap_round_trip();
       sample_write(TAP0 + 16'h4, 32'hFFF);
       sample_write(TAP0, 32'h7FF);
       check_taps("tap writes");
@@ -1741,6 +1869,177 @@ package mds_bench_pkg;
       check_counters("second scan");
     endtask
 
+    // STOP close to a strobe
+
+    // sample cycles from the STOP write's first fabric edge to the first word that it cuts off, measured by
+    // every scan
+    int stop_latency = 5;
+
+    // the offset of a fabric edge after the last sample edge grows by 1.667 ns from edge to edge, so one edge
+    // in five falls in a band of that width. A transfer started there meets the synchronizers at the same
+    // phase in every scan, since the offset drifts by 0.04 ns per microsecond
+    task fabric_edge_in_band();
+      realtime offset;
+      do begin
+        @(posedge bus.fabric_clk);
+        offset = $realtime - sample_edge_time;
+      end while (offset < 3.4 || offset >= 3.4 + fabric_period - sample_period);
+    endtask
+
+    task mark_strobe(longint cycle);
+      longint index;
+      index = cycle - sample_cycle - 1;
+      check(index >= 0 && index < stimulus.size(), $sformatf("stimulus: strobe at cycle %0d is still queued", cycle));
+      if (index >= 0 && index < stimulus.size())
+        stimulus[index].wedge = 1;
+    endtask
+
+    // the held items up to the first word that the STOP cut off
+    function void release_model(longint cut);
+      held_t entry;
+      while (held.size() > 0) begin
+        entry = held.pop_front();
+        if (entry.cycle < cut)
+          feed_model(entry.cycle, entry.item);
+      end
+      model.now = cut;
+      model.stop();
+      model.settle();
+    endfunction
+
+    // a scan of wedge w and w+1 with a valid word in every cycle. The strobe of w+1 is placed so that the
+    // STOP takes effect target cycles after it, or with a read, so that the strobe's close comes read_lead
+    // cycles after the read is served. WORDS then gives the cycle of the STOP's effect
+    task stop_near_strobe(input int target, input int wedge, input bit with_read, input int read_lead,
+                          output int distance);
+      bit [23:0] words[$];
+      bit [31:0] value;
+      bit [63:0] row;
+      bit error;
+      bit seen;
+      longint first_strobe;
+      longint second_strobe;
+      longint issue_cycle;
+      longint cut;
+      longint binned;
+      int rows[$];
+      int strobes;
+      int read_row;
+      string what;
+
+      sample_write(WEDGE_START, wedge);
+      sample_write(WORDS, 0);
+      start_scan();
+
+      // wait words, slots, then zeros whose dropout runs across the strobe of w+1 and the cut
+      for (int n = 0; n < 30; n++)
+        words.push_back(clean());
+      add_slot(words, SLOT_ASPERITY);
+      add_slot(words, SLOT_DRIFT);
+      add_slot(words, SLOT_DROPOUT);
+      add_slot(words, SLOT_ASPERITY);
+      while (words.size() < 180)
+        words.push_back(clean());
+      while (words.size() < 500)
+        words.push_back(0);
+      @(posedge bus.sample_clk);
+      #1;
+      held.delete();
+      model_held = 1;
+      queue_words(words, 0);
+      stimulus[20].wedge = 1;
+      first_strobe = sample_cycle + 21;
+
+      // the band comes back every five fabric cycles and six sample cycles, and the transfer starts at its
+      // second return, so that the strobe can still be placed before it
+      if (!with_read) begin
+        while (sample_cycle < first_strobe + 201 + target - stop_latency - 18)
+          @(posedge bus.sample_clk);
+        fabric_edge_in_band();
+        issue_cycle = sample_cycle + 12;
+        second_strobe = issue_cycle + stop_latency - target;
+      end else begin
+        while (sample_cycle < first_strobe + 201 + 9 - read_lead - stop_latency - 18)
+          @(posedge bus.sample_clk);
+        fabric_edge_in_band();
+        issue_cycle = sample_cycle + 12;
+        second_strobe = issue_cycle + stop_latency + read_lead - 9;
+      end
+      mark_strobe(second_strobe);
+      repeat (10) @(posedge bus.fabric_clk);
+      #1;
+      check_value(sample_cycle, issue_cycle, "stimulus: sample cycle of the transfer's start");
+
+      if (!with_read) begin
+        ahb_transfer(1, SCAN_CTRL, 32'h2, 3'd2, 1, value, error);
+        check(!error, "STOP write answered ERROR");
+      end else begin
+        read_row = wedge - 2;
+        ahb_transfer(0, HIST_BASE + 16'(4096 * 3 + 8 * read_row), 0, 3'd2, 1, value, error);
+        row = model.histogram_row(3, read_row);
+        check(!error && value == row[31:0], $sformatf("histogram read at the strobe: H3 row %0d reads 0x%08h, expected 0x%08h",
+                                                      read_row, value, row[31:0]));
+        ahb_transfer(1, SCAN_CTRL, 32'h2, 3'd2, 1, value, error);
+        check(!error, "STOP write after the histogram read answered ERROR");
+      end
+      poll(SCAN_STATUS, 32'h3, 32'h0, 100, "STOP returns to IDLE", seen);
+      drain_stimulus(20);
+      model_held = 0;
+
+      read32(WORDS, value);
+      cut = first_strobe + value;
+      strobes = 0;
+      foreach (held[n])
+        if (held[n].item.wedge) begin
+          check_value(held[n].cycle, strobes == 0 ? first_strobe : second_strobe, "stimulus: strobe cycle as driven");
+          strobes++;
+        end
+      check_value(strobes, 2, "stimulus: strobes driven");
+      release_model(cut);
+      distance = cut - second_strobe;
+      if (!with_read)
+        stop_latency = cut - issue_cycle;
+      what = with_read ? $sformatf("histogram read, STOP %0d cycles after the strobe", distance)
+                       : $sformatf("STOP %0d cycles after the strobe", distance);
+      note($sformatf("%s: wedge %0d of %0d words, %0d cycles from the write", what, wedge, second_strobe - first_strobe,
+                     cut - issue_cycle));
+
+      check_counters(what);
+      wait_merges();
+      rows.push_back(wedge);
+      rows.push_back(wedge + 1);
+      check_histograms(rows, what, binned);
+    endtask
+
+    task test_stop();
+      int covered[7];
+      int distance;
+      int wedge;
+      bring_up();
+      hist_clear();
+      configure_slots(31, 0, 64);
+
+      // each distance in a scan of its own; a scan that lands elsewhere counts for the distance it gave
+      wedge = 2;
+      for (int target = 0; target <= 6; target++)
+        for (int attempt = 0; attempt < 3 && covered[target] == 0; attempt++) begin
+          stop_near_strobe(target, wedge, 0, 0, distance);
+          if (distance >= 0 && distance <= 6)
+            covered[distance]++;
+          wedge += 2;
+        end
+      for (int d = 0; d <= 6; d++)
+        check(covered[d] > 0, $sformatf("stimulus: a scan with STOP %0d cycles after the strobe", d));
+      check_list("STOP after a strobe");
+
+      // a histogram read served in each of the cycles around the strobe's close
+      for (int lead = -2; lead < 4; lead++) begin
+        stop_near_strobe(0, wedge, 1, lead, distance);
+        wedge += 2;
+      end
+      check_list("STOP after a histogram read");
+    endtask
+
     task run();
       seed(seed_value);
       bus_reset();
@@ -1757,6 +2056,8 @@ package mds_bench_pkg;
         "long_wedges": test_long_wedges();
         "race": test_race();
         "numbering": test_numbering();
+        "stop": test_stop();
+        "taps": test_taps();
         default: check(0, {"unknown run ", test_name});
       endcase
       wait_fabric(10);

@@ -107,6 +107,7 @@ package mds_model_pkg;
     int energy_bins[512][16];
     int envelope_bins[512][16];
     bit row_known[512];
+    bit banks_busy;
     longint last_flush_cycle;
     int last_flush_row;
 
@@ -161,6 +162,7 @@ package mds_model_pkg;
       region_drops = 0;
       words = 0;
       state = IDLE;
+      banks_busy = 0;
       for (int i = 0; i < 16; i++) begin
         accumulator[i] = 0;
         snapshot[i] = 0;
@@ -234,7 +236,7 @@ package mds_model_pkg;
         command(value);
         return;
       end
-      if (address < 'h108 || address > 'h15C || state != IDLE)
+      if (address < 'h108 || address >= 'h140 + 4 * taps || state != IDLE)
         return;
       case (address)
         'h108: track_register = value[19:0];
@@ -294,18 +296,30 @@ package mds_model_pkg;
       return -1;
     endfunction
 
+    // START is not taken while a histogram clear or BIST runs, nor in the write that starts one
     function void command(bit [31:0] value);
       if (value[1]) begin
         if (state != IDLE)
           stop();
         return;
       end
-      if (value[0] && state == IDLE) begin
+      if (value[2] && state == IDLE && !banks_busy) begin
+        histogram_clear();
+        banks_busy = 1;
+      end
+      if (value[3] && state == IDLE && !banks_busy) begin
+        histogram_lost();
+        banks_busy = 1;
+      end
+      if (value[0] && state == IDLE && !banks_busy) begin
         clear_detectors();
         state = WAIT;
       end
-      if (value[2] && state == IDLE)
-        histogram_clear();
+    endfunction
+
+    // the bench has read CLEAR_BUSY and BIST_BUSY low
+    function void banks_done();
+      banks_busy = 0;
     endfunction
 
     // equalizer

@@ -145,7 +145,7 @@ module mds_tb;
     case (test_name)
       "workload": limit_us = 700.0;
       "idle": limit_us = 300.0;
-      "mbist": limit_us = 400.0;
+      "mbist": limit_us = 700.0;
       "resets": limit_us = 1500.0;
       "power": limit_us = 500.0;
       "errors": limit_us = 200.0;
@@ -153,6 +153,8 @@ module mds_tb;
       "long_wedges": limit_us = 800.0;
       "race": limit_us = 800.0;
       "numbering": limit_us = 500.0;
+      "stop": limit_us = 600.0;
+      "taps": limit_us = 200.0;
       default: limit_us = 100.0;
     endcase
     #(limit_us * 1000.0);
