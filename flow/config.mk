@@ -54,6 +54,10 @@ export POST_PDN_TCL = flow/taps.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# The timing-driven placement's repair buffers join no power-domain group, so, kept, they crowd the
+# always-on group against the switched region, and its overflow stayed near 0.6 for 12,000 iterations
+# (route-6). Its repairs stay virtual, and the resize step buffers the placed design.
+export GPL_KEEP_OVERFLOW = 0
 # the placement improver after legalization found 297 spacing errors in its own row model among cells that
 # check_placement accepts, on the floorplan with turned list macros, and its random improver then stopped
 # the stage (bad optional access); legalization alone is kept

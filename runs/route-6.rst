@@ -1,0 +1,66 @@
+Seventh full pass (route-6): the mended RTL from an empty build
+================================================================
+
+Run ``route-6`` lays out the RTL with the five mends of review rows U1 to U5 (Design review): the held close of the histogram unit, ``START`` refused while the histogram banks are busy, the configuration range up to the last tap, the later ready test of a sample-side read, and the histogram controls' reset taken at a clock edge. The constraints change only in the written reason of the snapshot's hold exception. The run starts from an empty ``build/``, since the cache of the earlier passes was not on this session's machine, and goes on across sessions through the stage keys.
+
+Synthesis
+---------
+
+The first netlist gave the captured macro outputs a synchronous reset, which puts an AND gate on every macro read path ahead of its capture register. Since the read path binds the histogram banks' timing, the captured outputs have no reset in the netlist that is laid out. A captured row is used only in the cycles after its own read, so no reset is needed. Both netlists pass the sign-off's ``size`` and ``equiv`` checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells (Yosys, with buffers)
+     - Cell area (um2)
+   * - ``route-5`` (RTL of 65afd7b)
+     - 55,595 (the sign-off's count)
+     - 
+   * - first ``route-6`` netlist (captured outputs with a synchronous reset)
+     - 56,749 (the sign-off's count)
+     - 
+   * - ``route-6``
+     - 55,461 (the sign-off's count; 55,471 in Yosys's report)
+     - 2,383,401 (Yosys)
+
+The snapshot (416 flops) and the captured outputs (512) have no reset, so the kit's flops, which all have a reset pin, take it from one tie cell: one net of 974 ``RESET_B`` pins in ``u_sw``.
+
+Global placement
+----------------
+
+The stock timing-driven global placement did not converge. The switched region's group finished, but the always-on group's overflow stayed between 0.5 and 0.75 while the density penalty grew without bound::
+
+   [INFO GPL-0106] Timing-driven: worst slack -5e-09
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 65302.457 um^2 (+45.41%)
+   [INFO GPL-0110] Timing-driven: new target density: 0.6972357
+   ...
+   [INFO GPL-1016] Region 'sw_domain' placement finished at iteration 1256
+       12480 |   0.5810 |  2.791155e+07 |   +2.05% |  7.63e+22 |
+
+The timing-driven step keeps the buffers of its ``repair_design`` (8,322 in 1,273 nets, most of them on the switched region's high-fanout nets such as the reset), and a new buffer joins no power-domain group. So 65,302 um2 of buffers, 45% of the always-on group's own cell area, belong to the always-on group while their nets pull them into the switched region, which that group may not use, and the group cannot spread. The netlist of 65afd7b behaved the same way on this machine (the region finished at iteration 1,651, the always-on group at 0.58 to 0.66 after 2,780), while the same flow files placed it in 533 to 728 s on the machines of earlier sessions (runs/ci.rst). So the cause is not the RTL change, and CI would have stopped in the same place.
+
+With ``GPL_KEEP_OVERFLOW = 0`` the timing-driven step still weights the nets but keeps none of its repairs, and the resize step after the placement buffers the placed design, where ``flow/domains.tcl`` assigns each new buffer to its domain's group. Both trials below ran from the same floorplan at six threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Result
+     - Time
+   * - stock (timing-driven, repairs kept)
+     - always-on group at overflow 0.58 to 0.67 after 12,490 iterations, stopped
+     - stopped after 62 min
+   * - ``GPL_TIMING_DRIVEN = 0`` (trial)
+     - finished at iterations 1,745 and 1,794, weighted routing congestion 1.16
+     - 4 min 17 s
+   * - ``GPL_KEEP_OVERFLOW = 0`` (the flow's setting since this run)
+     - finished at iterations 948 and 998, weighted routing congestion 1.17
+     - 8 min 34 s
+
+The flow keeps the timing-driven weighting with ``GPL_KEEP_OVERFLOW = 0`` (``flow/config.mk``). The placement is new, so none of ``route-5``'s figures carry over to ``route-6``.
+
+Stages
+------
+
+ROUTE6_STAGES
