@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below has its failing case, its severity, the fix taken into the specification, and the bench run or script that covers it. Bench runs are named by their ``+test`` argument (see the Verification chapter). A second set of cases (S1 to S6) came from a later reading of the plan and the requirements. A third set (T1 to T6) came from later reviews of the constraints and of the first full pass (``route-0``). Their fixes came after that pass, so the checks named for them judge the fixes first in the next full pass.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below has its failing case, its severity, the fix taken into the specification, and the bench run or script that covers it. Bench runs are named by their ``+test`` argument (see the Verification chapter). A second set of cases (S1 to S6) came from a later reading of the plan and the requirements. A third set (T1 to T6) came from later reviews of the constraints and of the first full pass (``route-0``). Their fixes came after that pass, so the checks named for them judge the fixes first in the next full pass. A fourth set (U1 to U5) came from a reading of the RTL against the interface after ``route-5``, and its fixes are first laid out in ``route-6``.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +185,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T15
      - The hold repair of the short paths from the snapshot registers into the histogram macros' ``A_DIN`` put 851 of the 1,600 delay cells into the two pin channels (``cts-9``), whose routing then did not converge (``route-3``: 360 violations after 12 rounds)
      - serious
-     - The snapshot changes only when a wedge closes, and no macro writes at that edge (strobes at least 32 cycles apart, a flush writes 4 cycles after its close), so ``constraints/mds_exceptions.sdc`` takes no hold check on those paths. An assertion beside the bank sequencer checks the condition in every bench run on the RTL. On ``cts-10`` the channels hold 380 and 420 delay cells, none on those paths
-     - Sign-off ``bench`` and ``exceptions`` checks, ``make snapshot-hold`` and ``make test-snapshot-hold`` (closes 4 cycles apart must fail), ``make channel-cells``
+     - The snapshot loads only when no flush of its previous contents is pending or running (U1), so no macro writes at an edge where it changes, and ``constraints/mds_exceptions.sdc`` takes no hold check on those paths. Assertions beside the bank sequencer check the condition in every bench run on the RTL. On ``cts-10`` the channels hold 380 and 420 delay cells, none on those paths
+     - Sign-off ``bench`` and ``exceptions`` checks, ``make snapshot-hold`` and ``make test-snapshot-hold`` (a snapshot load at every close must fail), ``make channel-cells``
    * - T16
      - After the antenna diodes at global route, the incremental route of the nets that their legalization moved reported 1,994 congested router cells, 1,213 on edges of zero capacity over the macros, against 47 after the stage's first full route (``grt-7``)
      - serious
@@ -262,3 +262,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The third round runs only when the second's final wires leave setup under 0.05 ns, hold under 0, a pin near its limit or a net over the antenna ratio (``scripts/close_needed.sh``, commit d62bf36), which ``route-5``'s second round did not. The error's cause is not traced, and a third round that has work to do runs the same code
      - ``route-5b``'s third round log; the decision's output on ``route-5a``'s and ``route-5b``'s round logs (runs/route-5.rst)
+   * - U1
+     - A ``STOP`` that takes effect 1 to 3 sample cycles after a strobe closes a second wedge before the first wedge's flush has written its row: row w gets the one to three words of wedge w+1 and wedge w's counts are lost (H0 row w reads 0x3 for 0xCB). At 4 cycles the snapshot changes at the write edge itself, which the snapshot's hold exception (T15) assumed never happens, and a histogram read in progress widens the window
+     - serious
+     - A close that comes while the previous flush is pending or running is held, with its counts in the counters, until that flush has written its row (``rtl/mds_hist.sv``). The snapshot therefore never changes at a write edge for any legal input, and the hold exception's reason now rests on this
+     - ``stop`` (a ``STOP`` 0 to 6 cycles after a strobe, rows w and w+1 of all eight macros against the model), ``make snapshot-hold`` (closes 1 to 4 and 32 cycles apart, with and without a histogram read) and ``make test-snapshot-hold``
+   * - U2
+     - ``START`` during ``HIST_CLEAR`` or the histogram BIST enters WAIT, and every strobe is then ignored until the banks are free, so ``WORDS`` ends at 160 of 640 and every region carries a wedge number 12 lower than its wedge's (also ``SCAN_CTRL`` = 0x5 or 0x9)
+     - serious
+     - ``START`` is ignored while a histogram clear or BIST runs or starts, and in one write with either command, so ``STATE`` stays IDLE (Scan commands, in the Interface chapter)
+     - ``mbist`` (``START`` while ``CLEAR_BUSY`` or ``BIST_BUSY`` reads 1, and 0x5 and 0x9, then a scan of 16 wedges)
+   * - U3
+     - On a 10-tap build, writes to ``TAP[8]`` and ``TAP[9]`` answer OKAY and are lost, because the configuration range ended at 0x15C
+     - serious
+     - The configuration range ends at the last tap, 0x13C + 4 × ``TAPS``
+     - ``errors`` (every ``TAP[i]`` up to ``CONFIG.TAPS``), ``make taps-bench`` (the same at 10 taps) and ``make test-taps-bench``
+   * - U4
+     - A sample reset that clears the read data just before the fabric edge that captures it, while the fall of the clamped ready misses the synchronizer's first stage at that edge, ends the read OKAY with cleared data, since the response tested a ready level sampled at the capture edge
+     - serious
+     - The response tests ready as sampled one edge after the capture, one fabric cycle later than before (Domain boundary, in the specification)
+     - ``make read-reset-bench`` (the clamped ready falls one fabric cycle after the reset, which lands before each of four fabric edges) and ``make test-read-reset-bench``
+   * - U5
+     - A sample reset, a ``HOLD`` write or a fabric reset that reaches the sample domain just before a histogram flush's or clear's write edge clears the macros' enables, write and address and the bank clock gate's enable inside their setup window, so a row that holds many revolutions' counts can be written wrongly
+     - serious
+     - The bank sequencer takes the reset two sample edges late through ``u_bank_reset_sync``, synchronously at a bank clock edge, and keeps the bank clock on until it is idle. The snapshot and the captured macro outputs have no reset
+     - ``make bank-reset-bench`` (each of the three resets 0.2 ns before a flush's and a clear's write edge, with setup monitors on the macros and the gate, and the rows kept) and ``make test-bank-reset-bench``
