@@ -410,6 +410,8 @@ Requests that meet
      - Served after it
    * - A histogram flush and a histogram read in the same cycle
      - The flush goes first
+   * - A ``STOP`` that takes effect a few cycles after a strobe
+     - The wedge that the strobe closed and the wedge that the ``STOP`` closed are each flushed into their own row, in that order
    * - A histogram read during the histogram BIST
      - Held until the BIST ends, then served. The contents are undefined
    * - A tap write while scanning

@@ -438,3 +438,21 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - not run
      - 
      - grt-pocket.rst
+   * - ``gp-6``
+     - global placement of ``route-6``'s netlist (and of 65afd7b's) with the stock timing-driven step, whose kept repair buffers join no power-domain group
+     - 
+     - 
+     - 
+     - always-on group at overflow 0.58 to 0.67 after 12,490 iterations, stopped
+     - not run
+     - 
+     - route-6.rst
+   * - ``route-6``
+     - the RTL of the five mends (U1 to U5), from an empty ``build/``, global placement with ``GPL_KEEP_OVERFLOW = 0``
+     - ROUTE6_WNS
+     - 
+     - 
+     - ROUTE6_OVERFLOW
+     - ROUTE6_DRC
+     - 
+     - route-6.rst
