@@ -182,7 +182,7 @@ The flush runs scan three revolutions of an 8-wedge track and interrupt the flus
 Surviving mutants
 -----------------
 
-On ``route-5``'s sign-off run (``build/signoff/route5_final``) five mutants of the check's draw survive ``mds_tb``, and the check passes its bars with 26 of 30 over all modules and 19 of 20 in control logic. Three of them are the RTL edits on which the project's own testbenches above are shown to fail. These testbenches reach inside the design, so they are not benches of the sign-off command and its mutants check does not count them. ``route-5c`` ran them as extra benches of the command (28 of 30 and 20 of 20), against the command's rule that a bench does not reach inside the design, and they were taken out of its configuration after that run.
+On the current RTL (CI of commit 5483de7, ``build/signoff/ci_function``) five mutants of the check's draw survive ``mds_tb``, the same five as on ``route-5``'s sign-off run, and the check passes its bars with 26 of 30 over all modules and 19 of 20 in control logic. No drawn mutant falls on the lines of the mends of U1 to U5. Three of the survivors are the RTL edits on which the project's own testbenches above are shown to fail. These testbenches reach inside the design, so they are not benches of the sign-off command and its mutants check does not count them.
 
 .. list-table::
    :header-rows: 1

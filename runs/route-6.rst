@@ -63,4 +63,24 @@ The flow keeps the timing-driven weighting with ``GPL_KEEP_OVERFLOW = 0`` (``flo
 Stages
 ------
 
-ROUTE6_STAGES
+The stages ran by ``make eco`` from a clone of this checkout (``/work/mds-flow``), with ``build/`` linked to the cache, at the flow's pinned thread counts, beside CI and the function checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - ``synth``
+     - 1 min 6 s
+     - 55,461 cells (the sign-off's count)
+   * - ``floorplan``
+     - 1 min
+     - as ``route-5``
+   * - ``place``
+     - 13 min 26 s (global placement 8 min 42 s)
+     - utilization 54.6% at detailed placement, 48,917 cells in the switched group, 149 clamps, 9,786 scan flops (CI's floorplan check, whose placement from the same inputs gave an identical database)
+   * - ``cts``
+     - 16 min 9 s
+     - after the stage's repair setup -0.416 ns on 122 endpoints (worst ``u_sw/u_ctrl.access_read_data[21]``, the bounded crossing into the sample domain; ``cts-10``: -0.635 ns there), hold +0.100 ns with 2,696 hold buffers
+ROUTE6_GRT
