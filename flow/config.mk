@@ -88,9 +88,11 @@ export POST_CTS_TCL = flow/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
-# the first pass routes with the pin channels still overflowing, so global routing goes on with congestion
-# and detailed routing stops after a bounded number of rounds
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -critical_nets_percentage 0
+# The router stops once nothing overflows. On route-6's tree, 10 rounds left 1,115 overflows on 41 nets
+# that cross a macro strip where the column gap was full, and 50 allowed rounds ended at none after 15
+# (1.6% more wire). Global routing goes on with congestion, and detailed routing stops after a bounded
+# number of rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -critical_nets_percentage 0
 export DETAILED_ROUTE_END_ITERATION = 12
 export POST_GLOBAL_ROUTE_TCL = flow/route_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
