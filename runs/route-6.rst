@@ -83,4 +83,36 @@ The stages ran by ``make eco`` from a clone of this checkout (``/work/mds-flow``
    * - ``cts``
      - 16 min 9 s
      - after the stage's repair setup -0.416 ns on 122 endpoints (worst ``u_sw/u_ctrl.access_read_data[21]``, the bounded crossing into the sample domain; ``cts-10``: -0.635 ns there), hold +0.100 ns with 2,696 hold buffers
+   * - ``grt`` with 10 congestion rounds
+     - 1 h 8 min
+     - 971 router cells over capacity at the first route and 1,265 at the stage's last route (``congestion_final.rpt``); setup -0.164 ns and hold -0.334 ns (a scan input of ``u_sw/u_hist.snapshot[1][39]``) after the stage's repairs. Not used: the detailed route that followed was stopped
 ROUTE6_GRT
+
+``runs/route-6-cts.png`` is the tree's database, drawn by ``make image STAGE=4_cts``.
+
+Congestion at global route
+--------------------------
+
+The first global route on ``route-6``'s tree overflowed in 971 router cells, against 17 to 47 on earlier placements of the same floorplan. 947 of them are vertical edges of zero capacity over the histogram macros, which block Metal2 to Metal4 and leave Metal5 horizontal, and they belong to 41 nets, each crossing a whole macro strip (27 router cells). Most are the histogram read multiplexer between the capture registers in a pin channel and its next stage in the datapath band (for example ``u_sw/_17193_``, from an ``sg13g2_a21oi_1`` at y = 1,470 um between H0/H1 and H2/H3 to an ``sg13g2_a221oi_1`` at y = 888 um), and the BIST address. The other 24 cells are the gap between the two macro columns (x = 792 to 820 um), full by one track::
+
+   violation type: Vertical congestion
+   	srcs: net:u_sw/_17193_
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (1252.8000, 1411.2000) - (1260.0000, 1418.4000) on Layer -
+
+The count fell with each round (1,578 after 5, 1,304 after 10 in the stage's report) when the stage stopped at its limit of 10. On the tree's database in a session of its own, with the stage's layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Congestion rounds allowed
+     - Overflow (Total, GRT-0096 table)
+     - Wirelength
+   * - 10
+     - 1,115 (2 vertical edges at most)
+     - 6,121,296 um
+   * - 50
+     - 0, after 15 rounds
+     - 6,219,669 um (+1.6%)
+
+The flow's global routes may take 50 rounds since (``GLOBAL_ROUTE_ARGS``), and the grt stage ran again with it.
