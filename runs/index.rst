@@ -448,11 +448,11 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 
      - route-6.rst
    * - ``route-6``
-     - the RTL of the five mends (U1 to U5), from an empty ``build/``, global placement with ``GPL_KEEP_OVERFLOW = 0``
-     - ROUTE6_WNS
+     - the RTL of the five mends (U1 to U5), from an empty ``build/``, global placement with ``GPL_KEEP_OVERFLOW = 0``, global routes with up to 50 congestion rounds
+     - -0.186 (the grt stage's setup repair)
      - 
      - 
-     - ROUTE6_OVERFLOW
-     - ROUTE6_DRC
+     - 0 at the first global route with up to 50 rounds (1,265 at the last route with 10)
+     - not run (in the grt stage)
      - 
      - route-6.rst

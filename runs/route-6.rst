@@ -86,7 +86,11 @@ The stages ran by ``make eco`` from a clone of this checkout (``/work/mds-flow``
    * - ``grt`` with 10 congestion rounds
      - 1 h 8 min
      - 971 router cells over capacity at the first route and 1,265 at the stage's last route (``congestion_final.rpt``); setup -0.164 ns and hold -0.334 ns (a scan input of ``u_sw/u_hist.snapshot[1][39]``) after the stage's repairs. Not used: the detailed route that followed was stopped
-ROUTE6_GRT
+   * - ``grt`` with up to 50 congestion rounds
+     - more than 1 h 34 min (from 20:28), in its hold repair when this was written
+     - no overflow at the first route (the router stopped before its limit, no GRT-0115), setup -0.186 ns on 6 endpoints after the stage's setup repair (worst a scan enable input of ``u_sw/u_det_drift.reference[24]``), 1,478 endpoints with hold misses before its hold repair (worst -0.610 ns at a scan enable input of ``u_sw/u_hist.capture[7][7]``). The jumpers, the antenna diodes and the stage's last global route had not run
+
+The run goes on with ``make eco`` from the stage that was running; the stages after ``grt`` (``route``, ``finish`` and the ECO's parts) and ``make signoff`` have not run on ``route-6``.
 
 ``runs/route-6-cts.png`` is the tree's database, drawn by ``make image STAGE=4_cts``.
 
