@@ -18,7 +18,7 @@ The sign-off command's figures are at the slow corner for setup and at every cor
 | --- | --- | --- | --- |
 | Outline | die area at most 4,840,000 um2, aspect 1.49 to 1.51, 53% utilization | die 2,693.28 x 1,795.50 um (4,835,783 um2, 1.500); switched region 1,995.8 um wide, always-on 673.4 um; 59.45% final (`make layout-checks`; cells and macros over core) | same floorplan; 54.6% at detailed placement (CI's floorplan check) |
 | Setup, slow corner | 8.333 ns and 10.0 ns periods, 250 and 300 ps uncertainty, 5% derates | passes: +0.0725 ns in func, sw_off and mbist | not measured by the sign-off; the flow's own repair at the clock tree -0.416 ns and at global route -0.186 ns (estimated wires) |
-| Hold and removal, every corner and mode | met | passes: hold +0.0640 ns at the fast corner, removal +0.198 ns, recovery +0.806 ns | not measured |
+| Hold and removal, every corner and mode | met | passes: hold +0.0640 ns at the fast corner, removal +0.198 ns, recovery +0.806 ns | not measured by the sign-off; the grt stage's hold repair stopped at -0.610 ns on a scan enable input (RSZ-0064) |
 | Slew, capacitance and fanout | Liberty and SDC limits | passes: worst slew 0.5713 ns against 0.5952 ns (H6 `A_DIN[31]`), worst capacitance 61.72 fF against 64 fF (H4 `A_DOUT[35]`), fanout 8 at most | not measured |
 | Congestion | no overflow at the last global route | 11 router cells over capacity by one track at the base global route, beside the list macros (pending row) | no overflow at the grt stage's first route; its last route had not run |
 | Detailed routing and DRC deck | no violation | 0 in the router after every round; the deck's main rules pass | not run |
@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The run on a clean clone of commit 5483de7 passed in 1,243 s beside `route-6`'s clock tree and global route stages (global placement 8 min 29 s). Earlier CI times are in runs/ci.rst.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The runs on clean clones of commits 5483de7 and bd34ec7 passed in 1,243 s and 1,152 s beside `route-6`'s clock tree and global route stages (global placement 8 min 29 s in the first). Earlier CI times are in runs/ci.rst.
 
 | Target | What it does |
 |---|---|
