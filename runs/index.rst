@@ -452,7 +452,7 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - -0.186 (the grt stage's setup repair)
      - 
      - 
-     - 0 at the first global route with up to 50 rounds (1,265 at the last route with 10)
-     - not run (in the grt stage)
+     - 0 at the grt stage's first and last global routes with up to 50 rounds (1,265 at the last route with 10)
+     - not run (detailed routing started)
      - 
      - route-6.rst

@@ -87,10 +87,10 @@ The stages ran by ``make eco`` from a clone of this checkout (``/work/mds-flow``
      - 1 h 8 min
      - 971 router cells over capacity at the first route and 1,265 at the stage's last route (``congestion_final.rpt``); setup -0.164 ns and hold -0.334 ns (a scan input of ``u_sw/u_hist.snapshot[1][39]``) after the stage's repairs. Not used: the detailed route that followed was stopped
    * - ``grt`` with up to 50 congestion rounds
-     - more than 2 h (from 20:28), in its antenna repair when this was written
-     - no overflow at the first route (the router stopped before its limit, no GRT-0115), setup -0.186 ns on 6 endpoints after the stage's setup repair (worst a scan enable input of ``u_sw/u_det_drift.reference[24]``). The hold repair took 74 min for 1,478 endpoints and stopped with RSZ-0064 at -0.610 ns (TNS -3.523 ns), a scan enable input of ``u_sw/u_hist.capture[7][7]``, after 23 hold buffers. 205 antenna violations before the jumpers, none of which served. The diodes and the stage's last global route had not ended
+     - 1 h 57 min
+     - no overflow at the first route (the router stopped before its limit, no GRT-0115), setup -0.186 ns on 6 endpoints after the stage's setup repair (worst a scan enable input of ``u_sw/u_det_drift.reference[24]``). The hold repair took 74 min for 1,478 endpoints and stopped with RSZ-0064 at -0.610 ns (TNS -3.523 ns), a scan enable input of ``u_sw/u_hist.capture[7][7]``, after 23 hold buffers. The jumpers served none of the 205 nets over the ratio with the margin, and after the diodes 110 nets and 111 pins stay over it for the ECO's antenna rounds. The stage's last global route, after the diodes, ended with no overflow (no GRT-0115 and no final congestion report), where ``route-5``'s ended with 11 router cells beside the list macros
 
-The run goes on with ``make eco`` from the stage that was running; the stages after ``grt`` (``route``, ``finish`` and the ECO's parts) and ``make signoff`` have not run on ``route-6``.
+Detailed routing started at 22:33 with no overflow. The run goes on with ``make eco`` from the stage that was running; ``route``, ``finish``, the ECO's parts and ``make signoff`` had not ended on ``route-6`` when this was written.
 
 ``runs/route-6-cts.png`` is the tree's database, drawn by ``make image STAGE=4_cts``.
 
