@@ -153,7 +153,7 @@ Reset values apply after ``fabric_rst_n``. W1C bits are cleared by writing 1. Bi
      - 0 ``CLAMP``, 1 ``HOLD``
      - RW
      - 0x3
-     - ``CLAMP`` requests the clamps on. ``HOLD`` holds the sample domain in reset. Writing ``CLAMP`` = 0 withdraws a waiting request
+     - ``CLAMP`` requests the clamps on. ``HOLD`` holds the sample domain in reset. Writing ``CLAMP`` = 0 withdraws a waiting request. A write of ``CLAMP`` = 0 in the very cycle in which a waiting request takes effect still turns the clamps on for one fabric cycle, which raises the ``ISOLATED`` event and resets the sample domain as any clamp does
    * - 0x00C
      - ``PWR_STATUS``
      - 0 ``ISOLATED``, 1 ``READY``, 2 ``CLAMP_PENDING``, 3 ``DRAINED``
