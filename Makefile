@@ -142,7 +142,7 @@ eco: eco_close3
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case
 OWN_CHECKS := snapshot-hold test-snapshot-hold gate-bench test-gate-bench taps-bench test-taps-bench bist-fault-bench test-bist-fault-bench \
-              read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench \
+              read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench test-access-latency \
               scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
               idle-power test-idle-power ir-maps test-ir-maps
 signoff: eco
@@ -387,7 +387,7 @@ ci:
 ci-function:
 	nice -n 15 signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
 	nice -n 15 $(MAKE) --no-print-directory snapshot-hold test-snapshot-hold gate-bench test-gate-bench taps-bench test-taps-bench bist-fault-bench test-bist-fault-bench \
-	  read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench
+	  read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench test-access-latency
 
 # the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
 # checks of the placed database then run side by side
@@ -500,5 +500,17 @@ test-bank-reset-bench:
 	  tail -5 build/bank_reset_bad.log; echo "the bank reset bench did not fail in every case with the bank controls reset at once" >&2; exit 1; \
 	fi
 
+# the wait states of sample-side accesses are checked in every run of the top-level bench; its idle run must fail
+# when the acknowledge takes one more fabric cycle
+test-access-latency:
+	@if MDS_DAMAGE=tests/cases/acknowledge_late.sed scripts/rtl_bench.sh mds_tb build/access_latency_bad +test=idle \
+	    > build/access_latency_bad.log 2>&1; then \
+	  echo "the bench passed the RTL with the acknowledge one cycle late" >&2; exit 1; \
+	elif grep -q "^ERROR.* wait states with no flush or clear pass running, documented" build/access_latency_bad.log; then \
+	  grep -m 1 "^ERROR" build/access_latency_bad.log; echo "the bench failed on the late acknowledge as expected"; \
+	else \
+	  tail -5 build/access_latency_bad.log; echo "the bench did not run with the late acknowledge" >&2; exit 1; \
+	fi
+
 .PHONY: ci-function ci-layout snapshot-hold test-snapshot-hold read-reset-bench test-read-reset-bench bank-reset-bench \
-        test-bank-reset-bench
+        test-bank-reset-bench test-access-latency

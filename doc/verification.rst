@@ -136,6 +136,34 @@ Figures
    * - ``idle_start_ns``, ``idle_end_ns``
      - ``idle``
      - Window of the armed idle state, for power
+   * - ``access_waits_min``, ``access_waits_max``
+     - every run
+     - Fewest and most wait states of a sample-side register access or histogram read while no flush, clear or BIST could run. The sign-off command's ``bench_min_access_waits_min`` and ``bench_max_access_waits_max`` give the range over all runs
+
+Wait states of sample-side accesses
+-----------------------------------
+
+The AHB-Lite master counts the data-phase cycles with ``ahb_hreadyout`` low of every sample-side register access and histogram read that ends with OKAY. An access that a sample reset overlaps is left out. The bench follows its own commands to tell whether a histogram pass could be running. A scan can flush a row from its ``START`` write until a read of ``SCAN_STATUS`` shows ``STATE`` = IDLE, because DRAIN ends only after the last flush, and a clear or BIST runs from its command until ``CLEAR_BUSY`` or ``BIST_BUSY`` reads 0. Every other access must take 9 to 14 wait states, the range that the Interface chapter gives (AHB-Lite slave), or the run fails with an ``ERROR`` line that names the address and the count. Each run prints the fewest and the most as ``access_waits_min`` and ``access_waits_max``, and a note with the counts of each kind. A run without such an access fails.
+
+The fabric edges fall at five offsets 1.667 ns apart against the sample clock, and the offsets drift by 0.04 ns per microsecond, so over the longer runs the accesses start at every phase of the sample clock. At the nominal periods (8.333 ns and 10 ns) the runs gave these counts on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+     - Runs
+   * - Sample-side register read or write
+     - 9 or 10
+     - every run
+   * - Histogram read
+     - 13 or 14
+     - every run that reads histograms, which is every run but ``errors``, ``race`` and ``taps``. In ``workload``, ``numbering`` and ``overflow`` every read took 13
+   * - Histogram read while a flush may run
+     - up to 17
+     - ``stop``, not checked
+
+``make test-access-latency`` shows the ``idle`` run failing on a copy of the RTL in which the acknowledge passes one more flop before the response (``tests/cases/acknowledge_late.sed``). Every access then takes one wait state more, and its histogram reads take 15.
 
 Clock gates
 -----------
@@ -235,6 +263,9 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - ``bank-reset-bench``
      - ``mds_bank_reset_tb`` on the RTL: a sample reset, a ``HOLD`` write or a fabric reset 0.2 ns before a write edge of a flush or of ``HIST_CLEAR`` changes no histogram macro input within its setup window and keeps every row (see Reset at the histogram macros). Runs in CI and in ``make signoff``
      - the bank sequencer reset at once by the sample domain's reset (``bank_reset_async.sed``)
+   * - ``test-access-latency``
+     - The wait states of sample-side accesses while no histogram pass runs, checked in every run of ``mds_tb`` by the sign-off command's bench check (see Wait states of sample-side accesses). The target runs ``idle`` on the damaged copy only. Runs in CI and in ``make signoff``
+     - the acknowledge one more fabric cycle late at the response (``acknowledge_late.sed``)
    * - ``scan-shift``
      - shifts a pattern through every chain of the netlist in Icarus and compares what comes out
      - one chain miswired (``scan_broken.tcl``)

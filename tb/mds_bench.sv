@@ -28,11 +28,14 @@ interface mds_bench_if;
   logic [1:0]  scan_aon_out;
 
   event        driven;
+  int          sample_resets = 0;
 
   // inputs are driven through these functions, and the testbench module copies
   // them to the pins; the simulator does not re-evaluate logic behind a
   // variable that only class code writes, so no pin is written from a class
   function automatic void drive_sample_rst_n(logic value);
+    if (!value && sample_rst_n !== 1'b0)
+      sample_resets++;
     sample_rst_n = value;
     -> driven;
   endfunction
@@ -306,6 +309,86 @@ package mds_bench_pkg;
     bit last_aborted;
     int last_waits;
 
+    // wait states of sample-side accesses
+
+    // the range that the Interface chapter gives while no flush or clear pass runs
+    localparam int QUIET_WAITS_MIN = 9;
+    localparam int QUIET_WAITS_MAX = 14;
+
+    // Each is set by the command that the bench writes and cleared by a SCAN_STATUS read that shows it ended.
+    // A scan can flush a histogram row from START until STATE reads IDLE, since DRAIN ends after the last flush.
+    bit scan_armed = 0;
+    bit clear_running = 0;
+    bit bist_running = 0;
+
+    int quiet_accesses = 0;
+    int quiet_waits_min = 0;
+    int quiet_waits_max = 0;
+    int busy_accesses = 0;
+    int busy_waits_max = 0;
+
+    // register accesses at 0, histogram reads at 1
+    int kind_accesses[2];
+    int kind_waits_min[2];
+    int kind_waits_max[2];
+
+    function void record_access(bit write, bit [15:0] address, bit [31:0] write_data, bit [31:0] read_data, bit error,
+                                int waits, bit reset_seen);
+      bit histogram;
+      string direction;
+      histogram = address[15];
+      if ((histogram || address[15:8] == 8'h01) && !error && !last_aborted && !reset_seen) begin
+        if (scan_armed || clear_running || bist_running) begin
+          busy_accesses++;
+          if (waits > busy_waits_max)
+            busy_waits_max = waits;
+        end else begin
+          if (quiet_accesses == 0 || waits < quiet_waits_min)
+            quiet_waits_min = waits;
+          if (quiet_accesses == 0 || waits > quiet_waits_max)
+            quiet_waits_max = waits;
+          quiet_accesses++;
+          if (kind_accesses[histogram] == 0 || waits < kind_waits_min[histogram])
+            kind_waits_min[histogram] = waits;
+          if (kind_accesses[histogram] == 0 || waits > kind_waits_max[histogram])
+            kind_waits_max[histogram] = waits;
+          kind_accesses[histogram]++;
+          direction = write ? "write" : "read";
+          check(waits >= QUIET_WAITS_MIN && waits <= QUIET_WAITS_MAX,
+                $sformatf("%s of 0x%04h held %0d wait states with no flush or clear pass running, documented %0d to %0d",
+                          direction, address, waits, QUIET_WAITS_MIN, QUIET_WAITS_MAX));
+        end
+      end
+
+      if (!error && write && address == SCAN_CTRL) begin
+        if (write_data[0])
+          scan_armed = 1;
+        if (write_data[2])
+          clear_running = 1;
+        if (write_data[3])
+          bist_running = 1;
+      end
+      if (!error && !last_aborted && !write && address == SCAN_STATUS) begin
+        if (read_data[1:0] == IDLE)
+          scan_armed = 0;
+        if (!read_data[2])
+          clear_running = 0;
+        if (!read_data[3])
+          bist_running = 0;
+      end
+    endfunction
+
+    function void report_access_waits();
+      check(quiet_accesses > 0, "stimulus: a sample-side access with no flush or clear pass running");
+      if (quiet_accesses == 0)
+        return;
+      $display("FIGURE access_waits_min %0d", quiet_waits_min);
+      $display("FIGURE access_waits_max %0d", quiet_waits_max);
+      note($sformatf("wait states: %0d register accesses %0d to %0d, %0d histogram reads %0d to %0d, %0d accesses beside a pass up to %0d",
+                     kind_accesses[0], kind_waits_min[0], kind_waits_max[0], kind_accesses[1], kind_waits_min[1],
+                     kind_waits_max[1], busy_accesses, busy_waits_max));
+    endfunction
+
     task bus_reset();
       bus.drive_ahb_hsel(0);
       bus.drive_ahb_haddr(0);
@@ -334,10 +417,14 @@ package mds_bench_pkg;
                       input bit [2:0] size, input bit immediate,
                       output bit [31:0] read_data, output bit error);
       int waits;
+      int address_waits;
+      int resets;
       read_data = 0;
       error = 0;
       waits = 0;
+      address_waits = 0;
       last_aborted = 0;
+      resets = bus.sample_resets;
       if (!immediate) begin
         @(posedge bus.fabric_clk);
         #1;
@@ -365,6 +452,7 @@ package mds_bench_pkg;
       end
       @(posedge bus.fabric_clk);
       -> address_taken;
+      address_waits = waits;
       #1;
       bus_idle();
       bus.drive_ahb_hwdata(data);
@@ -400,6 +488,7 @@ package mds_bench_pkg;
         #1.5;
       end
       last_waits = waits;
+      record_access(write, address, data, read_data, error, waits - address_waits, bus.sample_resets != resets);
     endtask
 
     task read32(input bit [15:0] address, output bit [31:0] value);
@@ -2061,6 +2150,7 @@ package mds_bench_pkg;
         default: check(0, {"unknown run ", test_name});
       endcase
       wait_fabric(10);
+      report_access_waits();
       note($sformatf("%0d checks, %0d failed", checks, errors));
       if (errors == 0 && checks > 0)
         $display("BENCH PASS");

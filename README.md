@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The runs on clean clones of commits 5483de7 and bd34ec7 passed in 1,243 s and 1,152 s beside `route-6`'s clock tree and global route stages (global placement 8 min 29 s in the first). Earlier CI times are in runs/ci.rst.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets, and `test-access-latency`, the damaged case of the bench's wait-state check), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The runs on clean clones of commits 5483de7 and bd34ec7 passed in 1,243 s and 1,152 s beside `route-6`'s clock tree and global route stages (global placement 8 min 29 s in the first). Earlier CI times are in runs/ci.rst.
 
 | Target | What it does |
 |---|---|
@@ -54,7 +54,7 @@ It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage`
 | `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, pin order), each with a `test-handoff-` check |
 | `make timing` | timing of a stage's database in every mode at the slow and fast corners |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench`, `scan-shift`, `four-state`, `layout-checks`, `idle-power`, `ir-maps`, `mbist-sim` | the project's own checks, each with a `test-` target on a damaged input |
+| `make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench`, `scan-shift`, `four-state`, `layout-checks`, `idle-power`, `ir-maps`, `mbist-sim` | the project's own checks, each with a `test-` target on a damaged input; `make test-access-latency` is the damaged case of the wait-state check in the bench's runs |
 | `make channel-cells` | the delay cells in the histogram pin channels, traced to the hold paths that they serve |
 
 The scripts in runs/grt-pocket/ (congestion trials on `route-5`'s netlist) run at commit 08e1885, and those in runs/grt-underflow/ (the global router's usage underflow) at commit 85fa952. Neither is part of the build or CI.
