@@ -118,7 +118,7 @@ The slave decodes ``ahb_haddr[15:0]`` only. Every access must be a 32-bit word a
 
 An access answers ERROR when it is a write to list or histogram space, has a size other than a word, is misaligned, or falls on an address that no table below lists. An aligned word read of an always-on register or of the list never answers ERROR.
 
-The sample domain is available when the synchronized ready level is high, the clamps are off (``PWR_STATUS.ISOLATED`` = 0) and the hold bit is clear. A sample-side register access or a histogram read waits for the sample domain with wait states (typically 9 to 14 fabric cycles, more while a histogram flush or clear pass is running). If ready falls while the transfer waits, it ends with ERROR.
+The sample domain is available when the synchronized ready level is high, the clamps are off (``PWR_STATUS.ISOLATED`` = 0) and the hold bit is clear. A sample-side register access waits for the sample domain with 9 or 10 wait states and a histogram read with 13 or 14, at the nominal clocks and while no histogram flush or clear pass is running. A running pass adds more. If ready falls while the transfer waits, it ends with ERROR.
 
 Defect-list reads wait with wait states while a merge pass or a list clear is running and complete after it. A list read of an index at or above ``LIST_COUNT`` returns 0.
 

@@ -143,7 +143,7 @@ Figures
 Wait states of sample-side accesses
 -----------------------------------
 
-The AHB-Lite master counts the data-phase cycles with ``ahb_hreadyout`` low of every sample-side register access and histogram read that ends with OKAY. An access that a sample reset overlaps is left out. The bench follows its own commands to tell whether a histogram pass could be running. A scan can flush a row from its ``START`` write until a read of ``SCAN_STATUS`` shows ``STATE`` = IDLE, because DRAIN ends only after the last flush, and a clear or BIST runs from its command until ``CLEAR_BUSY`` or ``BIST_BUSY`` reads 0. Every other access must take 9 to 14 wait states, the range that the Interface chapter gives (AHB-Lite slave), or the run fails with an ``ERROR`` line that names the address and the count. Each run prints the fewest and the most as ``access_waits_min`` and ``access_waits_max``, and a note with the counts of each kind. A run without such an access fails.
+The AHB-Lite master counts the data-phase cycles with ``ahb_hreadyout`` low of every sample-side register access and histogram read that ends with OKAY. An access that a sample reset overlaps is left out. The bench follows its own commands to tell whether a histogram pass could be running. A scan can flush a row from its ``START`` write until a read of ``SCAN_STATUS`` shows ``STATE`` = IDLE, because DRAIN ends only after the last flush, and a clear or BIST runs from its command until ``CLEAR_BUSY`` or ``BIST_BUSY`` reads 0. Every other access must take the wait states that the Interface chapter gives (AHB-Lite slave), 9 or 10 for a register access and 13 or 14 for a histogram read, or the run fails with an ``ERROR`` line that names the address and the count. Each run prints the fewest and the most as ``access_waits_min`` and ``access_waits_max``, and a note with the counts of each kind. A run without such an access fails.
 
 The fabric edges fall at five offsets 1.667 ns apart against the sample clock, and the offsets drift by 0.04 ns per microsecond, so over the longer runs the accesses start at every phase of the sample clock. At the nominal periods (8.333 ns and 10 ns) the runs gave these counts on the RTL.
 
@@ -163,7 +163,7 @@ The fabric edges fall at five offsets 1.667 ns apart against the sample clock, a
      - up to 17
      - ``stop``, not checked
 
-``make test-access-latency`` shows the ``idle`` run failing on a copy of the RTL in which the acknowledge passes one more flop before the response (``tests/cases/acknowledge_late.sed``). Every access then takes one wait state more, and its histogram reads take 15.
+``make test-access-latency`` shows the ``idle`` run failing on a copy of the RTL in which the acknowledge passes one more flop before the response (``tests/cases/acknowledge_late.sed``). Every access then takes one wait state more, so a register access takes 11 in some phases and a histogram read 15.
 
 Clock gates
 -----------

@@ -311,9 +311,10 @@ package mds_bench_pkg;
 
     // wait states of sample-side accesses
 
-    // the range that the Interface chapter gives while no flush or clear pass runs
-    localparam int QUIET_WAITS_MIN = 9;
-    localparam int QUIET_WAITS_MAX = 14;
+    // the ranges that the Interface chapter gives while no flush or clear pass runs, for register accesses
+    // and for histogram reads
+    localparam int QUIET_WAITS_MIN[2] = '{9, 13};
+    localparam int QUIET_WAITS_MAX[2] = '{10, 14};
 
     // Each is set by the command that the bench writes and cleared by a SCAN_STATUS read that shows it ended.
     // A scan can flush a histogram row from START until STATE reads IDLE, since DRAIN ends after the last flush.
@@ -354,9 +355,9 @@ package mds_bench_pkg;
             kind_waits_max[histogram] = waits;
           kind_accesses[histogram]++;
           direction = write ? "write" : "read";
-          check(waits >= QUIET_WAITS_MIN && waits <= QUIET_WAITS_MAX,
+          check(waits >= QUIET_WAITS_MIN[histogram] && waits <= QUIET_WAITS_MAX[histogram],
                 $sformatf("%s of 0x%04h held %0d wait states with no flush or clear pass running, documented %0d to %0d",
-                          direction, address, waits, QUIET_WAITS_MIN, QUIET_WAITS_MAX));
+                          direction, address, waits, QUIET_WAITS_MIN[histogram], QUIET_WAITS_MAX[histogram]));
         end
       end
 
