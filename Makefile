@@ -479,8 +479,8 @@ test-read-reset-bench:
 	@if MDS_DAMAGE=tests/cases/ready_checked_early.sed scripts/rtl_bench.sh mds_read_reset_tb build/read_reset_bad +test=read_reset \
 	    > build/read_reset_bad.log 2>&1; then \
 	  echo "the read reset bench passed the RTL with ready tested at the capture edge" >&2; exit 1; \
-	elif grep -q "^ERROR.*sample reset .* before F3: OKAY with 0x00000000" build/read_reset_bad.log; then \
-	  grep -m 2 -E "^(damage|ERROR)" build/read_reset_bad.log; echo "the read reset bench failed on ready tested at the capture edge as expected"; \
+	elif grep -q "^ERROR.*sample reset .* before F3: OKAY with 0x00000000" build/read_reset_bad/test_read_reset.log; then \
+	  grep -m 1 "^damage" build/read_reset_bad.log; grep -m 1 "^ERROR.*before F3" build/read_reset_bad/test_read_reset.log; echo "the read reset bench failed on ready tested at the capture edge as expected"; \
 	else \
 	  tail -5 build/read_reset_bad.log; echo "the read reset bench did not run with ready tested at the capture edge" >&2; exit 1; \
 	fi
