@@ -90,7 +90,23 @@ The stages ran by ``make eco`` from a clone of this checkout (``/work/mds-flow``
      - 1 h 57 min
      - no overflow at the first route (the router stopped before its limit, no GRT-0115), setup -0.186 ns on 6 endpoints after the stage's setup repair (worst a scan enable input of ``u_sw/u_det_drift.reference[24]``). The hold repair took 74 min for 1,478 endpoints and stopped with RSZ-0064 at -0.610 ns (TNS -3.523 ns), a scan enable input of ``u_sw/u_hist.capture[7][7]``, after 23 hold buffers. The jumpers served none of the 205 nets over the ratio with the margin, and after the diodes 110 nets and 111 pins stay over it for the ECO's antenna rounds. The stage's last global route, after the diodes, ended with no overflow (no GRT-0115 and no final congestion report), where ``route-5``'s ended with 11 router cells beside the list macros
 
-Detailed routing started at 22:33 with no overflow. The run goes on with ``make eco`` from the stage that was running; ``route``, ``finish``, the ECO's parts and ``make signoff`` had not ended on ``route-6`` when this was written.
+The detailed route of 22:33 was stopped by the end of its session. The next session ran ``make eco`` from a clone of main at commit 6326b6c, whose flow files equal those of the grt stage's run. Every stage up to ``grt`` was kept by its key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - ``route`` (ten threads)
+     - 1 h 0 min 39 s (23:23 to 00:24)
+     - 30,823, 11,954, 11,023, 609, 113, 38, 27, 27, 3, 3, 3 and 3 violations after rounds 0 to 11 (``route-5``: 0 after round 11). The three left are a Metal4 short between the clock net ``clknet_0_u_sw/_39347_`` and VSS, and two Metal2 spacing markers between ``u_sw/net41358`` and the clock net ``clknet_0_u_sw/_39436_``. The ECO routes every net again. 137 gate pins over the antenna ratio, utilization 58%
+   * - ``finish``
+     - 2 min
+     - filler, fill and GDS of the base variant
+   * - ``eco_repair`` (six threads)
+     - 27 min (00:26 to 00:53)
+     - the extraction of the base layout gives setup -5.007 ns and hold -0.898 ns (``route-5``: -3.358 and -0.064 ns). 990 pins over their slew limit (up to 7.34 ns against 2.51 ns, on ``u_sw/_57587_/A1``) held H4 to H7's inputs at -2.1 to -4.4 ns. The edits gave the eight histogram macros' clocks 43 buffers, built four port trees and gate feeds, resized 3 clock drivers and put 131 diodes on 129 nets. ``repair_design`` sized 619 cells and inserted 912 buffers, the setup repair went from 347 endpoints to 2 (135 cells sized, 117 buffers), the hold repair from 276 endpoints to +0.080 ns with 51 buffers. The session's last report reads setup -0.571 ns and hold +0.080 ns (``route-5``: -0.325 and -0.106 ns)
 
 ``runs/route-6-cts.png`` is the tree's database, drawn by ``make image STAGE=4_cts``.
 
