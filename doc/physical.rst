@@ -194,7 +194,7 @@ The clock tree is built per clock of ``sg13g2_buf_8`` (``CTS_ARGS``) with cluste
 * Every cluster of up to eight registers that the tree builder left on a gate's output, on an inner net beside the buffers, or on a net of registers alone that spreads over more than 200 um gets an ``sg13g2_buf_4``; the clusters are at most 80 um across. The clock slew limit of 150 ps at the typical corner was missed on such nets: 356 ps in ``route-0`` at a gate's output, and in ``route-2`` 193 pins up to 516 ps, on 53 register-only nets of 253 to 677 um (almost all the region buffer's) and on one cluster net of 1,157 um. Where the cluster buffers and the tree's own loads would give a net more than eight loads (three nets at 16 in ``route-1``), they are grouped again behind buffers of their own. ``route-3`` put 279 buffers on 119 nets (``route-2``: 41 on 35).
 * The ``test_mode`` net, which the flow's constraints hold constant, gets a buffer tree (see Constraints).
 * Port registers, those one or more gates behind a read-channel, bus or scan port, are balanced to within 0.12 ns of their clock's mean arrival, in up to six rounds. An early one gets a buffer or a delay cell ahead of its clock pin, and a late one moves to the net above its leaf buffer, at most eight loads on that net. Sign-off allows 0.5 ns with macros (1.5 ns in shift mode, where the scan ports' registers spread over 1.54 ns in ``route-1``), but it compares early-derated arrivals with the late-derated mean, which costs 5% of the latency on each side, and routing moved one register 0.15 ns further than placement estimated.
-* Each histogram macro's clock is delayed by a chain of ``sg13g2_buf_2`` ahead of its own clock buffer until it arrives 0.5 ns before the mean arrival of the 64 registers that its ``A_DOUT`` pins reach directly or through one cell (the bank's read registers). On ``route-2``, clocked by the short tree alone, the macros were 1.5 ns before the bank registers on the routed layout, and the write data, computed from those registers through the increment's adder in one cycle, missed setup by 1.43 ns at H0's ``A_DIN``, while the read path into the same registers kept 1.58 ns. The 0.5 ns are left for the hold of the short paths into ``A_DIN``: at 0.2 ns (``cts-8``) hold repair put 593 more delay cells into the pin channel of H0 to H3, and the first global route overflowed in 2,273 router cells (runs/route-3.rst). Most of those cells sat on the paths from the snapshot registers, whose datapath branch arrives about 1.1 ns before the bank branch; from ``route-4`` those paths have no hold check (below), and the 0.5 ns serve the bank registers' own paths into ``A_DIN``: with the chain of ``sg13g2_buf_2``, which is slower in proportion at the fast corner, the macros and the bank registers arrive together there (2.08 and 2.06 ns on ``cts-9``), and those paths keep 0.10 ns of hold without delay cells. On the routed wires the chain does not hold its aim: the tree step measures on the placement's estimate, which puts the macros' long clock net later than its extracted wires do, and on ``route-4``'s base layout the histogram macros' clock pins arrive 1.1 to 1.2 ns before the bank registers at the slow corner (H5: 3.605 against 4.731 ns), so that the write data into H5's ``A_DIN`` misses setup by 0.52 ns while the read data keep 1.07 ns or more. The ECO's edits therefore measure each macro on the extracted wires and put ``sg13g2_buf_1`` cells (about 0.11 ns each at the slow corner) ahead of the buffer that drives its clock pin, by half the difference between the worst setup slack of its outputs and of its inputs, so that both sides keep the same margin; the fast corner's hold slack at the macro's inputs bounds the delay, with 0.15 ns of it kept, and binds first on ``route-4``: H2 gets two cells and H4 and H5 one each, with 0.21 to 0.39 ns of hold at the histogram macros' inputs.
+* Each histogram macro's clock is delayed by a chain of ``sg13g2_buf_2`` ahead of its own clock buffer until it arrives 0.5 ns before the mean arrival of the 64 registers that its ``A_DOUT`` pins reach directly or through one cell (the bank's read registers). On ``route-2``, clocked by the short tree alone, the macros were 1.5 ns before the bank registers on the routed layout, and the write data, computed from those registers through the increment's adder in one cycle, missed setup by 1.43 ns at H0's ``A_DIN``, while the read path into the same registers kept 1.58 ns. The 0.5 ns are left for the hold of the short paths into ``A_DIN``: at 0.2 ns (``cts-8``) hold repair put 593 more delay cells into the pin channel of H0 to H3, and the first global route overflowed in 2,273 router cells (runs/route-3.rst). Most of those cells sat on the paths from the snapshot registers, whose datapath branch arrives about 1.1 ns before the bank branch; from ``route-4`` those paths have no hold check (below), and the 0.5 ns serve the bank registers' own paths into ``A_DIN``: with the chain of ``sg13g2_buf_2``, which is slower in proportion at the fast corner, the macros and the bank registers arrive together there (2.08 and 2.06 ns on ``cts-9``), and those paths keep 0.10 ns of hold without delay cells. On the routed wires the chain does not hold its aim: the tree step measures on the placement's estimate, which puts the macros' long clock net later than its extracted wires do, and on ``route-4``'s base layout the histogram macros' clock pins arrive 1.1 to 1.2 ns before the bank registers at the slow corner (H5: 3.605 against 4.731 ns), so that the write data into H5's ``A_DIN`` misses setup by 0.52 ns while the read data keep 1.07 ns or more. The ECO's edits therefore measure each macro on the extracted wires and put ``sg13g2_buf_1`` cells (about 0.11 ns each at the slow corner) ahead of the buffer that drives its clock pin, by half the difference between the worst setup slack of its outputs and of its inputs, so that both sides keep the same margin; the fast corner's hold slack at the macro's inputs bounds the delay, with 0.15 ns of it kept, and binds first on ``route-4``: H2 gets two cells and H4 and H5 one each, with 0.21 to 0.39 ns of hold at the histogram macros' inputs. A failing input whose worst path has an edge slower than 1.0 ns, the repair's own limit, does not count, since the slew repair after the edits changes that path. On ``route-6``'s base layout, edges of up to 7.3 ns on nets routed round a macro row held H5's inputs at -4.411 ns, and without that rule H5 took the ten buffers that the edit allows, while its other inputs keep +0.108 ns.
 * The snapshot registers of the histogram unit load only when no flush of their previous contents is pending or running, since a close that comes earlier (a ``STOP`` a few cycles after a strobe) is held until that flush has written its row. So no histogram macro writes at an edge where the snapshot changes, and the snapshot changes at the earliest one cycle after a write. ``constraints/mds_exceptions.sdc`` therefore takes no hold check from the snapshot to the macros' ``A_DIN``, the constraints' one false path inside a clock. Assertions beside the bank sequencer check the condition in every bench run on the RTL, ``make snapshot-hold`` runs them with closes 1 to 4 cycles apart, with and without a histogram read, and ``make test-snapshot-hold`` fails on an RTL copy whose snapshot loads at every close. The file is read by the sign-off modes and by ``flow/cts.tcl`` after the flow's SDC, since the floorplan's scan replacement destroys the synthesized flops that it names. On ``cts-9``'s database 851 of the 1,600 delay cells in the two pin channels lay on these paths (runs/route-4.rst).
 * ``clock_tree_built`` is set and the SDC is read again, so that the port budgets refer to the mean arrival of the built tree. Setup and hold are then repaired at the slow and fast corners, hold with a margin of 0.1 ns, and the cells are legalized.
 

@@ -229,6 +229,22 @@ proc ::mds_pin_slack {pin kind} {
   }
   return $slack
 }
+# An input whose worst setup path has an edge slower than the repair's limit (flow/eco.tcl) does not count
+# toward the macro's input slack, since the slew repair after the edits changes that path. On route-6's base
+# layout such edges of up to 7.3 ns on nets routed round a macro row held H4 to H7's inputs at -2.1 to -4.4 ns,
+# and each macro took the most buffers that the edit allows, for misses that the repair then mended
+set ::mds_edit_slew_limit 1.0
+proc ::mds_path_slow {pin} {
+  foreach end [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+    foreach point [get_property $end points] {
+      set slew [get_property [get_property $point pin] slew_max]
+      if {[string is double -strict $slew] && $slew > $::mds_edit_slew_limit} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set macro_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -237,6 +253,7 @@ foreach inst [$block getInsts] {
   set s_in ""
   set h_in ""
   set s_out ""
+  set slow_inputs 0
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     set name [get_property $pin lib_pin_name]
     set direction [get_property $pin direction]
@@ -244,6 +261,10 @@ foreach inst [$block getInsts] {
     if {$direction eq "input"} {
       foreach {kind var} {slack_max s_in slack_min h_in} {
         set value [::mds_pin_slack $pin $kind]
+        if {$value ne "" && $kind eq "slack_max" && $value < 0 && [::mds_path_slow $pin]} {
+          incr slow_inputs
+          continue
+        }
         if {$value ne "" && ([set $var] eq "" || $value < [set $var])} {
           set $var $value
         }
@@ -255,14 +276,18 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  if {$s_in eq "" && $slow_inputs > 0} {
+    puts "eco edits: macro [$inst getName], every failing input has an edge over $::mds_edit_slew_limit ns: no buffers on its clock"
+    continue
+  }
   if {$s_in eq "" || $s_out eq "" || $h_in eq ""} {
     puts "eco edits: macro [$inst getName] has no timed inputs or outputs"
     continue
   }
   set delay [expr {min(($s_out - $s_in) / 2.0, ($h_in - 0.15) / 0.55, 1.2)}]
   set count [expr {$s_in < 0 && $delay > 0 ? int($delay / 0.11) : 0}]
-  puts [format "eco edits: macro %s, setup slack %.3f ns at its inputs and %.3f ns at its outputs, hold slack %.3f ns at its inputs: %d buffers on its clock" \
-    [$inst getName] $s_in $s_out $h_in $count]
+  puts [format "eco edits: macro %s, setup slack %.3f ns at its inputs and %.3f ns at its outputs, hold slack %.3f ns at its inputs, %d failing inputs with an edge over %.1f ns left out: %d buffers on its clock" \
+    [$inst getName] $s_in $s_out $h_in $slow_inputs $::mds_edit_slew_limit $count]
   if {$dry || $count == 0} continue
   # ahead of the buffer that drives the clock pin alone (antenna diodes aside), so that the pin's edge
   # stays as it is; at the pin itself where that buffer drives more
