@@ -448,11 +448,11 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 
      - route-6.rst
    * - ``route-6``
-     - the RTL of the five mends (U1 to U5), from an empty ``build/``, global placement with ``GPL_KEEP_OVERFLOW = 0``, global routes with up to 50 congestion rounds
-     - -0.186 (the grt stage's setup repair)
+     - the RTL of the five mends (U1 to U5), from an empty ``build/``, global placement with ``GPL_KEEP_OVERFLOW = 0``, global routes with up to 50 congestion rounds; the ECO's detailed route stopped in its seventh round
+     - -0.186 (the grt stage's setup repair), -5.007 on the base route's extraction, -0.571 after the ECO's repairs
      - 
-     - 
-     - 0 at the grt stage's first and last global routes with up to 50 rounds (1,265 at the last route with 10)
-     - not run (detailed routing started)
-     - 
+     - -0.610 (the grt stage), +0.080 after the ECO's repairs
+     - 0 at the grt stage's first and last global routes with up to 50 rounds (1,265 at the last route with 10); 2,817 on the ECO's database after 45 rounds
+     - 3 after the base route's 12 rounds, 5,012 after the ECO route's round 5
+     - 2,697,436 (base route)
      - route-6.rst

@@ -106,7 +106,52 @@ The detailed route of 22:33 was stopped by the end of its session. The next sess
      - filler, fill and GDS of the base variant
    * - ``eco_repair`` (six threads)
      - 27 min (00:26 to 00:53)
-     - the extraction of the base layout gives setup -5.007 ns and hold -0.898 ns (``route-5``: -3.358 and -0.064 ns). 990 pins over their slew limit (up to 7.34 ns against 2.51 ns, on ``u_sw/_57587_/A1``) held H4 to H7's inputs at -2.1 to -4.4 ns. The edits gave the eight histogram macros' clocks 43 buffers, built four port trees and gate feeds, resized 3 clock drivers and put 131 diodes on 129 nets. ``repair_design`` sized 619 cells and inserted 912 buffers, the setup repair went from 347 endpoints to 2 (135 cells sized, 117 buffers), the hold repair from 276 endpoints to +0.080 ns with 51 buffers. The session's last report reads setup -0.571 ns and hold +0.080 ns (``route-5``: -0.325 and -0.106 ns)
+     - the extraction of the base layout gives setup -5.007 ns and hold -0.898 ns (``route-5``: -3.358 and -0.064 ns). 990 pins over their slew limit (up to 7.34 ns against 2.51 ns, on ``u_sw/_57587_/A1``) held H4 to H7's inputs at -2.1 to -4.4 ns. The edits put 43 buffers on the histogram macros' clocks (3 on H3's and 10, the most that the edit allows, on each of H4 to H7's), built four port trees and gate feeds, resized 3 clock drivers and put 131 diodes on 129 nets. ``repair_design`` sized 619 cells and inserted 912 buffers, the setup repair went from 347 endpoints to 2 (135 cells sized, 117 buffers), the hold repair from 276 endpoints to +0.080 ns with 51 buffers. The session's last report reads setup -0.571 ns and hold +0.080 ns (``route-5``: -0.325 and -0.106 ns)
+
+* ``eco_route`` (fourteen threads) ran from 00:53 and was stopped at 03:25 in its seventh round, with 47,563, 24,061, 22,895, 7,044, 5,356 and 5,012 violations after rounds 0 to 5 (``route-5``: 1,636 after round 3 and 0 after round 15). Each round from the fourth took about 20 minutes, most of it in one thread on the last tenth of the die.
+
+ECO route of ``route-6``
+------------------------
+
+The report after round 5 (``5_route_drc.rpt-5.rpt``) places all but 10 of the 5,012 violations in the pin channel between H4/H5 and H6/H7. 3,154 lie within x = 950 to 1,100 um and y = 250 to 300 um, 696 within x = 550 to 700 um, and the rest along the same channel. They are Metal2 to Metal5 shorts and spacing errors among signal nets of the channel (``u_sw/net36520``, ``u_sw/u_hist.count[130]`` and others) and the rails::
+
+   [INFO DRT-0199]   Number of violations = 7044.
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing     1281      0    169      0    257      0     26
+   Short             3172      2   1144      0    714      4    273
+
+The base route had none there. Against the base layout, the ECO added 1,421 cells and moved 6,687, among them 685 of the 1,487 cells in the first spot. The clock chains of H5 and H7 (``eco_macro_delay_14`` to ``_22`` at x = 1,015 to 1,089 um, y = 272 to 321 um) stand in that spot, and a chain of 25 ``sg13g2_buf_1`` that the setup repair strung on one path (``eco_211_rebuffer51065`` onwards) in the second.
+
+A global route of the ECO's database in a session of its own, with the flow's layers and 50 congestion rounds, did not clear its overflow: after round 45 it still had 2,817 router cells over capacity, all over H5 and H7 at x = 950 to 1,250 um, and the router then dropped the non-default rules of the clock nets. The same route of the tree's database ended at 0 after 15 rounds (Congestion at global route, below). 350 nets of the base layout have pins on both sides of a macro row and none east of the bank columns, so that each must pass through the 26.72 um gap between the columns or go round by the corridor. The ECO's database has 363 such nets, 59 of them driven by its new cells, since ``repair_design`` buffers a long net where its estimate runs straight across a macro, and the legalizer moves each buffer into the nearest channel. ``route-6`` thus has less room across the macro rows than it needs. The 990 slew misses of the base layout's extraction, up to 7.34 ns, were nets that the detailed router had taken round a macro row, and they are the same shortage seen before the ECO.
+
+Two faults of the ECO add to it:
+
+* The macro clock edit (``flow/eco_edits.tcl``) takes each macro's input slack from the extraction before ``repair_design``. On ``route-6`` that slack was set by the slew misses, which the repair then mended (setup -5.007 to -0.571 ns), so H4 to H7 took the most buffers that the edit allows for a miss that did not remain.
+  Since commit e3b29f2 a failing input whose worst path has an edge over 1.0 ns, the repair's own limit, does not count. The edits session with the edits only reported (``MDS_ECO_DRY``) on the same extraction leaves out 64 inputs of H5, whose other inputs keep +0.108 ns, so H5 gets no buffers, and H3 keeps +0.381 ns without its one slow input. H4, H6 and H7 still take ten each: their worst inputs (H4: -3.423 ns from ``capture[4][48]`` into ``A_DIN[54]``) have no slow edge, but five hold delay cells (3.7 ns) on the increment's path, and their clocks arrive 1.04 ns before the capture registers' (3.544 against 4.585 ns).
+* The setup repair still strings rebuffer cells in series on a side path. The closing rounds take such chains out (``flow/eco_close.tcl``), but only after the ECO's route has had to place them.
+
+The stage was stopped, since a floorplan with more room across the macro rows changes every stage from the floorplan on. A trial with the gap between the bank columns at 80 um (84.32 um on the global-route cell grid) and the corridor at 342.4 um, which keeps the switched region's width and the die, and with no rows in the gap, so that it stays a routing channel, started at 03:26 from an empty build folder, to be judged at global route against ``route-6``. It is not committed. At placement, a global route in a session of its own with the flow's layers and 10 congestion rounds gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Nets across a macro row (pins on both sides, none east of the bank columns)
+     - Router cells over capacity after round 5
+     - Rounds to no overflow
+     - Wirelength
+   * - ``route-6``
+     - 402
+     - 3,343
+     - 9
+     - 5,235,724 um
+   * - gap of 84.32 um (trial)
+     - 408
+     - 62
+     - 6
+     - 5,207,688 um
+
+The crossings stay, and the wider gap carries them. Whether it is enough after the clock tree's and the repairs' buffers is measured at the trial's global route stage, and the trial's floorplan still needs the floorplan check and the documents before it can be committed.
 
 ``runs/route-6-cts.png`` is the tree's database, drawn by ``make image STAGE=4_cts``.
 

@@ -6,7 +6,7 @@ Zhytomyr-MDS is the media defect scanner of a disk-drive SoC, implemented as one
 
 The picture is the routed block of run `route-5`, the layout of the RTL before the changes of `route-6`: the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the datapath band between the banks, the 400 um corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge. IR maps of `route-2` are in `runs/ir_VDD.png`, `runs/ir_VDD_SW.png` and `runs/ir_VSS.png`, and `route-6`'s clock tree database in `runs/route-6-cts.png`.
 
-**Status: not signed off at the current RTL.** Five faults were mended in the RTL after `route-5` (design review rows U1 to U5): a `STOP` close within four cycles of a strobe close lost the closing wedge's histogram counts, `START` during a histogram clear or BIST let the wedge numbers slip, `TAP[8]` and `TAP[9]` of a 10-tap build took no writes, a sample-side read could end OKAY with data that a sample reset had cleared, and a reset near a histogram write edge could change the macros' controls inside their setup window. Each has a test that fails on the RTL before the mend (doc/verification.rst). The snapshot's hold exception stays, since the RTL now keeps its condition for every legal input (Clocks, in the Physical implementation chapter). The new layout run `route-6` (runs/route-6.rst) builds the current RTL from an empty `build/` and was in detailed routing when this was written: global placement, the clock tree and the global route stage (no overflow at its last route) are done, and detailed routing, the ECO stage and the sign-off command are still to run. Two flow settings changed on the way, each traced in the record: global placement keeps none of its timing-driven repairs, whose buffers had kept it from converging on this machine with the earlier RTL too, and the global router may take 50 congestion rounds. `make signoff` has not run on it, so the `route-6` column below holds only what its stages have measured.
+**Status: not signed off at the current RTL.** Five faults were mended in the RTL after `route-5` (design review rows U1 to U5): a `STOP` close within four cycles of a strobe close lost the closing wedge's histogram counts, `START` during a histogram clear or BIST let the wedge numbers slip, `TAP[8]` and `TAP[9]` of a 10-tap build took no writes, a sample-side read could end OKAY with data that a sample reset had cleared, and a reset near a histogram write edge could change the macros' controls inside their setup window. Each has a test that fails on the RTL before the mend (doc/verification.rst). The snapshot's hold exception stays, since the RTL now keeps its condition for every legal input (Clocks, in the Physical implementation chapter). The layout run `route-6` (runs/route-6.rst) builds the current RTL from an empty `build/`. Its stages up to the base variant's GDS and the ECO's repair ran, and the ECO's detailed route was stopped in its seventh round with 5,012 violations, nearly all in the pin channel between H4/H5 and H6/H7. The layout has too little room for nets that cross a row of histogram macros: 350 nets must pass through the 26.72 um gap between the bank columns or go round by the corridor, the ECO's buffers on those nets raise it to 363, and a global route of the ECO's database still overflows over H5 and H7 after 50 congestion rounds. Two faults of the ECO add to it. The macro clock edit judged slack before the slew repair, which the edit now allows for (commit e3b29f2), and the setup repair strung buffers in series, which only the closing rounds take out. The next layout run needs a floorplan with more room across the macro rows. A trial with an 84 um gap between the columns, not committed, has no overflow at placement after 6 congestion rounds where `route-6`'s placement needed 9 (runs/route-6.rst). Two flow settings changed on the way, each traced in the record: global placement keeps none of its timing-driven repairs, whose buffers had kept it from converging on this machine with the earlier RTL too, and the global router may take 50 congestion rounds. `make signoff` has not run on the current RTL, so the `route-6` column below holds only what its stages have measured.
 
 The last signed-off layout is `route-5`, of the RTL of commit 65afd7b: one `make signoff` from a clean clone of commit d62bf36 gave SIGNOFF PASS (30 checks, lock among them) with every own check and damaged case passing, and `route-5d` gave the same from a clean clone of commit e26f432 (runs/route-5.rst). Its figures stand in the `route-5` column as that RTL's, not the current one's. One item of that closure stays open in `signoff/pending`: the last global route before detailed routing ends with 11 router cells over capacity beside the list macros, which the detailed router clears (runs/grt-pocket.rst).
 
@@ -17,12 +17,12 @@ The sign-off command's figures are at the slow corner for setup and at every cor
 | Target | Specification | `route-5` (RTL of 65afd7b, `make signoff` from a clean clone of d62bf36) | `route-6` (current RTL) |
 | --- | --- | --- | --- |
 | Outline | die area at most 4,840,000 um2, aspect 1.49 to 1.51, 53% utilization | die 2,693.28 x 1,795.50 um (4,835,783 um2, 1.500); switched region 1,995.8 um wide, always-on 673.4 um; 59.45% final (`make layout-checks`; cells and macros over core) | same floorplan; 54.6% at detailed placement (CI's floorplan check) |
-| Setup, slow corner | 8.333 ns and 10.0 ns periods, 250 and 300 ps uncertainty, 5% derates | passes: +0.0725 ns in func, sw_off and mbist | not measured by the sign-off; the flow's own repair at the clock tree -0.416 ns and at global route -0.186 ns (estimated wires) |
-| Hold and removal, every corner and mode | met | passes: hold +0.0640 ns at the fast corner, removal +0.198 ns, recovery +0.806 ns | not measured by the sign-off; the grt stage's hold repair stopped at -0.610 ns on a scan enable input (RSZ-0064) |
+| Setup, slow corner | 8.333 ns and 10.0 ns periods, 250 and 300 ps uncertainty, 5% derates | passes: +0.0725 ns in func, sw_off and mbist | not measured by the sign-off; the flow's own repair at the clock tree -0.416 ns and at global route -0.186 ns (estimated wires); the base layout's extraction -5.007 ns (990 slew misses on nets routed round the macro rows), -0.571 ns after the ECO's repairs |
+| Hold and removal, every corner and mode | met | passes: hold +0.0640 ns at the fast corner, removal +0.198 ns, recovery +0.806 ns | not measured by the sign-off; the grt stage's hold repair stopped at -0.610 ns on a scan enable input (RSZ-0064), the ECO's repair ended at +0.080 ns on its own figures |
 | Slew, capacitance and fanout | Liberty and SDC limits | passes: worst slew 0.5713 ns against 0.5952 ns (H6 `A_DIN[31]`), worst capacitance 61.72 fF against 64 fF (H4 `A_DOUT[35]`), fanout 8 at most | not measured |
-| Congestion | no overflow at the last global route | 11 router cells over capacity by one track at the base global route, beside the list macros (pending row) | passes at global route: no overflow at the grt stage's first and last routes (up to 50 congestion rounds) |
-| Detailed routing and DRC deck | no violation | 0 in the router after every round; the deck's main rules pass | not run |
-| Antennas | no violation | passes | not measured |
+| Congestion | no overflow at the last global route | 11 router cells over capacity by one track at the base global route, beside the list macros (pending row) | passes at the grt stage: no overflow at its first and last routes (up to 50 congestion rounds); fails after the ECO's repairs: a global route of the ECO's database leaves 2,817 router cells over H5 and H7 after 45 rounds |
+| Detailed routing and DRC deck | no violation | 0 in the router after every round; the deck's main rules pass | fails: the base route left 3 after 12 rounds, the ECO's route was stopped with 5,012 after round 5, all but 10 in the H4 to H7 pin channel; the deck not run |
+| Antennas | no violation | passes | not measured by the sign-off; 137 gate pins over the ratio on the base route, 129 nets given diodes by the ECO's edits |
 | Routing and LVS (sign-off) | no open or short, every pin on its net | pass | not run |
 | IR drop | 2% at 1.25 times full-rate power on each rail | passes (`make ir-maps`): 0.21% VDD, 0.50% VDD_SW, 0.45% VSS; during BIST 0.46%, 0.46%, 2.164% (VSS) | not run |
 | Idle power | at most 15% of full-rate standard-cell power | passes: 14.09% (3.61 of 25.60 mW) | not run |
