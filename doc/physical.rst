@@ -40,9 +40,9 @@ Outline
 Regions
 -------
 
-The switched region holds two columns of histogram macros (2 x 784.48 um), a gap of at least 20 um between the columns, widened so that the east column starts on a 7.2 um global-route cell edge (26.72 um), and a 400 um corridor east of the banks, which makes 1,996 um. The corridor holds the region buffer beside the boundary and carries the bank buses past it. ``flow/outline.tcl`` widens the region if the switched cells, at a density of 62%, do not fit in the area that the macros and their halos leave. The always-on region takes the remaining width less a 4.8 um strip that separates the two domains. No row and no cell lies in the strip, so the Metal1 rails of VDD and VDD_SW end apart.
+The switched region holds two columns of histogram macros (2 x 784.48 um), a gap of at least 80 um between the columns, widened so that the east column starts on a 7.2 um global-route cell edge (84.32 um), and a 342.4 um corridor east of the banks, which makes 1,996 um. The gap keeps no rows, so that it is a routing channel for the nets that cross a row of macros. The corridor holds the region buffer beside the boundary and carries the bank buses past it. ``flow/outline.tcl`` widens the region if the switched cells, at a density of 62%, do not fit in the area that the macros and their halos leave. The always-on region takes the remaining width less a 4.8 um strip that separates the two domains. No row and no cell lies in the strip, so the Metal1 rails of VDD and VDD_SW end apart.
 
-Up to ``route-1`` the corridor was 180 um, sized for the bank buses alone, and the list macros lay in two rows across the east of the always-on region (893 um wide). The region buffer, 128 words of 35 bits in flops with its read multiplexer, took 298,532 um2 of cells on ``route-1``'s placement, against the corridor's 312,000 um2 of rows, so the placer filled the corridor at its density limit and spilled the buffer into the band; the always-on side held 140,000 um2 of cells in about 1.2 mm2 of free rows. The global route of ``route-1`` overflowed, and its detailed route failed, exactly where the bank rows end at the full corridor (runs/route-1.rst). With the list macros turned, the always-on region needs only the clamp strip, 200 um of logic, one turned macro and its halos (461 um), so the corridor takes 220 um of the width that the rows left over: at 400 um it offers 694,000 um2, and the global route of the placed database (``place-6``) had no overflow. A first try turned L0 and L1 to either side of a vertical merge channel, which enclosed the channel between two 784 um macros; its global route overflowed by 7,455 around the channel (runs/route-2.rst).
+Up to ``route-1`` the corridor was 180 um, sized for the bank buses alone, and the list macros lay in two rows across the east of the always-on region (893 um wide). The region buffer, 128 words of 35 bits in flops with its read multiplexer, took 298,532 um2 of cells on ``route-1``'s placement, against the corridor's 312,000 um2 of rows, so the placer filled the corridor at its density limit and spilled the buffer into the band; the always-on side held 140,000 um2 of cells in about 1.2 mm2 of free rows. The global route of ``route-1`` overflowed, and its detailed route failed, exactly where the bank rows end at the full corridor (runs/route-1.rst). With the list macros turned, the always-on region needs only the clamp strip, 200 um of logic, one turned macro and its halos (461 um), so the corridor takes 220 um of the width that the rows left over: at 400 um it offered 694,000 um2, and the global route of the placed database (``place-6``) had no overflow. Up to ``route-6`` the gap between the columns was 26.72 um. About 400 nets have pins on both sides of a macro row and none east of the bank columns, and with the gap full they went round by the corridor, up to 600 um out of their way. On ``route-6`` those wires left 990 pins over their slew limit on the routed layout, and once the ECO had buffered them a global route overflowed over H5 and H7 after 50 congestion rounds (runs/route-6.rst). The gap of 84.32 um takes its 57.6 um from the corridor, which keeps 594,000 um2 of rows, so the die is unchanged. On the placed database a global route then had 62 router cells over capacity after 5 rounds and none after 6, where ``route-6``'s placement had 3,343 and needed 9. A first try turned L0 and L1 to either side of a vertical merge channel, which enclosed the channel between two 784 um macros; its global route overflowed by 7,455 around the channel (runs/route-2.rst).
 
 The switched region is an exclusive fence (``sw_region``) with the group ``sw_domain``. ``flow/floorplan.tcl`` puts every cell of ``u_sw`` into the group. A cell that the flow adds later (tie cells, port buffers, repair and clock buffers) joins the group when every load that it drives is a switched cell or the data input of a clamp, so a VDD net is never buffered inside the switched region and a switched output is never buffered on VDD before its clamp. ``flow/domains.tcl`` applies this rule before every detailed placement and moves a cell that lies on the wrong side of the fence to the nearest legal side.
 
@@ -61,7 +61,7 @@ Macros
      - Position
    * - H0, H1
      - R0 (pins south)
-     - north core edge, west edge and 26.72 um east of H0 (x = 820.8 um)
+     - north core edge, west edge and 84.32 um east of H0 (x = 878.4 um)
    * - H2, H3
      - MX (pins north)
      - below H0 and H1, across the 120 um pin channel

@@ -6,13 +6,16 @@ set ::mds(margin_x) 9.60
 set ::mds(margin_y) 30.24
 set ::mds(halo) 10.0
 set ::mds(pin_channel) 120.0
-set ::mds(column_gap) 20.0
+# the gap between the bank columns carries the nets that cross a row of macros; at 26.72 um it was full on
+# route-6, whose nets went round by the corridor and overflowed over the macros once the ECO buffered them
+set ::mds(column_gap) 80.0
 # global-route cell of 15 Metal2 tracks; the east bank column starts on its grid
 set ::mds(gcell) 7.2
 # the corridor holds the region buffer (299,000 um2 of flops in route-1) beside the boundary and carries the
 # bank buses past it; at 180 um its rows were full and routing failed where the buses turned into it, so it
-# takes the width that the always-on region gives up when the list macros turn to columns
-set ::mds(corridor) 400.0
+# takes the width that the always-on region gives up when the list macros turn to columns, less the wider
+# column gap
+set ::mds(corridor) 342.4
 set ::mds(boundary_gap) 4.80
 set ::mds(clamp_strip) 40.0
 set ::mds(merge_channel) 200.0

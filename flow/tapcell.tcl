@@ -17,10 +17,13 @@ foreach entry $held {
   $inst setPlacementStatus $status
 }
 
-# the gap between the two bank columns is a routing channel; the short rows left in it between the halos
-# would get no top strap
+# the gap between the two bank columns is a routing channel, so it keeps no rows; the short rows left
+# elsewhere between halos would get no top strap
+set gap_west [mds_dbu [expr {$::mds(core_x0) + $::mds(sram_width)}]]
+set gap_east [mds_dbu [mds_east_column_x $::mds(core_x0) $::mds(sram_width)]]
 foreach row [$block getRows] {
-  if {[[$row getBBox] dx] < [mds_dbu [expr {2 * $::mds(halo)}]]} {
+  set box [$row getBBox]
+  if {[$box dx] < [mds_dbu [expr {2 * $::mds(halo)}]] || ([$box xMin] >= $gap_west && [$box xMax] <= $gap_east)} {
     odb::dbRow_destroy $row
   }
 }
