@@ -456,3 +456,21 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 3 after the base route's 12 rounds, 5,012 after the ECO route's round 5
      - 2,697,436 (base route)
      - route-6.rst
+   * - ``gap-trial``
+     - ``route-6``'s netlist with a gap of 84.32 um between the bank columns, no rows in it, a corridor of 342.4 um; placement only
+     - 
+     - 
+     - 
+     - 62 after 5 rounds of a global route of the placed database, 0 after 6 (``route-6``'s placement: 3,343 and 9)
+     - not run
+     - 
+     - route-6.rst
+   * - ``route-7``
+     - the floorplan of commit 6a36291 (``gap-trial``'s), started at the floorplan stage
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - route-6.rst

@@ -130,7 +130,7 @@ Two faults of the ECO add to it:
   Since commit e3b29f2 a failing input whose worst path has an edge over 1.0 ns, the repair's own limit, does not count. The edits session with the edits only reported (``MDS_ECO_DRY``) on the same extraction leaves out 64 inputs of H5, whose other inputs keep +0.108 ns, so H5 gets no buffers, and H3 keeps +0.381 ns without its one slow input. H4, H6 and H7 still take ten each: their worst inputs (H4: -3.423 ns from ``capture[4][48]`` into ``A_DIN[54]``) have no slow edge, but five hold delay cells (3.7 ns) on the increment's path, and their clocks arrive 1.04 ns before the capture registers' (3.544 against 4.585 ns).
 * The setup repair still strings rebuffer cells in series on a side path. The closing rounds take such chains out (``flow/eco_close.tcl``), but only after the ECO's route has had to place them.
 
-The stage was stopped, since a floorplan with more room across the macro rows changes every stage from the floorplan on. A trial with the gap between the bank columns at 80 um (84.32 um on the global-route cell grid) and the corridor at 342.4 um, which keeps the switched region's width and the die, and with no rows in the gap, so that it stays a routing channel, started at 03:26 from an empty build folder, to be judged at global route against ``route-6``. It is not committed. At placement, a global route in a session of its own with the flow's layers and 10 congestion rounds gives:
+The stage was stopped, since a floorplan with more room across the macro rows changes every stage from the floorplan on. A trial with the gap between the bank columns at 80 um (84.32 um on the global-route cell grid) and the corridor at 342.4 um, which keeps the switched region's width and the die, and with no rows in the gap, so that it stays a routing channel, started at 03:26 from an empty build folder, to be judged at global route against ``route-6``. At placement, a global route in a session of its own with the flow's layers and 10 congestion rounds gives:
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +151,9 @@ The stage was stopped, since a floorplan with more room across the macro rows ch
      - 6
      - 5,207,688 um
 
-The crossings stay, and the wider gap carries them. Whether it is enough after the clock tree's and the repairs' buffers is measured at the trial's global route stage, and the trial's floorplan still needs the floorplan check and the documents before it can be committed.
+The crossings stay, and the wider gap carries them. The trial's placement passes the floorplan check (``make check-floorplan STAGE=3_place``). Commit 6a36291 takes the floorplan into the flow, and the trial was stopped in its clock tree stage. Run ``route-7`` lays out the same RTL on it from the floorplan stage on, with the synthesis kept by its key, and its global route stage will show whether the gap is enough after the clock tree's and the repairs' buffers.
 
-``runs/route-6-cts.png`` is the tree's database, drawn by ``make image STAGE=4_cts``.
+``runs/route-6-cts.png`` is the tree's database, drawn by ``make image STAGE=4_cts``, and ``runs/route-6.png`` the base variant's detailed route, drawn by ``make image STAGE=5_route``. In the second, the 26.72 um gap between the bank columns is full of wire, and the nets that cross the macro rows fill the corridor east of the banks.
 
 Congestion at global route
 --------------------------

@@ -4,9 +4,9 @@ Zhytomyr-MDS is the media defect scanner of a disk-drive SoC, implemented as one
 
 ![Routed layout of route-5](runs/route-5.png)
 
-The picture is the routed block of run `route-5`, the layout of the RTL before the changes of `route-6`: the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the datapath band between the banks, the 400 um corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge. IR maps of `route-2` are in `runs/ir_VDD.png`, `runs/ir_VDD_SW.png` and `runs/ir_VSS.png`, and `route-6`'s clock tree database in `runs/route-6-cts.png`.
+The picture is the routed block of run `route-5`, the layout of the RTL before the changes of `route-6`: the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros, the datapath band between the banks, the 400 um corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge. IR maps of `route-2` are in `runs/ir_VDD.png`, `runs/ir_VDD_SW.png` and `runs/ir_VSS.png`, `route-6`'s clock tree database in `runs/route-6-cts.png`, and its base detailed route in `runs/route-6.png`, where the narrow gap between the bank columns is full and the nets that cross the macro rows fill the corridor.
 
-**Status: not signed off at the current RTL.** Five faults were mended in the RTL after `route-5` (design review rows U1 to U5): a `STOP` close within four cycles of a strobe close lost the closing wedge's histogram counts, `START` during a histogram clear or BIST let the wedge numbers slip, `TAP[8]` and `TAP[9]` of a 10-tap build took no writes, a sample-side read could end OKAY with data that a sample reset had cleared, and a reset near a histogram write edge could change the macros' controls inside their setup window. Each has a test that fails on the RTL before the mend (doc/verification.rst). The snapshot's hold exception stays, since the RTL now keeps its condition for every legal input (Clocks, in the Physical implementation chapter). The layout run `route-6` (runs/route-6.rst) builds the current RTL from an empty `build/`. Its stages up to the base variant's GDS and the ECO's repair ran, and the ECO's detailed route was stopped in its seventh round with 5,012 violations, nearly all in the pin channel between H4/H5 and H6/H7. The layout has too little room for nets that cross a row of histogram macros: 350 nets must pass through the 26.72 um gap between the bank columns or go round by the corridor, the ECO's buffers on those nets raise it to 363, and a global route of the ECO's database still overflows over H5 and H7 after 50 congestion rounds. Two faults of the ECO add to it. The macro clock edit judged slack before the slew repair, which the edit now allows for (commit e3b29f2), and the setup repair strung buffers in series, which only the closing rounds take out. The next layout run needs a floorplan with more room across the macro rows. A trial with an 84 um gap between the columns, not committed, has no overflow at placement after 6 congestion rounds where `route-6`'s placement needed 9 (runs/route-6.rst). Two flow settings changed on the way, each traced in the record: global placement keeps none of its timing-driven repairs, whose buffers had kept it from converging on this machine with the earlier RTL too, and the global router may take 50 congestion rounds. `make signoff` has not run on the current RTL, so the `route-6` column below holds only what its stages have measured.
+**Status: not signed off at the current RTL.** Five faults were mended in the RTL after `route-5` (design review rows U1 to U5): a `STOP` close within four cycles of a strobe close lost the closing wedge's histogram counts, `START` during a histogram clear or BIST let the wedge numbers slip, `TAP[8]` and `TAP[9]` of a 10-tap build took no writes, a sample-side read could end OKAY with data that a sample reset had cleared, and a reset near a histogram write edge could change the macros' controls inside their setup window. Each has a test that fails on the RTL before the mend (doc/verification.rst). The snapshot's hold exception stays, since the RTL now keeps its condition for every legal input (Clocks, in the Physical implementation chapter). The layout run `route-6` (runs/route-6.rst) builds the current RTL from an empty `build/`. Its stages up to the base variant's GDS and the ECO's repair ran, and the ECO's detailed route was stopped in its seventh round with 5,012 violations, nearly all in the pin channel between H4/H5 and H6/H7. The layout has too little room for nets that cross a row of histogram macros: 350 nets must pass through the 26.72 um gap between the bank columns or go round by the corridor, the ECO's buffers on those nets raise it to 363, and a global route of the ECO's database still overflows over H5 and H7 after 50 congestion rounds. Two faults of the ECO add to it. The macro clock edit judged slack before the slew repair, which the edit now allows for (commit e3b29f2), and the setup repair strung buffers in series, which only the closing rounds take out. Since commit 6a36291 the gap between the bank columns is 84.32 um and keeps no rows, and the corridor gives up the 57.6 um, so the die is unchanged. On `route-6`'s netlist the placed database then has no overflow after 6 congestion rounds where `route-6`'s placement needed 9 (runs/route-6.rst). The layout run `route-7` of that floorplan started from the floorplan stage and had not reached global route when this was written. Two flow settings changed on the way, each traced in the record: global placement keeps none of its timing-driven repairs, whose buffers had kept it from converging on this machine with the earlier RTL too, and the global router may take 50 congestion rounds. `make signoff` has not run on the current RTL, so the `route-6` column below holds only what its stages have measured.
 
 The last signed-off layout is `route-5`, of the RTL of commit 65afd7b: one `make signoff` from a clean clone of commit d62bf36 gave SIGNOFF PASS (30 checks, lock among them) with every own check and damaged case passing, and `route-5d` gave the same from a clean clone of commit e26f432 (runs/route-5.rst). Its figures stand in the `route-5` column as that RTL's, not the current one's. One item of that closure stays open in `signoff/pending`: the last global route before detailed routing ends with 11 router cells over capacity beside the list macros, which the detailed router clears (runs/grt-pocket.rst).
 
