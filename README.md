@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets, and `test-access-latency`, the damaged case of the bench's wait-state check), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The run on a clean clone of commit 27f5957 passed in 1,166 s beside `route-6`'s ECO detailed route. Earlier CI times are in runs/ci.rst.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets, and `test-access-latency`, the damaged case of the bench's wait-state check), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The run on a clean clone of commit 6a36291 passed in 1,171 s beside `route-7`'s placement. Earlier CI times are in runs/ci.rst.
 
 | Target | What it does |
 |---|---|
