@@ -142,7 +142,7 @@ eco: eco_close3
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case
 OWN_CHECKS := snapshot-hold test-snapshot-hold gate-bench test-gate-bench taps-bench test-taps-bench bist-fault-bench test-bist-fault-bench \
-              read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench test-access-latency \
+              read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench test-access-latency test-clear-read \
               scan-shift test-scan-shift four-state test-four-state layout-checks test-clock-tree \
               idle-power test-idle-power ir-maps test-ir-maps
 signoff: eco
@@ -387,7 +387,7 @@ ci:
 ci-function:
 	nice -n 15 signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
 	nice -n 15 $(MAKE) --no-print-directory snapshot-hold test-snapshot-hold gate-bench test-gate-bench taps-bench test-taps-bench bist-fault-bench test-bist-fault-bench \
-	  read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench test-access-latency
+	  read-reset-bench test-read-reset-bench bank-reset-bench test-bank-reset-bench test-access-latency test-clear-read
 
 # the stock flow's makefile runs its steps in order only, so the flow takes no jobs from the -j2 above; the
 # checks of the placed database then run side by side
@@ -512,5 +512,25 @@ test-access-latency:
 	  tail -5 build/access_latency_bad.log; echo "the bench did not run with the late acknowledge" >&2; exit 1; \
 	fi
 
+# histogram reads during a pass are checked in the mbist and stop runs of the top-level bench; each run must fail
+# on its damaged copy with the check's own error: a waiting read ends the clear at the row that it has reached,
+# is served during the histogram BIST, or drops the flush's write
+CLEAR_READ_CASES := clear_ends_at_read:mbist:CLEAR_BUSY \
+                    bist_read_served:mbist:BIST_BUSY \
+                    flush_dropped_by_read:stop:after.the.flush
+test-clear-read:
+	@for entry in $(CLEAR_READ_CASES); do \
+	  damage=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; pattern=$${rest#*:}; \
+	  if MDS_DAMAGE=tests/cases/$$damage.sed scripts/rtl_bench.sh mds_tb build/clear_read_$$damage +test=$$run \
+	      > build/clear_read_$$damage.log 2>&1; then \
+	    echo "the bench passed the RTL with $$damage" >&2; exit 1; \
+	  elif grep -qs "^ERROR.*histogram read.*$$pattern" build/clear_read_$$damage/test_$$run.log; then \
+	    grep -m 1 "^damage" build/clear_read_$$damage.log; grep -m 1 "^ERROR.*histogram read.*$$pattern" build/clear_read_$$damage/test_$$run.log; \
+	    echo "the bench failed on $$damage as expected"; \
+	  else \
+	    tail -5 build/clear_read_$$damage.log; echo "the bench did not run with $$damage" >&2; exit 1; \
+	  fi; \
+	done
+
 .PHONY: ci-function ci-layout snapshot-hold test-snapshot-hold read-reset-bench test-read-reset-bench bank-reset-bench \
-        test-bank-reset-bench test-access-latency
+        test-bank-reset-bench test-access-latency test-clear-read

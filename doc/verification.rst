@@ -82,8 +82,8 @@ Runs
      - Armed in WAIT with clocks running and no word, strobe or bus transfer for 3,000 sample cycles (``idle_start_ns`` to ``idle_end_ns``). The first word after the stretch comes with the strobe and must open a region at offset 0. A gap of 300 idle cycles inside a wedge is followed by flagged words. Eleven wedges then start with a strobe alone in an idle stretch, after gaps of 28 to 38 cycles on both sides of the 32-cycle drain count, so a strobe that finds the datapath clock closed must still start its wedge, and a dropout has two idle cycles after each of its words, so its run must count words and not cycles. Checks the list, histograms and counters
      - R2, strobe in a gap around the drain count
    * - ``mbist``
-     - ``BIST_CTRL.START`` and ``SCAN_CTRL`` with ``BIST_START`` and ``START`` in one write. Checks done and fail flags, the ``BIST_DONE`` interrupt, and both cycle counts at 7,168 or more and below 10,000. Prints ``mbist_cycles``, the larger count. Then a second BIST with ``START`` written while ``BIST_BUSY`` reads 1, ``HIST_CLEAR`` with ``START`` in one write, and ``START`` written while ``CLEAR_BUSY`` reads 1. After each such ``START``, ``STATE`` must read IDLE, and 16 wedges of words and strobes while the banks are busy must change nothing. Each case ends with a ``STOP``, so that the cases stay apart. After each clear, a ``START`` and 16 wedges of 40 words on a track of 8 wedges must give ``WORDS`` = 640 and rows 0 to 7 and the list as the model has them. Then clears the list and histograms and runs a scan to show that all ten macros work normally
-     - BIST limit, ``START`` during a clear or BIST
+     - ``BIST_CTRL.START`` and ``SCAN_CTRL`` with ``BIST_START`` and ``START`` in one write. Checks done and fail flags, the ``BIST_DONE`` interrupt, and both cycle counts at 7,168 or more and below 10,000. Prints ``mbist_cycles``, the larger count. Then a second BIST with ``START`` written while ``BIST_BUSY`` reads 1, ``HIST_CLEAR`` with ``START`` in one write, and ``START`` written while ``CLEAR_BUSY`` reads 1. After each such ``START``, ``STATE`` must read IDLE, and 16 wedges of words and strobes while the banks are busy must change nothing. Each case ends with a ``STOP``, so that the cases stay apart. After each clear, a ``START`` and 16 wedges of 40 words on a track of 8 wedges must give ``WORDS`` = 640 and rows 0 to 7 and the list as the model has them. The second of these scans starts at ``WEDGE_START`` = 511, above the track's last wedge, so its first wedge must be followed by wedge 0, and row 511 is checked too. A histogram read is issued during the second BIST and during the clears before and after that scan (see Histogram reads during a pass). Then clears the list and histograms and runs a scan to show that all ten macros work normally
+     - BIST limit, ``START`` during a clear or BIST, histogram reads during a clear or BIST
    * - ``resets``
      - Power-on with both resets at their minimum of four cycles and a transfer in the first cycle after release. Fabric reset alone, sample reset alone and both together, each in the middle of a scan, with reset values, list, histograms and the power-up sequence checked after each. A histogram read during each step of power-up, with the clamps released before the hold bit, and during a held sample reset, must answer ERROR without a hang. A sample-side access in the first cycle after a sample reset answers ERROR and the first one after ``READY`` succeeds. A sample reset swept over 16 cycles of a histogram read and a fabric reset over 12, each followed by a read that must return the right row. A sample reset swept over 32 cycles after a wedge strobe, across the region buffer and record transfer, after which the list must match the model at the generation read back, and a final scan must add no stale region
      - R3, R4, reset rules
@@ -106,8 +106,8 @@ Runs
      - ``TRACK``, ``WEDGE_START`` = 3 and ``WEDGES_PER_TRACK`` = 5 over seven wedges, so wedges wrap and rows accumulate. Adaptation on noisy words in WAIT moves the taps before the snapshot, and words arrive with random idle cycles. Checks the adapted taps read over the bus, the list and the histograms against the model, then a second scan with a new snapshot
      - LMS loop timing, numbering, drift snapshot
    * - ``stop``
-     - One scan for each distance of 0 to 6 cycles between a strobe and the first word that a ``STOP`` cuts off. Every cycle of a scan has a valid word. Wedge w holds about 201 words with flagged words, and a dropout runs across the strobe of wedge w+1 and the ``STOP``. The bench starts the ``STOP`` write at a fabric edge of the same phase against the sample clock in every scan and places the strobe from the cycles that the scan before measured between that edge and the ``STOP``'s effect. A scan that lands at another distance counts for that distance, and every distance must be covered. Checks rows w and w+1 of all eight macros, the counters and the list. Six more scans start a histogram read that is served in the cycles around the strobe's close, with the ``STOP`` written after the read, which puts it 23 to 31 cycles after the strobe
-     - ``STOP`` close to a strobe
+     - One scan for each distance of 0 to 6 cycles between a strobe and the first word that a ``STOP`` cuts off. Every cycle of a scan has a valid word. Wedge w holds about 201 words with flagged words, and a dropout runs across the strobe of wedge w+1 and the ``STOP``. The bench starts the ``STOP`` write at a fabric edge of the same phase against the sample clock in every scan and places the strobe from the cycles that the scan before measured between that edge and the ``STOP``'s effect. A scan that lands at another distance counts for that distance, and every distance must be covered. Checks rows w and w+1 of all eight macros, the counters and the list. Six more scans start a histogram read that is served in the cycles around the strobe's close, with the ``STOP`` written after the read, which puts it 23 to 31 cycles after the strobe. In the two scans whose close comes before the read, the read takes the row that the close flushes
+     - ``STOP`` close to a strobe, a histogram read during a flush
    * - ``taps``
      - Every ``TAP[i]`` as in ``errors``, alone. It is not one of the sign-off command's runs. ``make taps-bench`` runs it on a copy of the RTL with 10 taps
      - ``TAP[6]`` to ``TAP[9]`` on a 10-tap build
@@ -164,6 +164,15 @@ The fabric edges fall at five offsets 1.667 ns apart against the sample clock, a
      - ``stop``, not checked
 
 ``make test-access-latency`` shows the ``idle`` run failing on a copy of the RTL in which the acknowledge passes one more flop before the response (``tests/cases/acknowledge_late.sed``). Every access then takes one wait state more, so a register access takes 11 in some phases and a histogram read 15.
+
+Histogram reads during a pass
+-----------------------------
+
+The Interface chapter (Requests that meet) holds a histogram read that meets a flush, a clear or the histogram BIST until the pass ends. The ``mbist`` run issues a read while ``CLEAR_BUSY`` reads 1 in two clears, each of a row that held counts before the clear. The read must end with OKAY and 0, and a ``SCAN_STATUS`` read issued right after it must show ``CLEAR_BUSY`` = 0. The ``SCAN_STATUS`` read that ends just before the histogram read must show ``CLEAR_BUSY`` = 1, or the run reports a stimulus error. The chapter gives no row order for the clear, so the first read takes row 5 of H0 and the second takes row 511, which the second short scan fills. A read during the second BIST of H0 to H7 must end with OKAY, whatever its data, and the ``SCAN_STATUS`` read after it must show ``BIST_BUSY`` = 0.
+
+In the ``stop`` run, the scans whose strobe closes wedge w one and two cycles before the read arrives read row w of H0, which that close flushes. The read must return the row with the flush's counts, and the model must show that the flush changes the word. The bench places these reads from its own measurement of the ``STOP`` write's latency, so the four scans that place the read at the close or ahead of it still read row w-2 of H3, since a placement one cycle off would let a correct read return the row from before the flush.
+
+On the RTL at the nominal periods, the ``mbist`` run gave the two clear reads 385 and 418 wait states and the BIST read 5,936, and the ``stop`` run gave the two flush reads 16 and 15. The wait-state check above leaves these reads out, because the bench's commands mark a pass as running. ``make test-clear-read`` runs three damaged copies of the RTL, and each must fail with its own check's error. In the first, a waiting histogram read ends the clear at the row that it has reached (``tests/cases/clear_ends_at_read.sed``). The read of row 511 in ``mbist`` then returns its old counts, while the read of row 5 still returns 0, because the clear had already passed that row. In the second, a waiting read is served during the histogram BIST (``bist_read_served.sed``), and ``BIST_BUSY`` still reads 1 after it. In the third, a waiting read drops the flush's write (``flush_dropped_by_read.sed``), and the flush read in ``stop`` returns the row from before the flush. The row checks of ``stop`` fail on that copy as well.
 
 Clock gates
 -----------
@@ -266,6 +275,9 @@ The sign-off command runs the bench on the RTL and on both netlists, and judges 
    * - ``test-access-latency``
      - The wait states of sample-side accesses while no histogram pass runs, checked in every run of ``mds_tb`` by the sign-off command's bench check (see Wait states of sample-side accesses). The target runs ``idle`` on the damaged copy only. Runs in CI and in ``make signoff``
      - the acknowledge one more fabric cycle late at the response (``acknowledge_late.sed``)
+   * - ``test-clear-read``
+     - Histogram reads during a clear, the histogram BIST and a flush, checked in the ``mbist`` and ``stop`` runs of ``mds_tb`` by the sign-off command's bench check (see Histogram reads during a pass). The target runs those runs on the damaged copies only. Runs in CI and in ``make signoff``
+     - a waiting histogram read ends the clear at the row that it has reached (``clear_ends_at_read.sed``), is served during the BIST (``bist_read_served.sed``), or drops the flush's write (``flush_dropped_by_read.sed``)
    * - ``scan-shift``
      - shifts a pattern through every chain of the netlist in Icarus and compares what comes out
      - one chain miswired (``scan_broken.tcl``)

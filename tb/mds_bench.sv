@@ -984,12 +984,13 @@ package mds_bench_pkg;
       poll(SCAN_STATUS, 32'h3, 32'h0, 100, {what, ": IDLE after STOP"}, seen);
     endtask
 
-    // 16 wedges of 40 words on a track of 8 wedges, so every row is flushed twice
-    task scan_short_wedges(input int track, input string what);
+    // 16 wedges of 40 words on a track of 8 wedges, so most rows are flushed twice. A first wedge numbered
+    // above the track's last wedge is followed by wedge 0
+    task scan_short_wedges(input int track, input int wedge_start, input string what);
       bit [31:0] value;
       longint binned;
       int rows[$];
-      configure_slots(track, 0, 8);
+      configure_slots(track, wedge_start, 8);
       sample_write(WORDS, 0);
       start_scan();
       queue_clean(20, 0);
@@ -1001,8 +1002,42 @@ package mds_bench_pkg;
       check_counters(what);
       for (int w = 0; w < 8; w++)
         rows.push_back(w);
+      if (wedge_start >= 8)
+        rows.push_back(wedge_start);
       check_histograms(rows, what, binned);
       check_list(what);
+    endtask
+
+    // a histogram read issued while CLEAR_BUSY (bit 2) or BIST_BUSY (bit 3) reads 1 is held until the pass
+    // ends, and after a clear the row reads 0
+    task read_during_pass(input int busy_bit, input int macro, input int row, input string what);
+      bit [31:0] status;
+      bit [31:0] value;
+      bit error;
+      int waits;
+      string busy;
+      string response;
+      busy = "BIST_BUSY";
+      if (busy_bit == 2)
+        busy = "CLEAR_BUSY";
+      read32(SCAN_STATUS, status);
+      check(status[busy_bit], $sformatf("%s: stimulus: %s reads 1 before the histogram read", what, busy));
+      ahb_transfer(0, HIST_BASE + 16'(4096 * macro + 8 * row), 0, 3'd2, 0, value, error);
+      waits = last_waits;
+      response = "OKAY";
+      if (error)
+        response = "ERROR";
+      if (busy_bit == 2)
+        check(!error && !last_aborted && value == 0,
+              $sformatf("%s: histogram read of H%0d row %0d issued while CLEAR_BUSY read 1 ended %s with 0x%08h, expected OKAY with 0 after the clear",
+                        what, macro, row, response, value));
+      else
+        check(!error && !last_aborted,
+              $sformatf("%s: histogram read of H%0d row %0d issued while BIST_BUSY read 1 answered ERROR, expected OKAY after the BIST",
+                        what, macro, row));
+      read32(SCAN_STATUS, status);
+      check(!status[busy_bit], $sformatf("%s: SCAN_STATUS read right after the histogram read shows %s 1, expected 0", what, busy));
+      note($sformatf("%s: H%0d row %0d read 0x%08h after %0d wait states", what, macro, row, value, waits));
     endtask
 
     task test_mbist();
@@ -1015,6 +1050,7 @@ package mds_bench_pkg;
       bit seen;
       longint binned;
       int rows[$];
+      bit [63:0] stale;
       bring_up();
       write32(IRQ_ENABLE, 32'h1 << BIST_DONE);
       write32(BIST_CTRL, 32'h1);
@@ -1064,6 +1100,7 @@ package mds_bench_pkg;
       check_value(sample_status[1:0], IDLE, "STATE after START while BIST_BUSY reads 1");
       check(sample_status[3], "stimulus: BIST_BUSY still reads 1 after START");
       queue_ignored_wedges();
+      read_during_pass(3, 5, 300, "second BIST");
       poll(SCAN_STATUS, 32'h18, 32'h10, 1000, "second BIST of H0 to H7 finishes", seen);
       read32(SCAN_STATUS, sample_status);
       check(!sample_status[5], "second BIST of H0 to H7 passes");
@@ -1081,9 +1118,11 @@ package mds_bench_pkg;
       poll(SCAN_STATUS, 32'h4, 32'h0, 200, "histogram clear with START finishes", seen);
       model.banks_done();
       end_ignored_start("START with HIST_CLEAR");
-      scan_short_wedges(1, "after START with HIST_CLEAR");
+      scan_short_wedges(1, 0, "after START with HIST_CLEAR");
 
-      // START while CLEAR_BUSY reads 1
+      // START while CLEAR_BUSY reads 1, then a read of a row with counts
+      stale = model.histogram_row(0, 5);
+      check(stale[31:0] != 0, "stimulus: H0 row 5 holds counts before the clear");
       sample_write(SCAN_CTRL, 32'h4);
       read32(SCAN_STATUS, sample_status);
       check(sample_status[2], "stimulus: CLEAR_BUSY reads 1 before START");
@@ -1092,15 +1131,22 @@ package mds_bench_pkg;
       check_value(sample_status[1:0], IDLE, "STATE after START while CLEAR_BUSY reads 1");
       check(sample_status[2], "stimulus: CLEAR_BUSY still reads 1 after START");
       queue_ignored_wedges();
+      read_during_pass(2, 0, 5, "clear with START");
       poll(SCAN_STATUS, 32'h4, 32'h0, 200, "histogram clear finishes", seen);
       model.banks_done();
       end_ignored_start("START while CLEAR_BUSY reads 1");
-      scan_short_wedges(2, "after START during a histogram clear");
+      scan_short_wedges(2, 511, "after START during a histogram clear");
 
-      // the macros work normally after BIST
+      // the macros work normally after BIST. The Interface chapter gives no row order for the clear, so this
+      // clear's read takes the last row and the one above took row 5
       write32(LIST_CTRL, 32'h1);
       model.list_clear();
-      hist_clear();
+      stale = model.histogram_row(0, 511);
+      check(stale[31:0] != 0, "stimulus: H0 row 511 holds counts before the clear");
+      sample_write(SCAN_CTRL, 32'h4);
+      read_during_pass(2, 0, 511, "last clear");
+      poll(SCAN_STATUS, 32'h4, 32'h0, 200, "histogram clear finishes", seen);
+      model.banks_done();
       configure_slots(1, 0, 512);
       start_scan();
       queue_clean(20, 0);
@@ -2015,6 +2061,12 @@ package mds_bench_pkg;
       int rows[$];
       int strobes;
       int read_row;
+      int read_macro;
+      int read_waits;
+      bit [31:0] read_value;
+      bit read_error;
+      bit [63:0] unflushed;
+      string cycles;
       string what;
 
       sample_write(WEDGE_START, wedge);
@@ -2064,11 +2116,18 @@ package mds_bench_pkg;
         ahb_transfer(1, SCAN_CTRL, 32'h2, 3'd2, 1, value, error);
         check(!error, "STOP write answered ERROR");
       end else begin
-        read_row = wedge - 2;
-        ahb_transfer(0, HIST_BASE + 16'(4096 * 3 + 8 * read_row), 0, 3'd2, 1, value, error);
-        row = model.histogram_row(3, read_row);
-        check(!error && value == row[31:0], $sformatf("histogram read at the strobe: H3 row %0d reads 0x%08h, expected 0x%08h",
-                                                      read_row, value, row[31:0]));
+        // a read placed after the close takes the row that the close flushes, checked once the model has the flush
+        read_row = read_lead < 0 ? wedge : wedge - 2;
+        read_macro = read_lead < 0 ? 0 : 3;
+        ahb_transfer(0, HIST_BASE + 16'(4096 * read_macro + 8 * read_row), 0, 3'd2, 1, value, error);
+        read_value = value;
+        read_error = error;
+        read_waits = last_waits;
+        row = model.histogram_row(read_macro, read_row);
+        unflushed = row;
+        if (read_lead >= 0)
+          check(!error && value == row[31:0], $sformatf("histogram read at the strobe: H3 row %0d reads 0x%08h, expected 0x%08h",
+                                                        read_row, value, row[31:0]));
         ahb_transfer(1, SCAN_CTRL, 32'h2, 3'd2, 1, value, error);
         check(!error, "STOP write after the histogram read answered ERROR");
       end
@@ -2093,6 +2152,17 @@ package mds_bench_pkg;
                        : $sformatf("STOP %0d cycles after the strobe", distance);
       note($sformatf("%s: wedge %0d of %0d words, %0d cycles from the write", what, wedge, second_strobe - first_strobe,
                      cut - issue_cycle));
+      if (with_read && read_lead < 0) begin
+        row = model.histogram_row(0, wedge);
+        cycles = "cycles";
+        if (read_lead == -1)
+          cycles = "cycle";
+        check(unflushed[31:0] != row[31:0], $sformatf("stimulus: the flush changes the low word of H0 row %0d", wedge));
+        check(!read_error && read_value == row[31:0],
+              $sformatf("%s: histogram read of H0 row %0d, placed %0d %s after its flush starts, read 0x%08h, expected 0x%08h after the flush (0x%08h before it)",
+                        what, wedge, -read_lead, cycles, read_value, row[31:0], unflushed[31:0]));
+        note($sformatf("%s: H0 row %0d read 0x%08h after %0d wait states", what, wedge, read_value, read_waits));
+      end
 
       check_counters(what);
       wait_merges();
