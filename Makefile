@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
-# the flow's results depend on the thread count, so it is fixed
+# the flow's results depend on the thread count, so it is fixed. The detailed route runs alone on the machine,
+# so it takes fourteen of the fifteen cores (route-6's base route: 1 h 0 min at ten)
 NUM_CORES := 6
-ROUTE_CORES := 10
+ROUTE_CORES := 14
 WORK := build/mds
 MODES := func sw_off shift mbist
 
@@ -30,12 +31,13 @@ views:
 	  grep -q 'max_capacitance *: 0.064' $(WORK)/views/$(SRAM)_$$corner.lib || { echo "SRAM Liberty not patched" >&2; exit 1; }; \
 	done
 
-# a stage reruns when the content of its inputs changed (scripts/stage_key.sh), whatever the file dates
+# a stage reruns when the content of its inputs changed (scripts/stage_key.sh), whatever the file dates, or
+# its own settings $(4)
 define stage
-	@if [ -f $(RESULTS)/$(2) ] && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh check $(1); then \
+	@if [ -f $(RESULTS)/$(2) ] && MDS_VARIANT=$(VARIANT) MDS_STAGE_SETTINGS="$(4)" scripts/stage_key.sh check $(1); then \
 	  echo "$(1): inputs unchanged, $(2) kept"; \
 	else \
-	  $(ORFS) $(3) && MDS_VARIANT=$(VARIANT) scripts/stage_key.sh write $(1); \
+	  $(ORFS) $(3) && MDS_VARIANT=$(VARIANT) MDS_STAGE_SETTINGS="$(4)" scripts/stage_key.sh write $(1); \
 	fi
 endef
 
@@ -55,7 +57,7 @@ grt: cts
 	$(call stage,grt,5_1_grt.odb,do-5_1_grt)
 
 route: grt
-	$(call stage,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
+	$(call stage,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES),threads $(ROUTE_CORES))
 
 finish: route
 	$(call stage,finish,6_final.odb,do-finish do-gds)

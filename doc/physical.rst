@@ -269,7 +269,7 @@ Every flop is swapped for its scan twin at the floorplan, before the power grid,
 Antenna repair
 --------------
 
-The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` at each gate pin over the ratio, in the gate's own group, and routes the net again. A macro pin's diode goes just outside the macro's nearest edge: placed at the macro's corner, up to the macro's length of 784 um from the pin (to ``eco-5``), such diodes were joined to the net through Metal5 and did not count for the gate's lower layers. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. The incremental global route of the nets that the diodes' legalization moved congested on ``route-3`` (1,994 router cells against 47 at the stage's first route), so from ``route-4`` the global route stage routes the whole design again after the diodes, with its congestion iterations, and puts jumpers into that route (26 congested cells on ``grt-8``). The diodes then no longer match the wires: 127 nets stayed over the ratio on the new route's estimate and 145 after detailed routing. The ECO stage does not route globally in full after its repairs, since on ``eco-4`` that moved the wires that the repairs had sized for; its diodes serve what the checker finds on the routed wires, before every wire is routed again. A round of diodes after the detailed route, in the route stage's own process, was tried on ``route-4``'s layout without new guides and left 5,606 violations after three rounds. From ``eco-8`` the ECO stage runs such a round after its own detailed route, in a process of its own (``flow/eco_antenna_round.tcl``, ``flow/eco_route_antennas.tcl``): diodes by the domain rule at the gate pins that the checker finds on the final wires, with the filler out, an incremental global route around them and the wires of the nets of new or moved cells removed, so that those nets get guides, then the filler back and the detailed router again. On ``eco-7``'s routed database it took 117 nets over the ratio to 9 (5 of them where the domain rule allows no diode) and the router to 0 violations after 14 rounds, in 46 minutes at five threads; without the incremental route the router left the diodes' pins unconnected (DRT-0206) (runs/route-4.rst). From ``eco-9`` the closing round (below) cuts the nets that the domain rule leaves: their switched gates move behind a switched buffer just inside the fence, fed by an always-on buffer just outside it (a port's net: a switched buffer beside the port), so that a diode is then allowed on each side, and a second round of diodes follows the closing round; ``eco-9`` passes the sign-off's antenna check. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
+The kit's antenna diode cell has a diode to its own supply rail as well as one to VSS. In the switched region that rail is VDD_SW, so a diode on a net that VDD or an input port drives would feed the switched rail while it is off. Antenna repair must therefore place no diode on VDD_SW for such a net, and the legalizer cannot put a diode outside the switched group beside a switched gate either. The stock repair of the global route stage is turned off, and ``flow/route_antennas.tcl`` repairs with layer jumpers alone, with a 20% margin on the antenna ratio. Jumpers left 103 nets in ``route-0`` and 127 in ``route-1`` over the ratio, most of them long Metal4 wires after detailed routing. Two runs with the stock diode repair stopped on diodes that found no legal site (DPL-0036), the second with the fence opened during the repair (runs/route-1.rst): a diode joins no placement group, so its legalization may not put it inside the exclusive fence beside a switched gate. The ECO stage therefore places diodes itself (``flow/eco_antennas.tcl``): it reads the checker's report of the routed database, puts one ``sg13g2_antennanp`` at each gate pin over the ratio, in the gate's own group, and routes the net again. A macro pin's diode goes just outside the macro's nearest edge: placed at the macro's corner, up to the macro's length of 784 um from the pin (to ``eco-5``), such diodes were joined to the net through Metal5 and did not count for the gate's lower layers. It does so when the net's drivers are on the gate's side of the boundary, and also for an always-on gate whose net the switched side drives, since such a net never rises above VDD and a diode to VDD cannot conduct. A switched gate on a net driven from the always-on side or a port gets no diode, and such nets stay listed. On ``route-1``'s database this placed 125 diodes for 133 pins, all legal, and on ``route-2``'s 290. From ``route-3`` on the global route stage runs the same script after the jumpers, on the checker's report of the global route's wires, so that detailed routing starts with the diodes: on ``route-2`` the jumpers left 270 nets at global route and the detailed route 272, and the ECO stage's diodes, placed after detailed routing, took a full detailed route again. The ECO stage keeps the script for what the detailed route leaves. The incremental global route of the nets that the diodes' legalization moved congested on ``route-3`` (1,994 router cells against 47 at the stage's first route), so from ``route-4`` the global route stage routes the whole design again after the diodes, with its congestion iterations, and puts jumpers into that route (26 congested cells on ``grt-8``). The diodes then no longer match the wires: 127 nets stayed over the ratio on the new route's estimate and 145 after detailed routing. The ECO stage does not route globally in full after its repairs, since on ``eco-4`` that moved the wires that the repairs had sized for; its diodes serve what the checker finds on the routed wires, before every wire is routed again. A round of diodes after the detailed route, in the route stage's own process, was tried on ``route-4``'s layout without new guides and left 5,606 violations after three rounds. From ``eco-8`` the ECO stage runs such a round after its own detailed route, in a process of its own (``flow/eco_antenna_round.tcl``, ``flow/eco_route_antennas.tcl``): diodes by the domain rule at the gate pins that the checker finds on the final wires, with the filler out, an incremental global route around them and the wires of the nets of new or moved cells removed, so that those nets get guides, then the filler back and the detailed router again. On ``eco-7``'s routed database it took 117 nets over the ratio to 9 (5 of them where the domain rule allows no diode) and the router to 0 violations after 14 rounds, in 46 minutes at five threads (from ``route-7`` the rounds run at twelve); without the incremental route the router left the diodes' pins unconnected (DRT-0206) (runs/route-4.rst). From ``eco-9`` the closing round (below) cuts the nets that the domain rule leaves: their switched gates move behind a switched buffer just inside the fence, fed by an always-on buffer just outside it (a port's net: a switched buffer beside the port), so that a diode is then allowed on each side, and a second round of diodes follows the closing round; ``eco-9`` passes the sign-off's antenna check. ``make antenna-domains`` checks the final database for a diode on VDD_SW whose net has an input port or a driver off VDD_SW.
 
 Routing
 -------
@@ -283,7 +283,7 @@ The port registers, as the sign-off counts them (the registers on timed paths fr
 Make targets
 ------------
 
-Each flow stage keeps its database while a digest of its inputs is unchanged (``scripts/stage_key.sh``): the previous stage's digest, the stage's own Tcl files and its part of ``flow/config.mk``. A fresh checkout with new file dates therefore keeps every stage whose inputs are the same, and a changed input reruns its stage and every later one. The flow runs at six threads, and detailed routing at ten, since the results depend on the thread count. The ECO stage is eight stages of this kind, each with a database of its own in the variant's results: ``eco_repair`` (extraction, edits and repairs, ``5_1_grt.odb``), ``eco_route`` (the flow's detailed route, ``5_2_drt.odb``), ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2`` and ``eco_close3`` (the rounds, each on a copy of the previous part's database; the third closing round has the second's settings) and ``eco`` (filler, metal fill and GDS); their digests also hold the part's settings from ``flow/eco.mk`` and its thread count. The whole flow to sign-off takes about nine hours on this machine, longer than one working session, so a run that stops between parts goes on from the first part whose digest is missing or changed.
+Each flow stage keeps its database while a digest of its inputs is unchanged (``scripts/stage_key.sh``): the previous stage's digest, the stage's own Tcl files and its part of ``flow/config.mk``. A fresh checkout with new file dates therefore keeps every stage whose inputs are the same, and a changed input reruns its stage and every later one. The flow runs at six threads, and detailed routing at fourteen, since the results depend on the thread count, and the route stage's digest holds its thread count. The ECO stage is eight stages of this kind, each with a database of its own in the variant's results: ``eco_repair`` (extraction, edits and repairs, ``5_1_grt.odb``), ``eco_route`` (the flow's detailed route, ``5_2_drt.odb``), ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2`` and ``eco_close3`` (the rounds, each on a copy of the previous part's database; the third closing round has the second's settings) and ``eco`` (filler, metal fill and GDS); their digests also hold the part's settings from ``flow/eco.mk`` and its thread count. The whole flow to sign-off takes about nine hours on this machine, longer than one working session, so a run that stops between parts goes on from the first part whose digest is missing or changed.
 
 .. list-table::
    :header-rows: 1

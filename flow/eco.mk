@@ -9,14 +9,14 @@
 # diodes, began again from a full first round and found 8,153 violations there (runs/route-4.rst, eco-6)
 ECO_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=20
 # The ECO's full detailed route is its longest part (eco-8: 2 h 12 min at ten threads) and runs alone on the
-# machine, so it takes fourteen of its fifteen cores; the base variant's route stays at ten (ROUTE_CORES)
+# machine, so it takes fourteen of its fifteen cores, as the base variant's route does (ROUTE_CORES)
 ECO_ROUTE_CORES := 14
 
-# the round of antenna diodes on the ECO's own detailed route (flow/eco_antenna_round.tcl) runs at five
-# threads, as its trial on eco-7's routed database did (117 nets over the ratio to 9, the router at 0
-# violations after 14 rounds, 46 minutes); the router's result depends on its thread count
-ANTENNA_ROUND_CORES := 5
-# the second antenna round runs alone on the machine, at twelve threads (route-5's at five: 31 min)
+# the rounds of antenna diodes on the ECO's own detailed route (flow/eco_antenna_round.tcl) run alone on the
+# machine at twelve threads (the first round's trial on eco-7's routed database, at five: 117 nets over the
+# ratio to 9, the router at 0 violations after 14 rounds, 46 minutes); the router's result depends on its
+# thread count
+ANTENNA_ROUND_CORES := 12
 ANTENNA2_ROUND_CORES := 12
 
 # the closing round on the ECO's routed database (flow/eco_close.tcl), after the round of antenna diodes, at ten
