@@ -72,11 +72,15 @@ proc ::mds_extract {name} {
   ::mds_read_spefs $name
   ::mds_report_limits
 }
+# the report ranks every pin, since before the repairs far more than the closing round's 200 pins can be near
+# their limits (route-7's base layout)
 proc ::mds_report_limits {} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_fanout -violators
-  foreach entry [::mds_near_limit 0.02] {
+  set near [::mds_near_limit 0.02 100000]
+  puts "near limit: [llength $near] pins over or within 2% of their slew or capacitance limit"
+  foreach entry $near {
     puts [format "near limit: %s %s limit %.4f value %.4f slack %.4f" {*}$entry]
   }
 }
