@@ -8,8 +8,9 @@ summary=build/signoff/own_checks.txt
 : > "$summary"
 failed=0
 
-# the sign-off command runs beside the own checks, which read none of its results and take about as long
-signoff run signoff/mds.toml -j "${SIGNOFF_JOBS:-8}" --out "$out" > build/signoff/mds.log 2>&1 &
+# the sign-off command runs beside the own checks, which read none of its results and take about as long.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+signoff run signoff/mds.toml -j "${SIGNOFF_JOBS:-8}" --out "$out" ${SIGNOFF_ARGS:-} > build/signoff/mds.log 2>&1 &
 signoff_pid=$!
 
 for check in "$@"; do
