@@ -283,7 +283,7 @@ The port registers, as the sign-off counts them (the registers on timed paths fr
 Make targets
 ------------
 
-Each flow stage keeps its database while a digest of its inputs is unchanged (``scripts/stage_key.sh``): the previous stage's digest, the stage's own Tcl files and its part of ``flow/config.mk``. A fresh checkout with new file dates therefore keeps every stage whose inputs are the same, and a changed input reruns its stage and every later one. The flow runs at six threads, and detailed routing at fourteen, since the results depend on the thread count, and the route stage's digest holds its thread count. The ECO stage is eight stages of this kind, each with a database of its own in the variant's results: ``eco_repair`` (extraction, edits and repairs, ``5_1_grt.odb``), ``eco_route`` (the flow's detailed route, ``5_2_drt.odb``), ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2`` and ``eco_close3`` (the rounds, each on a copy of the previous part's database; the third closing round has the second's settings) and ``eco`` (filler, metal fill and GDS); their digests also hold the part's settings from ``flow/eco.mk`` and its thread count. The whole flow to sign-off takes about nine hours on this machine, longer than one working session, so a run that stops between parts goes on from the first part whose digest is missing or changed.
+Each flow stage keeps its database while a digest of its inputs is unchanged (``scripts/stage_key.sh``): the previous stage's digest, the stage's own Tcl files and its part of ``flow/config.mk``. A fresh checkout with new file dates therefore keeps every stage whose inputs are the same, and a changed input reruns its stage and every later one. The flow runs at six threads, and detailed routing at fourteen, since the results depend on the thread count, and the route stage's digest holds its thread count. The ECO stage is eight stages of this kind, each with a database of its own in the variant's results: ``eco_repair`` (extraction, edits and repairs, ``5_1_grt.odb``), ``eco_route`` (the flow's detailed route, ``5_2_drt.odb``), ``eco_antenna1``, ``eco_close1``, ``eco_antenna2``, ``eco_close2`` and ``eco_close3`` (the rounds, each on a copy of the previous part's database; the third closing round has the second's settings) and ``eco`` (filler, metal fill and GDS); their digests also hold the part's settings from ``flow/eco.mk`` and its thread count. The whole flow to sign-off took 5 h 16 min on this machine for ``route-7``, and a run that stops between parts goes on from the first part whose digest is missing or changed.
 
 .. list-table::
    :header-rows: 1

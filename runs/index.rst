@@ -466,11 +466,11 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 
      - route-6.rst
    * - ``route-7``
-     - the floorplan of commit 6a36291 (``gap-trial``'s), started at the floorplan stage
-     - 
-     - 
-     - 
-     - 
-     - not run
-     - 
-     - route-6.rst
+     - the floorplan of commit 6a36291 (``gap-trial``'s) from an empty ``build/``, through the ECO and ``make signoff`` (SIGNOFF FAIL: antenna, slack, electrical, clocks)
+     - -0.5672 (one endpoint, the bounded crossing into ``access_read_data[28]``)
+     - -0.567
+     - +0.0621
+     - 0 at the grt stage's last global route
+     - 0 after the ECO's last route; the deck passes
+     - 1,198,000 (the sign-off's cell area)
+     - route-7.rst
