@@ -38,7 +38,9 @@ CLOSE_ROUND_CORES := 10
 # sign-off, was missed by the report of violators that the rounds read until then (flow/eco_session.tcl)
 CLOSE_SETTINGS := MDS_CLOSE_CLOCK_SLEW=0.20 MDS_CLOSE_HOLD_KEEP=2.5 MDS_CLOSE_BUFFERING=0 MDS_CLOSE_SKEW=0 \
                   MDS_CLOSE_LIMIT_MARGIN=0.02
-CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1 MDS_CLOSE_SKEW_MARGIN=0.05
+# From route-8 the second and third rounds also give the nets that their own route leaves over the antenna
+# ratio a round of diodes (MDS_CLOSE_ANTENNAS)
+CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1 MDS_CLOSE_SKEW_MARGIN=0.05 MDS_CLOSE_ANTENNAS=1
 # The third round runs only when the second leaves setup under the second's skew margin, hold under 0, a pin
 # near its limit or a net over the antenna ratio on its final wires: on route-5b the second round left +0.072 ns,
 # +0.064 ns and none of the others, and a third round with nothing to edit stopped in its last slew repair after

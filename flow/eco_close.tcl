@@ -116,13 +116,22 @@ foreach pin [all_registers -clock_pins] {
 # The repairs size and buffer by their own estimate of a net's wire, which the routed wire can exceed: on
 # eco-8 the list macros' write data came to their pins at up to 0.953 ns (limit 0.595 ns) over 550 um of wire
 # from buffers that the estimate found strong enough, and their read data drove up to 84 fF (limit 64 fF).
-# Each load pin over its slew limit on the extracted wires, or within MDS_CLOSE_LIMIT_MARGIN of it (a fraction
-# of the limit; see ::mds_near_limit in flow/eco_session.tcl), gets a buffer of its own beside it, and each
-# driver pin over or near its capacitance limit a buffer beside it for all its loads; beside a macro's pin
-# means just outside the macro's nearest edge
+# Each pin over its limit on the extracted wires, or within MDS_CLOSE_LIMIT_MARGIN of it (a fraction of the
+# limit; see ::mds_near_limit in flow/eco_session.tcl), gets a buffer. A net whose own driver is slow (a driver
+# over or near its capacitance or slew limit, or a load pin whose edge is mostly the driver's) gets an
+# sg13g2_buf_8 beside the driver for all its loads, since a buffer at the far pin leaves the long wire on the
+# weak driver: on route-7 the read multiplexer's nand3_1 u_sw/_57273_ drove 248 fF over 600 um, the closing
+# rounds put buffers beside its far pins, and the sign-off found their inputs at 3.34 ns and the bounded read
+# crossing at -0.567 ns. Any other load pin over its slew limit gets an sg13g2_buf_4 beside it. Beside a
+# macro's pin means just outside the macro's nearest edge
 source flow/antenna_rule.tcl
+proc ::mds_pin_of_iterm {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+}
 set buf4 [[ord::get_db] findMaster sg13g2_buf_4]
+set buf8 [[ord::get_db] findMaster sg13g2_buf_8]
 set electrical 0
+set driven [dict create]
 foreach entry [::mds_near_limit $::env(MDS_CLOSE_LIMIT_MARGIN)] {
   lassign $entry section pin_name limit value slack
   set pin [get_pins -quiet $pin_name]
@@ -132,22 +141,37 @@ foreach entry [::mds_near_limit $::env(MDS_CLOSE_LIMIT_MARGIN)] {
   puts [format "close: %s at %.4f against its %s limit of %.4f" $pin_name $value $section $limit]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  if {$section eq "slew" && [$iterm isInputSignal]} {
-    set loads [list $iterm]
-  } elseif {$section eq "capacitance" && [$iterm isOutputSignal]} {
+  set driver [$net getFirstOutput]
+  if {[dict exists $driven [$net getName]]} {
+    puts "close: $pin_name is on a net that has its buffer at the driver already"
+    continue
+  }
+  if {[$iterm isOutputSignal]} {
+    set at_driver 1
+  } elseif {$section eq "slew" && [$iterm isInputSignal] && $driver ne "NULL"} {
+    set driver_slew [get_property [::mds_pin_of_iterm $driver] slew_max]
+    set at_driver [expr {[string is double -strict $driver_slew] && $driver_slew >= 0.8 * $value}]
+  } else {
+    puts "close: $pin_name near its $section limit is left to the repair"
+    continue
+  }
+  if {$at_driver} {
     set loads {}
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} {
         lappend loads $load
       }
     }
+    lassign [::mds_beside_pin $driver [$buf8 getWidth] [$buf8 getHeight]] x y
+    set buffer [::mds_close_buffer ${::mds_close}_limit_[incr electrical] sg13g2_buf_8 $net $loads $x $y]
+    dict set driven [[[$buffer findITerm X] getNet] getName] 1
+    dict set driven [$net getName] 1
+    puts "close: $pin_name gets [$buffer getName] beside its driver [[$driver getInst] getName] for [llength $loads] pins"
   } else {
-    puts "close: $pin_name near its $section limit is left to the repair"
-    continue
+    lassign [::mds_beside_pin $iterm [$buf4 getWidth] [$buf4 getHeight]] x y
+    set buffer [::mds_close_buffer ${::mds_close}_limit_[incr electrical] sg13g2_buf_4 $net [list $iterm] $x $y]
+    puts "close: $pin_name gets [$buffer getName] beside it"
   }
-  lassign [::mds_beside_pin $iterm [$buf4 getWidth] [$buf4 getHeight]] x y
-  set buffer [::mds_close_buffer ${::mds_close}_limit_[incr electrical] sg13g2_buf_4 $net $loads $x $y]
-  puts "close: $pin_name gets [$buffer getName] for [llength $loads] pins"
 }
 puts "close: $electrical buffers for pins over or near their limits"
 
@@ -507,6 +531,17 @@ source flow/route_fill.tcl
 set d $::env(REPORTS_DIR)
 detailed_route -output_drc $d/5_route_${::mds_close}_drc.rpt -output_maze $d/maze_${::mds_close}.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+# With MDS_CLOSE_ANTENNAS at 1 (the second and third rounds), nets that the round's own route leaves over the
+# antenna ratio get a round of diodes and are routed again (flow/eco_route_antennas.tcl): route-7's third
+# round, the last, mended the net that the second left and left two of its own (u_sw/_17534_ at 216.46 and
+# u_sw/net37046 at 328.45), which the sign-off found
+if {[info exists ::env(MDS_CLOSE_ANTENNAS)] && $::env(MDS_CLOSE_ANTENNAS) eq "1" &&
+    [check_antennas -report_file $d/${::mds_close}_antennas_routed.log] > 0} {
+  set ::mds_round_suffix _${::mds_close}
+  set ::all_args [list -output_drc $d/5_route_${::mds_close}_antenna_drc.rpt -output_maze $d/maze_${::mds_close}_antenna.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+  source flow/eco_route_antennas.tcl
+}
 write_db $::env(MDS_ECO_ROUTED)
 # the final wires' timing and antennas, for the record, after the database is written
 ::mds_extract ${::mds_close}_after

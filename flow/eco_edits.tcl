@@ -11,7 +11,7 @@
 # one level at most (runs/route-4.rst). Here the late ungated port registers of each clock get a short tree
 # of their own, and a late clock gate a feed of its own, each fed from the tap of the latency chain whose
 # extracted arrival, plus the new tree's delay on the global router's estimate, meets the clock's mean; the
-# tap is chosen again once that delay is measured. An early port register gets a delay cell ahead of its
+# tap is chosen again once that delay is measured. An early port register gets delay buffers ahead of its
 # clock pin. With MDS_ECO_DRY set, the file only reports.
 set dry [info exists ::env(MDS_ECO_DRY)]
 set block [ord::get_db_block]
@@ -129,6 +129,11 @@ proc ::mds_port_arrivals {cells means label} {
       [tcl::mathfunc::max {*}$offsets] $outside $::mds_port_window $over]
   }
   return $entries
+}
+
+source flow/eco_netlist.tcl
+if {!$dry} {
+  puts "eco edits: [::mds_scan_ends] scan chains given a new last flop"
 }
 
 set port_cells [::mds_port_registers]
@@ -335,7 +340,6 @@ puts "eco edits: $macro_buffers buffers on the macros' clocks"
 # Every cell is an sg13g2_buf_8 but the feed (sg13g2_buf_2), so that the tap's chain slows little
 set trees {}
 set late [dict create]
-set early {}
 set gates [dict create]
 foreach entry $entries {
   lassign $entry clock cell arrival
@@ -347,8 +351,6 @@ foreach entry $entries {
     dict lappend gates [$root getName] [list $clock $cell $offset]
   } elseif {$offset > $::mds_port_window} {
     dict lappend late $clock $cell
-  } elseif {$offset < -$::mds_port_window} {
-    lappend early [list $cell $offset]
   }
 }
 set tree_count 0
@@ -417,7 +419,7 @@ foreach clock [dict keys $late] {
 }
 
 # a clock gate whose port registers arrive late on average gets a feed of its own from an earlier tap, which
-# moves its whole branch; one that is early keeps its place, and its early registers get delay cells
+# moves its whole branch; one that is early keeps its place
 foreach root_name [dict keys $gates] {
   set members [dict get $gates $root_name]
   set offsets [lmap member $members {lindex $member 2}]
@@ -425,15 +427,7 @@ foreach root_name [dict keys $gates] {
   set clock [lindex $members 0 0]
   set cells [lmap member $members {lindex $member 1}]
   set gate [[[$block findNet $root_name] getFirstOutput] getInst]
-  if {$shift <= $::mds_port_window} {
-    foreach member $members {
-      lassign $member clock cell offset
-      if {$offset < -$::mds_port_window} {
-        lappend early [list $cell $offset]
-      }
-    }
-    continue
-  }
+  if {$shift <= $::mds_port_window} continue
   set clock_pin [$gate findITerm CLK]
   set gate_arrival [::mds_arrival [::mds_pin_of $clock_pin]]
   set taps [::mds_chain_taps $clock]
@@ -454,20 +448,6 @@ foreach root_name [dict keys $gates] {
   [$feed findITerm A] connect [[$tap_inst findITerm X] getNet]
   lappend trees [list $clock $feed $cells $taps]
   puts [format "eco edits: clock gate %s fed from %s at %.3f ns" [$gate getName] [$tap_inst getName] $tap_arrival]
-}
-
-# early port registers: a delay cell ahead of the clock pin
-set delayed 0
-foreach item $early {
-  lassign $item cell offset
-  set inst [$block findInst $cell]
-  set iterm [$inst findITerm CLK]
-  set buffer [expr {$offset < -0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-  puts [format "eco edits: %s at %+.3f ns, behind %s" $cell $offset $buffer]
-  if {$dry} continue
-  lassign [::mds_location $inst] x y
-  insert_buffer -buffer_cell $buffer -load_pins [::mds_pin_of $iterm] -location [list $x $y] \
-    -buffer_name eco_port_delay_[incr delayed] -net_name eco_port_delay_$delayed
 }
 
 # the incremental route holds no route for a net that the edits created until it ends, and the estimate
@@ -516,10 +496,51 @@ if {!$dry && [llength $trees] > 0} {
     source flow/domains.tcl
     detailed_placement
   }
-  ::mds_estimate_new_nets
-  ::mds_port_arrivals $port_cells [::mds_clock_means] "port trees, global route estimate"
 }
-puts "eco edits: [llength $trees] port trees and gate feeds, $delayed port registers delayed"
+
+# Early port registers, measured once the trees stand: a chain of sg13g2_buf_1 (about 0.11 ns each at the slow
+# corner, with the sharp edge that the clock pins' slew limit needs) ahead of the clock pin. A gate feed moves
+# its whole branch by the mean offset of its port registers, and on route-7 the sign-off found the earliest of
+# them 0.72 ns before the sample clock's mean (u_sw/u_mbist.address[6], 3 of 47 registers over 0.5 ns). The
+# global router's estimate puts the clocks 10 to 15% later than the extracted wires, so each offset is scaled
+# by the ratio of the clock's extracted mean to its estimated one
+if {!$dry} {
+  ::mds_estimate_new_nets
+  set estimated_means [::mds_clock_means]
+  set delayed 0
+  foreach entry [::mds_port_arrivals $port_cells $estimated_means "port trees, global route estimate"] {
+    lassign $entry clock cell arrival
+    set offset [expr {($arrival - [dict get $estimated_means $clock]) * [dict get $means $clock] / [dict get $estimated_means $clock]}]
+    if {$offset >= -$::mds_port_window} continue
+    set count [expr {min(6, int(round(-$offset / 0.11)))}]
+    set iterm [[$block findInst $cell] findITerm CLK]
+    lassign [::mds_location [$iterm getInst]] x y
+    set upstream [$iterm getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [::mds_new_buffer sg13g2_buf_1 eco_port_delay_[incr delayed] $x [expr {$y + 4}]]
+      set net [odb::dbNet_create $block eco_port_delay_net_$delayed]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $net
+      set upstream $net
+    }
+    $iterm disconnect
+    $iterm connect $upstream
+    puts [format "eco edits: %s at %+.3f ns on the extracted scale, behind %d buffers" $cell $offset $count]
+  }
+  if {$delayed > 0} {
+    source flow/domains.tcl
+    detailed_placement
+    ::mds_estimate_new_nets
+    ::mds_port_arrivals $port_cells [::mds_clock_means] "port delays, global route estimate"
+  }
+  puts "eco edits: [llength $trees] port trees and gate feeds, $delayed delay buffers on early port registers"
+}
+
+# cells that the port trees and the scan ends left without a load
+if {!$dry} {
+  puts "eco edits: [::mds_remove_loadless] cells without a load removed"
+}
 
 # clock pins with a slow edge: the sign-off allows 150 ps at the typical corner; a slow-corner edge over
 # 0.2 ns gets its driving tree buffer one size up
