@@ -428,6 +428,15 @@ foreach root_name [dict keys $gates] {
   set cells [lmap member $members {lindex $member 1}]
   set gate [[[$block findNet $root_name] getFirstOutput] getInst]
   if {$shift <= $::mds_port_window} continue
+  # a gate below another gate keeps its feed, since every tap lies above the root gates: on eco-12 the
+  # synthesis gate u_sw/_80096_ below the datapath's root gate took a tap of the sample clock's chain, its
+  # registers lost the root gate's enable, and the sign-off's equivalence check failed on 13 of them
+  set feed_root [::mds_branch_root [[$gate findITerm CLK] getNet]]
+  if {[$feed_root getBTerms] eq ""} {
+    puts [format "eco edits: clock gate %s below %s, its %d port registers %+.3f ns from the mean on average, keeps its feed" \
+      [$gate getName] [$feed_root getName] [llength $cells] $shift]
+    continue
+  }
   set clock_pin [$gate findITerm CLK]
   set gate_arrival [::mds_arrival [::mds_pin_of $clock_pin]]
   set taps [::mds_chain_taps $clock]
