@@ -285,5 +285,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - U5
      - A sample reset, a ``HOLD`` write or a fabric reset that reaches the sample domain just before a histogram flush's or clear's write edge clears the macros' enables, write and address and the bank clock gate's enable inside their setup window, so a row that holds many revolutions' counts can be written wrongly
      - serious
-     - The bank sequencer takes the reset two sample edges late through ``u_bank_reset_sync``, synchronously at a bank clock edge, and keeps the bank clock on until it is idle. The snapshot and the captured macro outputs have no reset
+     - The bank sequencer takes the reset two sample edges late through ``u_bank_reset_sync``, synchronously at a bank clock edge, and keeps the bank clock on while that reset is asserted and until the sequencer is idle. The snapshot and the captured macro outputs have no reset
      - ``make bank-reset-bench`` (each of the three resets 0.2 ns before a flush's and a clear's write edge, with setup monitors on the macros and the gate, and the rows kept) and ``make test-bank-reset-bench``

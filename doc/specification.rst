@@ -104,7 +104,7 @@ Clocks and resets
      - equalizer, detectors, histogram counters, region builder
    * - ``u_sw/u_cg_hist``
      - sample
-     - a histogram flush, clear, read or BIST is pending or running
+     - a histogram flush, clear, read or BIST is pending or running, or the bank reset is asserted
      - histogram bank interfaces, H0 to H7, sample BIST
    * - ``u_aon/u_cg_merge``
      - fabric
@@ -115,7 +115,7 @@ The input capture of ``rc_*``, the synchronizers, the control and the bus side r
 
 Each domain has one reset port, asserted asynchronously and released through a two-flop synchronizer (``mds_sync``) in its own domain. The sample domain's reset request is the OR of ``sample_rst_n`` low, the hold bit, and a sticky request flop that is set by either of them and cleared only once the fabric side's ready copy, synchronized back into the sample domain, reads 0. The sample domain drives ``sample_ready``, a flop that rises one cycle after its synchronized reset is released. The fabric side synchronizes it, holds every crossing's fabric half (buffer read pointers, record queue read pointer, access handshake) in reset while it is low, and returns it to the sample side as ``fabric_ready``.
 
-The histogram macros' controls (enables, write, address and the sequencer's state) take the sample domain's reset through two more flops on the sample clock (``u_bank_reset_sync``), synchronously at an edge of the bank clock, so a reset that arrives just before a write edge never changes what a macro sees inside its setup window. Their clock gate stays open until the sequencer is idle. The snapshot and the captured macro outputs have no reset, because each is read only after its own load.
+The histogram macros' controls (enables, write, address and the sequencer's state) take the sample domain's reset through two more flops on the sample clock (``u_bank_reset_sync``), synchronously at an edge of the bank clock, so a reset that arrives just before a write edge never changes what a macro sees inside its setup window. Their clock gate is open while that reset is asserted and stays open until the sequencer is idle. Because the gate's enable is computed from the flops that this reset clears, the first condition lets the reset reach them from any start state, including the unknown one of a four-state simulation. The snapshot and the captured macro outputs have no reset, because each is read only after its own load.
 
 The AHB address-phase registers are reset directly by ``fabric_rst_n``. While the synchronized fabric reset is still asserted, a captured transfer waits with ``ahb_hreadyout`` low.
 

@@ -451,7 +451,9 @@ module mds_sw_ctrl #(
 
   // a tap write needs a second edge to reach the registered tap copies
   assign datapath_clock_enable = scan_start || tap_write || tap_settle || ((state != IDLE) && (word_valid || wedge_strobe || (activity != 6'd0) || (state == DRAIN)));
-  assign bank_clock_enable = bank_busy || wedge_close || clear_start || read_start || bist_start || bist_busy;
+  // the bank reset reaches the sequencer only at a bank edge, and the sequencer's own state gates that
+  // clock, so the gate stays open while the reset is asserted
+  assign bank_clock_enable = !bank_reset_n || bank_busy || wedge_close || clear_start || read_start || bist_start || bist_busy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n)
