@@ -262,6 +262,21 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The third round runs only when the second's final wires leave setup under 0.05 ns, hold under 0, a pin near its limit or a net over the antenna ratio (``scripts/close_needed.sh``, commit d62bf36), which ``route-5``'s second round did not. The error's cause is not traced, and a third round that has work to do runs the same code
      - ``route-5b``'s third round log; the decision's output on ``route-5a``'s and ``route-5b``'s round logs (runs/route-5.rst)
+   * - T31
+     - The ECO's gate feed moves a late clock gate to a tap of the clock's latency chain, and the taps lie above the root gates: a synthesis gate below the datapath's root gate (``u_sw/_80096_``) took one on ``eco-12``, and its 13 registers lost the root gate's enable
+     - serious
+     - A gate whose clock comes from another gate keeps its feed (``flow/eco_edits.tcl``, commit 309b72e)
+     - Sign-off ``equiv`` and ``rtl`` checks, which failed on ``eco-12`` (runs/eco-12.rst); not yet run with the mend
+   * - T32
+     - The closing rounds buffered a load pin over its slew limit beside the pin, which leaves the long wire on a weak driver: on ``route-7`` an ``sg13g2_nand3_1`` of the read multiplexer drove 248 fF over 600 um, and the sign-off found 3.34 ns edges and setup -0.567 ns
+     - serious
+     - A driver over or near its limit, or a load pin whose edge is mostly its driver's, gets an ``sg13g2_buf_8`` beside the driver for every load (``flow/eco_close.tcl``)
+     - Sign-off ``electrical`` and ``slack`` checks, which pass on ``eco-12`` (runs/eco-12.rst)
+   * - T33
+     - A scan chain that ends on a flop without a reset leaves its scan output unknown after reset (``scan_sw_out[4]`` on ``route-7``), and the ECO's port trees left tree buffers without a load, which the domain rule put on VDD_SW
+     - minor
+     - The ECO's edits move the nearest flop with a reset to the chain's end and remove buffers without a load (``flow/eco_netlist.tcl``)
+     - ``make four-state`` (passes on ``eco-12``'s database with the bank gate mend of U5 made there) and ``make layout-checks`` (passes on ``eco-12``)
    * - U1
      - A ``STOP`` that takes effect 1 to 3 sample cycles after a strobe closes a second wedge before the first wedge's flush has written its row: row w gets the one to three words of wedge w+1 and wedge w's counts are lost (H0 row w reads 0x3 for 0xCB). At 4 cycles the snapshot changes at the write edge itself, which the snapshot's hold exception (T15) assumed never happens, and a histogram read in progress widens the window
      - serious
@@ -286,4 +301,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A sample reset, a ``HOLD`` write or a fabric reset that reaches the sample domain just before a histogram flush's or clear's write edge clears the macros' enables, write and address and the bank clock gate's enable inside their setup window, so a row that holds many revolutions' counts can be written wrongly
      - serious
      - The bank sequencer takes the reset two sample edges late through ``u_bank_reset_sync``, synchronously at a bank clock edge, and keeps the bank clock on while that reset is asserted and until the sequencer is idle. The snapshot and the captured macro outputs have no reset
-     - ``make bank-reset-bench`` (each of the three resets 0.2 ns before a flush's and a clear's write edge, with setup monitors on the macros and the gate, and the rows kept) and ``make test-bank-reset-bench``
+     - ``make bank-reset-bench`` (each of the three resets 0.2 ns before a flush's and a clear's write edge, with setup monitors on the macros and the gate, and the rows kept) and ``make test-bank-reset-bench``. Without the gate held open during the reset, ``make mbist-sim`` and ``make four-state`` fail on the final netlist (``eco-12``); with it, ``mbist-sim`` passes on the synthesized netlist of commit ddbe512 (runs/eco-12.rst). Not yet run on a layout of that RTL

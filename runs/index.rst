@@ -474,3 +474,12 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 after the ECO's last route; the deck passes
      - 1,198,000 (the sign-off's cell area)
      - route-7.rst
+   * - ``eco-12``
+     - ``route-7``'s base layout through the ECO of commit ca2eea7 and ``make signoff`` (SIGNOFF FAIL: equiv and rtl, from a gate feed that bypassed a root clock gate; the four checks that failed on ``route-7`` pass)
+     - +0.15901
+     - 0.000
+     - +0.062758
+     - as ``route-7``
+     - 0 after the ECO's last route; the deck passes
+     - 1,194,405 (``make layout-checks``)
+     - eco-12.rst

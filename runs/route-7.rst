@@ -83,7 +83,7 @@ Every function bench and its damaged case passes (``snapshot-hold`` to ``test-cl
 
 * ``four-state``: the reset phase passes, and the scan phase stops with ``output scan_sw_out[4] is x at 790 ns``. Chain 4 now ends on ``u_sw/u_hist.snapshot[1][101]``, which has no reset since the mends of ``route-6``, and ``scan_sw_out[4]`` shows that flop's unknown value through the clamp once the rail is up. ``test-four-state`` fails with it, since its damaged netlist never reaches the phase that it is there to break.
 * ``layout-checks``, in its clock tree part: ``5 fabric_clk cells off VDD``. ``clkbuf_4_5_0_fabric_clk_regs`` and four ``gate_clock_buffer_*`` cells of the tree stage's port register feed stand at x = 1,998 to 2,001 um in the switched group. The ECO's port tree took their only load (``u_aon/u_regs.irq``), so the four buffers drive nothing and the tree buffer drives only them, and ``flow/domains.tcl`` assigns cells without loads to the switched group.
-* ``mbist-sim``: ``FAIL mbist: no end after 400000 ns`` on the final netlist, after ``SCAN_CTRL.BIST_START`` at 545 ns, and ``test-mbist-sim`` with it. The sign-off's gatesim runs the bench's ``mbist`` run on the same netlist and passes, so the cause lies in what the two benches do differently. It was not traced.
+* ``mbist-sim``: ``FAIL mbist: no end after 400000 ns`` on the final netlist, after ``SCAN_CTRL.BIST_START`` at 545 ns, and ``test-mbist-sim`` with it. The sign-off's gatesim runs the bench's ``mbist`` run on the same netlist and passes, so the cause lies in what the two benches do differently. It is an RTL fault of the histogram bank clock gate, traced in runs/eco-12.rst.
 
 What was not done
 -----------------
