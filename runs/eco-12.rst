@@ -82,7 +82,7 @@ Two checks fail on their items::
           u_sw.u_hist.count[156], u_sw.u_hist.count[157], ... and 8 more
    rtl    registers: 26 of 10005 registers' next states differ from the RTL; macros: 16 of 2840 macro inputs differ
 
-The new chain end ``count[159]`` became a port register, since it drives ``scan_sw_out[0]``. It sits below the synthesis clock gate ``u_sw/_80096_``, which sits below the datapath's root gate. The gate feed edit found that gate's port register 0.414 ns late and fed it from ``delaybuf_246_sample_clk``, a tap above the root gates. Its registers, ``count[156]`` to ``count[168]``, thus lost the root gate's enable. A comparison of every cell's single-bit input pins against ``route-7``'s final netlist, each traced back through buffers and delay cells to its source, found ``_80096_/CLK`` on ``sample_clk`` in place of ``u_sw/datapath_clock`` and the four moved chain ends, and nothing else. The macros' bus pins were not compared this way. From commit 309b72e a gate below another gate keeps its feed. ``route-7``'s single gate feed was on a root gate (``u_cg_hist``).
+The new chain end ``count[159]`` became a port register, since it drives ``scan_sw_out[0]``. It sits below the synthesis clock gate ``u_sw/_80096_``, which sits below the datapath's root gate. The gate feed edit found that gate's port register 0.414 ns late and fed it from ``delaybuf_246_sample_clk``, a tap above the root gates. Its registers, ``count[156]`` to ``count[168]``, thus lost the root gate's enable. A one-off comparison, not kept in the repository, of every cell's single-bit input pins against ``route-7``'s final netlist, each traced back through buffers and delay cells to its source, found ``_80096_/CLK`` on ``sample_clk`` in place of ``u_sw/datapath_clock`` and the four moved chain ends, and nothing else. The macros' bus pins were not compared this way. From commit 309b72e a gate below another gate keeps its feed. ``route-7``'s single gate feed was on a root gate (``u_cg_hist``).
 
 The own checks
 --------------
@@ -97,8 +97,8 @@ Both come from one RTL fault, not from the layout. The histogram bank sequencer 
 Commit ddbe512 holds the bank gate open while the bank reset is asserted. Its effect was checked on these netlists:
 
 * ``mbist-sim`` on the new RTL's ``1_synth.odb`` passes in 7,175 cycles of each controller, and it still fails on ``route-7``'s.
-* With the same change made on this run's database for the simulation only, through the script's damage hook, ``four-state`` passes every phase: 45 outputs and 1,639 always-on state elements over 15,309 cycles with the rail off and 2,738 cycles of power-up.
-* With the same change on ``route-7``'s final database, ``scan_sw_out[4]`` is still unknown at 790 ns. So the chain-end move is needed as well.
+* ``tests/cases/bank_gate_open_in_reset.tcl`` makes the same change on a database for a simulation only, through the scripts' ``MDS_DAMAGE`` hook. With it, on this run's final database, ``four-state`` passes every phase (45 outputs and 1,639 always-on state elements over 15,309 cycles with the rail off and 2,738 cycles of power-up) and ``mbist-sim`` passes in 7,175 cycles.
+* With the same change on ``route-7``'s final database, ``mbist-sim`` passes, but ``scan_sw_out[4]`` is still unknown at 790 ns in ``four-state``. So the chain-end move is needed as well.
 
 What was not done
 -----------------
