@@ -8,3 +8,5 @@ The two CI runs of ``route-2``'s commits (c04702f and 2fc6103) took 21 and 29 mi
 With ``route-6``: the runs on clean clones of commits 5483de7 and bd34ec7 passed in 1,243 s and 1,152 s beside its clock tree and global route stages (global placement 8 min 29 s in the first). The run on a clean clone of commit 200cad3, which adds the bench's wait-state check, failed in ``test-read-reset-bench``. The check also fails that target's damaged RTL, which answers one fabric cycle early, and its five errors filled the summary lines in which the target looked for its own error. Commit 2d3980a makes the target read the run's own log, and the run on a clean clone of commit 27f5957 passed in 1,166 s beside the ECO's detailed route, whose single-threaded tails left most of the machine free. The run on a clean clone of commit 6a36291, the floorplan with the wider column gap, passed in 1,171 s beside ``route-7``'s placement.
 
 With ``route-7``: the run on a clean clone of commit 024d30c, which adds the histogram reads during a pass and ``make test-clear-read``, passed in 1,142 s beside the grt stage and the start of the base detailed route. The run on a clean clone of commit 7768e36, ``route-7``'s record, passed in 929 s alone on the machine.
+
+With ``eco-12``: the run on a clean clone of commit f85dceb (the bank clock gate mend on the ECO scripts of ca2eea7, a commit later rebased as ddbe512) passed in 1,082 s at a lower priority beside ``eco-12``'s third closing round and ``route-8``'s ECO repair, and the run on a clean clone of commit 56f3bf6, ``eco-12``'s record, passed in 997 s beside ``route-8``'s ECO edits.

@@ -46,7 +46,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets, and `test-access-latency`, the damaged case of the bench's wait-state check), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The run on a clean clone of commit 024d30c passed in 1,142 s beside `route-7`'s global route. Earlier CI times are in runs/ci.rst.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets, and `test-access-latency`, the damaged case of the bench's wait-state check), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The run on a clean clone of commit 56f3bf6 passed in 997 s beside `route-8`'s ECO edits. Earlier CI times are in runs/ci.rst.
 
 | Target | What it does |
 |---|---|
