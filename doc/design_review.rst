@@ -265,7 +265,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T31
      - The ECO's gate feed moves a late clock gate to a tap of the clock's latency chain, and the taps lie above the root gates: a synthesis gate below the datapath's root gate (``u_sw/_80096_``) took one on ``eco-12``, and its 13 registers lost the root gate's enable
      - serious
-     - A gate whose clock comes from another gate keeps its feed (``flow/eco_edits.tcl``, commit 309b72e)
+     - A gate whose clock comes from another gate takes its feed only from an earlier buffer of that gate's own branch, and keeps its feed where there is none (``flow/eco_edits.tcl``)
      - Sign-off ``equiv`` and ``rtl`` checks, which failed on ``eco-12`` (runs/eco-12.rst); not yet run with the mend
    * - T32
      - The closing rounds buffered a load pin over its slew limit beside the pin, which leaves the long wire on a weak driver: on ``route-7`` an ``sg13g2_nand3_1`` of the read multiplexer drove 248 fF over 600 um, and the sign-off found 3.34 ns edges and setup -0.567 ns
@@ -277,6 +277,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The ECO's edits move the nearest flop with a reset to the chain's end and remove buffers without a load (``flow/eco_netlist.tcl``)
      - ``make four-state`` (passes on ``eco-12``'s database with the bank gate mend of U5 made there) and ``make layout-checks`` (passes on ``eco-12``)
+   * - T34
+     - A chain end that the ECO moves is a port register, and one below a clock gate that sits below another gate can't be brought to its clock's mean by a gate feed without losing the upper gate's enable: on ``eco-12`` the new end ``count[159]`` sat 0.414 ns after the sample clock's mean
+     - minor
+     - A chain ends on a flop with a reset whose clock comes from the port's tree or from one gate on it, where one is up the chain (``flow/eco_netlist.tcl``); a gate below another gate takes its feed from its own branch (T31)
+     - Sign-off ``clocks`` check (port skew) and ``make layout-checks``, on the next layout
    * - U1
      - A ``STOP`` that takes effect 1 to 3 sample cycles after a strobe closes a second wedge before the first wedge's flush has written its row: row w gets the one to three words of wedge w+1 and wedge w's counts are lost (H0 row w reads 0x3 for 0xCB). At 4 cycles the snapshot changes at the write edge itself, which the snapshot's hold exception (T15) assumed never happens, and a histogram read in progress widens the window
      - serious

@@ -264,7 +264,7 @@ Outside the shift mode, ``constraints/mds_scan_ports.sdc`` gives the scan ports 
 Scan
 ----
 
-Every flop is swapped for its scan twin at the floorplan, before the power grid, because scan_replace fails on this kit once the grid exists (``flow/scan_replace.tcl``). The scan enable of every flop is the port ``scan_en``, and the clock gates are opened by ``test_mode``. After global placement ``flow/scan_stitch.tcl`` stitches eight chains on the switched domain's flops and two on the always-on domain's, each domain's flops cut into stripes of equal count from west to east. A chain runs north through the west half of its stripe and back south through the east half, so both ends lie near the scan pins on the south edge. No chain ends on a synchronizer's first stage. The ECO's edits (``flow/eco_netlist.tcl``) move the end of a chain that ends on a flop without a reset: the nearest flop with a reset up the chain becomes the last, and the flop after it takes its place, so every scan output is known once the domain has been reset (on ``route-7`` chain 4 ended on a snapshot flop, and ``scan_sw_out[4]`` stayed unknown in the four-state simulation). The last flop of a switched chain drives its clamp in ``u_iso``, so ``scan_sw_out`` leaves through the clamps as every other switched signal does. ``make scan-shift`` shifts a pattern through every chain of the placed netlist, and ``make test-scan-shift`` shows the same script failing on a broken chain.
+Every flop is swapped for its scan twin at the floorplan, before the power grid, because scan_replace fails on this kit once the grid exists (``flow/scan_replace.tcl``). The scan enable of every flop is the port ``scan_en``, and the clock gates are opened by ``test_mode``. After global placement ``flow/scan_stitch.tcl`` stitches eight chains on the switched domain's flops and two on the always-on domain's, each domain's flops cut into stripes of equal count from west to east. A chain runs north through the west half of its stripe and back south through the east half, so both ends lie near the scan pins on the south edge. No chain ends on a synchronizer's first stage. The ECO's edits (``flow/eco_netlist.tcl``) move the end of a chain that ends on a flop without a reset, on a synchronizer's first stage, or on a flop whose clock comes through two clock gates: the nearest flop up the chain that has a reset and whose clock comes from the port's tree or from one gate on it becomes the last, and the flop after it takes its place. So every scan output is known once the domain has been reset (on ``route-7`` chain 4 ended on a snapshot flop, and ``scan_sw_out[4]`` stayed unknown in the four-state simulation), and the last flop, a port register, stays on a branch that the gate feed below can move (on ``eco-12`` the new end ``count[159]`` sat below a synthesis gate below the datapath's root gate, 0.414 ns after the sample clock's mean). Where no such flop is up the chain, a flop with a reset that already ends it stays, and otherwise the nearest flop with a reset serves. The last flop of a switched chain drives its clamp in ``u_iso``, so ``scan_sw_out`` leaves through the clamps as every other switched signal does. ``make scan-shift`` shifts a pattern through every chain of the placed netlist, and ``make test-scan-shift`` shows the same script failing on a broken chain.
 
 Antenna repair
 --------------
@@ -278,7 +278,7 @@ Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's 
 
 The ECO stage ends with a closing round on its own routed database (``flow/eco_close.tcl``, from ``eco-9``), between the two rounds of antenna diodes, for what the detailed route leaves. It works on the extraction of the final wires, written by a process of its own: the extractor puts the wires that it reads into its own order, and the detailed router read such wires back with diagonal steps at off-track macro and port pins and stopped (DRT-1010 on 62 nets in the first trial on ``eco-8``'s database, as in the trials of kept wires on ``route-1``'s). The round's edits, on those wires: a clock pin over 0.20 ns at the slow corner gets its own ``sg13g2_buf_4`` halfway from its driver (``u_aon/u_merge.h_offset[12]``, 120 um from its leaf buffer, read 0.241 ns there and 170 ps at the typical corner); each load pin over its slew limit or within 2% of it gets a buffer beside it, and each driver over or within 2% of its slew or capacitance limit, or a load pin whose edge is mostly its driver's, an ``sg13g2_buf_8`` beside the driver for all its loads (on ``route-7`` the read multiplexer's ``sg13g2_nand3_1`` ``u_sw/_57273_`` drove 248 fF over 600 um with buffers only at its far pins, and the sign-off found 3.34 ns edges and setup -0.567 ns) (the list comes from the ranked report, since the report of violators missed L1's ``A_DOUT[19]`` 0.5 fF over its limit on ``eco-10``), since the repair sizes by its own estimate of a net, which the routed wires beside the congested list macros exceed (L1's ``A_DIN[26]`` at 0.953 ns over 550 um of wire from a buffer that the estimate found strong enough); every gate pin over the antenna ratio gets a diode by the domain rule, a switched gate on a net that the always-on side drives gets a cut (its net's switched gates behind a switched buffer just inside the fence, fed by an always-on buffer just outside it, or for a port's net a switched buffer beside the port, with diodes on both sides where the rule now allows them), and a gate whose diode the router joined only above the long wire gets a buffer halfway to its driver; and a hold delay cell on a failing setup path goes when the hold slack through it exceeds 2.5 times its earliest delay plus 0.1 ns (on ``eco-8``: three cells, among them ``hold33875`` on H5's write data). The nets that the edits change lose their extracted wires and take the placement's estimate, and the round repairs slew and capacitance, then setup by sizing alone with 0.15 ns of margin (with buffering allowed, the first trial's repair strung 47 ``sg13g2_buf_1`` on a side path of the region buffer, and the bus read data then missed setup by 1.96 ns on the routed wires), then hold with 0.06 ns without setup violations. The legalization moves only new, resized and moved cells, and only the nets whose pins changed or moved get an incremental global route and lose their wires before the router runs with the route stage's arguments; every other wire stays. The round ends with an extraction of the final wires, after the database is written, for its log. A second closing round follows the second round of diodes (from ``eco-10``), with one more edit: every register whose ``D`` still misses setup, where the hold slack at its ``D`` and the setup slack at its ``Q`` leave room, takes its clock from a chain of new ``sg13g2_buf_4`` on its leaf net, one for each 0.12 ns of the miss (useful skew). On ``eco-9`` sizing alone found no move for the region buffer's drop counters, whose capture clock arrives 0.52 ns before their launch clock; with 18 such buffers for 23 registers the final wires gave -0.023 ns. A first round of this kind names its cells ``close_``, the second ``close2_``. From ``eco-12`` the second and third rounds give the nets that their own route leaves over the antenna ratio a round of diodes before they write their database (``MDS_CLOSE_ANTENNAS``), since ``route-7``'s third round left two such nets. A third round with the second's settings (``close3_``) follows it in ``make eco`` from commit b533479: on ``eco-10`` the second round's own repairs had moved a path that it had not listed (``region_drops[15]``, +0.005 ns before the round and -0.022 ns after it), and a third and a fourth round on ``eco-10``'s route gave ``eco-11``, which passes the sign-off.
 
-The port registers, as the sign-off counts them (the registers on timed paths from every input but the clocks, ``test_mode`` and ``scan_en``, and to every output: 47 of the sample clock and 137 of the fabric clock in mode ``func``), are measured in the ECO against their clock's mean latency over all of its registers on the extracted wires. On ``route-4``'s layout the late ones were ungated registers below the end of the tree builder's latency chain and the registers of two clock gates of the bus slave. Each clock's late ungated port registers get a short tree of their own: a feed buffer (``sg13g2_buf_2``) beside a tap of the latency chain, a root and a leaf ``sg13g2_buf_8`` for each cluster of up to eight registers. A clock gate whose port registers are late on average gets a feed buffer of its own from an earlier tap, which moves its whole branch. The tap is chosen so that its extracted arrival plus the new tree's delay, measured on the global router's estimate after legalization, meets the clock's mean, and chosen again once in a second round. The incremental route holds no route for a new net until it ends, so it ends and starts again before each estimate; without that the new trees measured with no wire (0.35 against 0.67 ns on the sample clock's tree in ``eco-6``). An early port register gets a delay cell ahead of its clock pin. The target is the mean itself, with 0.25 ns allowed before a register is moved, since the sign-off allows 0.5 ns and measures on its own extraction, whose means lay 0.03 to 0.09 ns before the ECO's on ``route-4``. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
+The port registers, as the sign-off counts them (the registers on timed paths from every input but the clocks, ``test_mode`` and ``scan_en``, and to every output: 47 of the sample clock and 137 of the fabric clock in mode ``func``), are measured in the ECO against their clock's mean latency over all of its registers on the extracted wires. On ``route-4``'s layout the late ones were ungated registers below the end of the tree builder's latency chain and the registers of two clock gates of the bus slave. Each clock's late ungated port registers get a short tree of their own: a feed buffer (``sg13g2_buf_2``) beside a tap of the latency chain, a root and a leaf ``sg13g2_buf_8`` for each cluster of up to eight registers. A clock gate whose port registers are late on average gets a feed buffer of its own from an earlier tap, which moves its whole branch. The latency chain's taps lie above the root gates, so a gate below another gate takes its feed from an earlier buffer of that gate's own branch, which keeps the upper gate's enable; on ``eco-12`` a synthesis gate below the datapath's root gate took a tap of the chain, and its 13 registers lost the root gate's enable. The tap is chosen so that its extracted arrival plus the new tree's delay, measured on the global router's estimate after legalization, meets the clock's mean, and chosen again once in a second round. The incremental route holds no route for a new net until it ends, so it ends and starts again before each estimate; without that the new trees measured with no wire (0.35 against 0.67 ns on the sample clock's tree in ``eco-6``). An early port register gets a delay cell ahead of its clock pin. The target is the mean itself, with 0.25 ns allowed before a register is moved, since the sign-off allows 0.5 ns and measures on its own extraction, whose means lay 0.03 to 0.09 ns before the ECO's on ``route-4``. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 
 Make targets
 ------------

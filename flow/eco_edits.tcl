@@ -156,6 +156,22 @@ proc ::mds_chain_taps {clock} {
   }
   return $taps
 }
+# the buffers below a clock gate, on the branch whose root net is the gate's output, that arrive before a time:
+# taps for a gate below that gate, which keep its enable
+proc ::mds_branch_taps {root before} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    if {[::mds_branch_root [$out getNet]] ne $root} continue
+    set arrival [::mds_arrival [::mds_pin_of $out]]
+    if {$arrival eq "" || $arrival >= $before} continue
+    lappend taps [list $inst $arrival]
+  }
+  return $taps
+}
 proc ::mds_location {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -428,18 +444,21 @@ foreach root_name [dict keys $gates] {
   set cells [lmap member $members {lindex $member 1}]
   set gate [[[$block findNet $root_name] getFirstOutput] getInst]
   if {$shift <= $::mds_port_window} continue
-  # a gate below another gate keeps its feed, since every tap lies above the root gates: on eco-12 the
-  # synthesis gate u_sw/_80096_ below the datapath's root gate took a tap of the sample clock's chain, its
-  # registers lost the root gate's enable, and the sign-off's equivalence check failed on 13 of them
-  set feed_root [::mds_branch_root [[$gate findITerm CLK] getNet]]
-  if {[$feed_root getBTerms] eq ""} {
-    puts [format "eco edits: clock gate %s below %s, its %d port registers %+.3f ns from the mean on average, keeps its feed" \
-      [$gate getName] [$feed_root getName] [llength $cells] $shift]
-    continue
-  }
+  # a gate below another gate takes its feed only from a buffer of that gate's own branch: on eco-12 the
+  # synthesis gate u_sw/_80096_ below the datapath's root gate took a tap of the sample clock's chain, which
+  # lies above the root gates, its registers lost the root gate's enable, and the sign-off's equivalence check
+  # failed on 13 of them
   set clock_pin [$gate findITerm CLK]
   set gate_arrival [::mds_arrival [::mds_pin_of $clock_pin]]
-  set taps [::mds_chain_taps $clock]
+  set feed_root [::mds_branch_root [$clock_pin getNet]]
+  if {[$feed_root getBTerms] eq ""} {
+    set taps [::mds_branch_taps $feed_root [expr {$gate_arrival - 0.1}]]
+    puts [format "eco edits: clock gate %s below %s, its %d port registers %+.3f ns from the mean on average, %d earlier buffers in that branch" \
+      [$gate getName] [$feed_root getName] [llength $cells] $shift [llength $taps]]
+    if {[llength $taps] == 0} continue
+  } else {
+    set taps [::mds_chain_taps $clock]
+  }
   lassign [::mds_location $gate] x y
   puts [format "eco edits: clock gate %s at %.3f ns, its %d port registers %+.3f ns from the mean on average" \
     [$gate getName] $gate_arrival [llength $cells] $shift]

@@ -31,9 +31,40 @@ proc ::mds_has_reset {inst} {
 }
 
 # Chain ends. A flop without reset at the end of a chain leaves its scan output unknown after reset, which the
-# four-state simulation reports (route-7: scan_sw_out[4] behind u_sw/u_hist.snapshot[1][101]). The nearest
-# flop up the chain that has a reset moves to the end: the flop after it takes its scan input, it takes the
-# old end's output, and its own output goes to the clamp or port buffer
+# four-state simulation reports (route-7: scan_sw_out[4] behind u_sw/u_hist.snapshot[1][101]). The end flop is
+# also a port register, which the sign-off holds within 0.5 ns of its clock's mean latency, and a flop below a
+# clock gate that sits below another gate can't be brought earlier without losing the upper gate's enable
+# (eco-12: the new end u_sw/u_hist.count[159] below u_sw/_80096_, 0.414 ns late). So a chain ends on a flop with
+# a reset, not on a synchronizer's first stage, whose clock comes from a port's tree or from a clock gate on
+# one. Where the end is not such a flop, the such flop of the chain that adds the least wire to the old end's
+# way to its clamp or port buffer (the nearest up the chain among equals) moves to the end: the flop after it
+# takes its scan input, it takes the old end's output, and its output goes to that clamp or buffer. With none
+# in the chain, an end with a reset stays, and otherwise the nearest flop with a reset up the chain serves
+proc ::mds_gate_depth {inst} {
+  set depth 0
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set root [::mds_branch_root [$iterm getNet]]
+    if {[$root getBTerms] ne ""} {
+      return $depth
+    }
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 99
+    }
+    incr depth
+    set iterm [[$driver getInst] findITerm CLK]
+  }
+  return 99
+}
+proc ::mds_cell_center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc ::mds_good_end {inst} {
+  return [expr {[::mds_has_reset $inst] && ![string match *first_stage* [$inst getName]] && [::mds_gate_depth $inst] <= 1}]
+}
 proc ::mds_scan_ends {} {
   set block [ord::get_db_block]
   set moved 0
@@ -51,17 +82,45 @@ proc ::mds_scan_ends {} {
       if {$last eq "NULL" || $out_pin eq "NULL" || [$last findITerm SCD] eq "NULL"} {
         error "scan: scan_${domain}_out\[$chain\] is not driven by a scan flop"
       }
-      if {[::mds_has_reset $last]} continue
+      if {[::mds_good_end $last]} continue
 
-      # up the chain to the first flop with a reset, keeping the scan input that leads to each flop
+      # up the whole chain, keeping the scan input that leads to each flop: the good end that adds the least
+      # wire to the old end's way to the clamp or port buffer moves, and the first flop with a reset up the
+      # chain is the fallback
+      lassign [::mds_cell_center $last] lx ly
+      lassign [::mds_cell_center [$out_pin getInst]] cx cy
       set after_pin [$last findITerm SCD]
       set flop [::mds_source_cell [$after_pin getNet]]
-      while {$flop ne "NULL" && [$flop findITerm SCD] ne "NULL" && ![::mds_has_reset $flop]} {
+      set fallback {}
+      set best {}
+      set best_distance 1e9
+      while {$flop ne "NULL" && [$flop findITerm SCD] ne "NULL"} {
+        if {[::mds_good_end $flop]} {
+          lassign [::mds_cell_center $flop] fx fy
+          set distance [expr {abs($fx - $lx) + abs($fy - $ly) + abs($fx - $cx) + abs($fy - $cy) - abs($lx - $cx) - abs($ly - $cy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $flop $after_pin]
+          }
+        } elseif {$fallback eq "" && [::mds_has_reset $flop] && ![string match *first_stage* [$flop getName]]} {
+          set fallback [list $flop $after_pin]
+        }
         set after_pin [$flop findITerm SCD]
         set flop [::mds_source_cell [$after_pin getNet]]
       }
-      if {$flop eq "NULL" || [$flop findITerm SCD] eq "NULL" || [string match *first_stage* [$flop getName]]} {
-        error "scan: chain scan_${domain}_out\[$chain\] has no flop with a reset to end on"
+      if {$best ne ""} {
+        lassign $best flop after_pin
+      } else {
+        if {[::mds_has_reset $last] && ![string match *first_stage* [$last getName]]} {
+          puts "scan: scan_${domain}_out\[$chain\] keeps [$last getName], below [::mds_gate_depth $last] gates, with no better end in the chain"
+          continue
+        }
+        if {$fallback eq ""} {
+          error "scan: chain scan_${domain}_out\[$chain\] has no flop with a reset to end on"
+        }
+        lassign $fallback flop after_pin
+        set best_distance -1
+        puts "scan: scan_${domain}_out\[$chain\] has no flop with a reset on an ungated or root-gated clock; [$flop getName] below [::mds_gate_depth $flop] gates serves"
       }
       set flop_in [$flop findITerm SCD]
       set chain_in [$flop_in getNet]
@@ -72,7 +131,7 @@ proc ::mds_scan_ends {} {
       $flop_in connect $end_net
       $out_pin disconnect
       $out_pin connect [[$flop findITerm Q] getNet]
-      puts "scan: scan_${domain}_out\[$chain\] ended on [$last getName], which has no reset; [$flop getName] moved to the end"
+      puts "scan: scan_${domain}_out\[$chain\] ended on [$last getName] (reset [::mds_has_reset $last], below [::mds_gate_depth $last] gates); [$flop getName] (below [::mds_gate_depth $flop], [format %.0f $best_distance] um more wire) moved to the end"
       incr moved
     }
   }
