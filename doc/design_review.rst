@@ -266,22 +266,22 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The ECO's gate feed moves a late clock gate to a tap of the clock's latency chain, and the taps lie above the root gates: a synthesis gate below the datapath's root gate (``u_sw/_80096_``) took one on ``eco-12``, and its 13 registers lost the root gate's enable
      - serious
      - A gate whose clock comes from another gate takes its feed only from an earlier buffer of that gate's own branch, and keeps its feed where there is none (``flow/eco_edits.tcl``)
-     - Sign-off ``equiv`` and ``rtl`` checks, which failed on ``eco-12`` (runs/eco-12.rst); not yet run with the mend
+     - Sign-off ``equiv`` and ``rtl`` checks, which failed on ``eco-12`` (runs/eco-12.rst) and pass on ``route-9``, where ``u_sw/_80321_`` took its feed from a buffer below ``u_sw/datapath_clock`` (runs/route-9.rst)
    * - T32
      - The closing rounds buffered a load pin over its slew limit beside the pin, which leaves the long wire on a weak driver: on ``route-7`` an ``sg13g2_nand3_1`` of the read multiplexer drove 248 fF over 600 um, and the sign-off found 3.34 ns edges and setup -0.567 ns
      - serious
      - A driver over or near its limit, or a load pin whose edge is mostly its driver's, gets an ``sg13g2_buf_8`` beside the driver for every load (``flow/eco_close.tcl``)
-     - Sign-off ``electrical`` and ``slack`` checks, which pass on ``eco-12`` (runs/eco-12.rst)
+     - Sign-off ``electrical`` and ``slack`` checks, which pass on ``eco-12`` (runs/eco-12.rst). On ``route-9`` electrical passes and slack fails at -0.091 ns on the same crossing, through an ``sg13g2_nand3_1`` with a 2.29 ns edge, 9% under its limit, which the rule leaves to sizing; a buffer beside it in a trial fourth round did not change the figure (runs/route-9.rst). Open
    * - T33
      - A scan chain that ends on a flop without a reset leaves its scan output unknown after reset (``scan_sw_out[4]`` on ``route-7``), and the ECO's port trees left tree buffers without a load, which the domain rule put on VDD_SW
      - minor
      - The ECO's edits move the nearest flop with a reset to the chain's end and remove buffers without a load (``flow/eco_netlist.tcl``)
-     - ``make four-state`` (passes on ``eco-12``'s database with the bank gate mend of U5 made there) and ``make layout-checks`` (passes on ``eco-12``)
+     - ``make four-state`` (passes on ``eco-12``'s database with the bank gate mend of U5 made there, and on ``route-9``) and ``make layout-checks`` (passes on ``eco-12`` and ``route-9``)
    * - T34
      - A chain end that the ECO moves is a port register, and one below a clock gate that sits below another gate can't be brought to its clock's mean by a gate feed without losing the upper gate's enable: on ``eco-12`` the new end ``count[159]`` sat 0.414 ns after the sample clock's mean
      - minor
      - A chain ends on a flop with a reset whose clock comes from the port's tree or from one gate on it, where one is up the chain (``flow/eco_netlist.tcl``); a gate below another gate takes its feed from its own branch (T31)
-     - Sign-off ``clocks`` check (port skew) and ``make layout-checks``, on the next layout
+     - Sign-off ``clocks`` check (port skew 0.370 ns for the sample clock on ``route-9``, whose eight switched chains ended on such flops) and ``make layout-checks`` (passes on ``route-9``)
    * - U1
      - A ``STOP`` that takes effect 1 to 3 sample cycles after a strobe closes a second wedge before the first wedge's flush has written its row: row w gets the one to three words of wedge w+1 and wedge w's counts are lost (H0 row w reads 0x3 for 0xCB). At 4 cycles the snapshot changes at the write edge itself, which the snapshot's hold exception (T15) assumed never happens, and a histogram read in progress widens the window
      - serious
@@ -306,4 +306,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A sample reset, a ``HOLD`` write or a fabric reset that reaches the sample domain just before a histogram flush's or clear's write edge clears the macros' enables, write and address and the bank clock gate's enable inside their setup window, so a row that holds many revolutions' counts can be written wrongly
      - serious
      - The bank sequencer takes the reset two sample edges late through ``u_bank_reset_sync``, synchronously at a bank clock edge, and keeps the bank clock on while that reset is asserted and until the sequencer is idle. The snapshot and the captured macro outputs have no reset
-     - ``make bank-reset-bench`` (each of the three resets 0.2 ns before a flush's and a clear's write edge, with setup monitors on the macros and the gate, and the rows kept) and ``make test-bank-reset-bench``. Without the gate held open during the reset, ``make mbist-sim`` and ``make four-state`` fail on the final netlist (``eco-12``); with it, ``mbist-sim`` passes on the synthesized netlist of commit ddbe512 (runs/eco-12.rst). Not yet run on a layout of that RTL
+     - ``make bank-reset-bench`` (each of the three resets 0.2 ns before a flush's and a clear's write edge, with setup monitors on the macros and the gate, and the rows kept) and ``make test-bank-reset-bench``. Without the gate held open during the reset, ``make mbist-sim`` and ``make four-state`` fail on the final netlist (``eco-12``); with it, ``mbist-sim`` passes on the synthesized netlist of commit ddbe512 (runs/eco-12.rst), and both pass on ``route-9``'s final netlist, a layout of that RTL (runs/route-9.rst)

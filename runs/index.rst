@@ -483,3 +483,21 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 0 after the ECO's last route; the deck passes
      - 1,194,405 (``make layout-checks``)
      - eco-12.rst
+   * - ``route-8``
+     - the RTL of commit ddbe512 with the ECO scripts of commit 309b72e; stopped in its ECO stage when its session ended, databases lost
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no record (runs/route-9.rst names it)
+   * - ``route-9``
+     - the RTL of commit ddbe512 from an empty ``build/``, the ECO of commit fcc68ef and ``make signoff`` (SIGNOFF FAIL: slack only)
+     - -0.090866 (3 endpoints, the bounded crossing into ``access_read_data[19]``)
+     - -0.185
+     - -0.036472 (fast corner, 4 input paths)
+     - 0 at the grt stage's last global route
+     - 0 after the ECO's last route; the deck passes
+     - 1,205,589 (``make layout-checks``)
+     - route-9.rst
