@@ -135,11 +135,19 @@ eco_close3: eco_close2
 	    $(call close_round,3,5_2_close2.odb,5_2_close3.odb,$(CLOSE2_SETTINGS)); \
 	  else cp $(ECO_RESULTS)/5_2_close2.odb $(ECO_RESULTS)/5_2_close3.odb; fi)
 
-# filler, metal fill and GDS on the last round's database
-eco: eco_close3
-	$(call eco_stage,eco,6_final.gds,threads $(ROUTE_CORES),cp $(ECO_RESULTS)/5_2_close3.odb $(ECO_RESULTS)/5_2_route.odb && $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
+# a fourth closing round, which also buffers the pins within MDS_CLOSE_LIMIT_MARGIN of CLOSE4_SETTINGS of their
+# limits, when the third leaves a miss
+eco_close4: eco_close3
+	$(call eco_stage,eco_close4,5_2_close4.odb,$(CLOSE_SETTINGS) $(CLOSE2_SETTINGS) $(CLOSE4_SETTINGS) threads $(CLOSE_ROUND_CORES) when needed below $(CLOSE_NEEDED_MARGIN),\
+	  if [ -f $(ECO_LOGS)/5_2_close3_round.log ] && scripts/close_needed.sh $(ECO_LOGS)/5_2_close3_round.log $(CLOSE_NEEDED_MARGIN); then \
+	    $(call close_round,4,5_2_close3.odb,5_2_close4.odb,$(CLOSE2_SETTINGS) $(CLOSE4_SETTINGS)); \
+	  else cp $(ECO_RESULTS)/5_2_close3.odb $(ECO_RESULTS)/5_2_close4.odb; fi)
 
-.PHONY: eco eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2 eco_close3
+# filler, metal fill and GDS on the last round's database
+eco: eco_close4
+	$(call eco_stage,eco,6_final.gds,threads $(ROUTE_CORES),cp $(ECO_RESULTS)/5_2_close4.odb $(ECO_RESULTS)/5_2_route.odb && $(ORFS) FLOW_VARIANT=eco $(ECO_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) && $(ORFS) FLOW_VARIANT=eco do-finish do-gds)
+
+.PHONY: eco eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2 eco_close3 eco_close4
 
 # the flow to GDS, the sign-off command in every mode, then the project's own checks on the final layout,
 # each with its damaged case

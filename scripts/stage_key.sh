@@ -12,7 +12,7 @@ work=${MDS_WORK_DIR:-build/mds}
 stamps=$work/stamps/${MDS_VARIANT:-base}
 mkdir -p "$stamps"
 
-stages="synth floorplan place cts grt route finish eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2 eco_close3 eco"
+stages="synth floorplan place cts grt route finish eco_repair eco_route eco_antenna1 eco_close1 eco_antenna2 eco_close2 eco_close3 eco_close4 eco"
 case $stage in
   synth)
     files="rtl/*.sv constraints/mds_flow.sdc constraints/mds_clocks.sdc constraints/mds_ports.sdc constraints/mds_scan_ports.sdc
@@ -53,7 +53,7 @@ case $stage in
     files="flow/eco_close.tcl flow/eco_session.tcl flow/antenna_rule.tcl flow/grt_layers.tcl flow/route_fill.tcl flow/domains.tcl
            flow/supplies.tcl constraints/mds_exceptions.sdc"
     sections="routing" ;;
-  eco_close3)
+  eco_close3|eco_close4)
     files="flow/eco_close.tcl flow/eco_session.tcl flow/antenna_rule.tcl flow/grt_layers.tcl flow/route_fill.tcl flow/domains.tcl
            flow/supplies.tcl constraints/mds_exceptions.sdc scripts/close_needed.sh"
     sections="routing" ;;
