@@ -276,7 +276,7 @@ Routing
 
 Signals are routed on Metal2 to Metal5. The global router keeps 50% of Metal2's tracks free for the cell and macro pins, 40% of Metal3's and 15% of Metal4's and Metal5's, routes without timing weights (the timing-driven route took 30 minutes against 5 for the same result), and the detailed router uses tracks at 0.48 um in x and 0.42 um in y, on the cells' grid. Filler cells go in before detailed routing (``flow/route_fill.tcl``), without the decap cells, whose Metal1 breaks M1.b beside some neighbours, and those inside the fence take VDD_SW. The stock repair of antennas after detailed routing is off, since each round would reroute the block. Global routing goes on with congestion, because the router's usage count can underflow on some placements (runs/grt-underflow.rst); the overflow that remains is read from the congestion report of the stage's last route. Detailed routing stops after 12 rounds. The ECO stage (``make eco``) works on the routed database in sessions of its own, with the global router's layer capacities of the flow (``flow/grt_layers.tcl``): an extraction, the edits and the repairs, then the detailed route, a round of antenna diodes, the closing round and a second round of diodes (below). Both read the routed wires as the sign-off reads them: the stage's own extraction, with the capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast corner (max and min RC, the scale of the sign-off's parasitics files), and the placement's estimate with the same scale for every net that it adds or changes. With that scale the ECO's extraction of ``route-4``'s base layout gives setup -2.528 ns, the sign-off's own figure; at one capacitance for both corners (to ``eco-6``) the repair met a hold margin that the sign-off then missed by 0.073 ns. The extraction runs in a process of its own (``extract``), since the extractor reorders the wires that it reads (below); the first session (``edits``) reads it, delays the clock of each macro whose inputs miss setup (below), brings the port registers to their clock's mean latency (``flow/eco_edits.tcl``, below), gives each port register that is still more than 0.25 ns early a chain of ``sg13g2_buf_1`` ahead of its clock pin once the new trees are measured, removes the buffers that are left without a load and places the antenna diodes of the routed wires (``flow/eco_antennas.tcl``), so that the repairs time the nets with the diodes' load: placed after the repairs (``eco-6``), the diodes added 4 to 9 fF to nets of the histogram increment's adder and the write data into H5's ``A_DIN[62]`` reached the sign-off 0.73 ns later than on the base layout. The second session (``repair``) repairs slew, capacitance, setup and hold on the extracted wires of every net that the edits left alone and on the placement's estimate of the others, which the resizer keeps current for each net that it adds or changes. On the placement's estimate alone (``eco-6``) the write data into H5's ``A_DIN[62]`` read +0.357 ns where the extracted wires give -0.159 ns, since the estimate puts the macros' long clock net later than its wires do; with the global router's estimate the resizer legalized its new buffers while it updated the parasitics, outside the switched group, and the hold repair stopped on 330 of them (DPL-0036). An antenna diode's pin is no timing endpoint in either session (``set_false_path -to`` the diodes' pins): a diode has no arc and no function, and under the flow's unclocked ``set_max_delay`` from ``scan_en``, which no sign-off mode times, a diode on that net was the worst endpoint of ``eco-6``'s setup repair, which stopped after 42 moves. The repair holds every net to a 1.0 ns edge (the ECO's own limit, not a sign-off constraint), takes the non-default rule off the root net of every clock branch (on ``route-4`` the detailed route's last 10 violations were Metal2 spacing and shorts against such nets of the always-on region, and on ``eco-6``, where only those had lost the rule, the router's hot spots lay around the root nets of the switched region's gates), removes every signal wire, and writes the result as its variant's global route. A repair in the session of the edits stopped with EST-0104, since the estimator marks every net that a database edit touches after its first estimate and a repair refuses to start while such marks stand. The flow's own detailed route stage then routes the result in a new process, with 20 rounds (``flow/eco.mk``), followed by filler, finish and GDS.
 
-The ECO stage ends with a closing round on its own routed database (``flow/eco_close.tcl``, from ``eco-9``), between the two rounds of antenna diodes, for what the detailed route leaves. It works on the extraction of the final wires, written by a process of its own: the extractor puts the wires that it reads into its own order, and the detailed router read such wires back with diagonal steps at off-track macro and port pins and stopped (DRT-1010 on 62 nets in the first trial on ``eco-8``'s database, as in the trials of kept wires on ``route-1``'s). The round's edits, on those wires: a clock pin over 0.20 ns at the slow corner gets its own ``sg13g2_buf_4`` halfway from its driver (``u_aon/u_merge.h_offset[12]``, 120 um from its leaf buffer, read 0.241 ns there and 170 ps at the typical corner); each load pin over its slew limit or within 2% of it gets a buffer beside it, and each driver over or within 2% of its slew or capacitance limit, or a load pin whose edge is mostly its driver's, an ``sg13g2_buf_8`` beside the driver for all its loads (on ``route-7`` the read multiplexer's ``sg13g2_nand3_1`` ``u_sw/_57273_`` drove 248 fF over 600 um with buffers only at its far pins, and the sign-off found 3.34 ns edges and setup -0.567 ns) (the list comes from the ranked report, since the report of violators missed L1's ``A_DOUT[19]`` 0.5 fF over its limit on ``eco-10``), since the repair sizes by its own estimate of a net, which the routed wires beside the congested list macros exceed (L1's ``A_DIN[26]`` at 0.953 ns over 550 um of wire from a buffer that the estimate found strong enough); every gate pin over the antenna ratio gets a diode by the domain rule, a switched gate on a net that the always-on side drives gets a cut (its net's switched gates behind a switched buffer just inside the fence, fed by an always-on buffer just outside it, or for a port's net a switched buffer beside the port, with diodes on both sides where the rule now allows them), and a gate whose diode the router joined only above the long wire gets a buffer halfway to its driver; and a hold delay cell on a failing setup path goes when the hold slack through it exceeds 2.5 times its earliest delay plus 0.1 ns (on ``eco-8``: three cells, among them ``hold33875`` on H5's write data). The nets that the edits change lose their extracted wires and take the placement's estimate, and the round repairs slew and capacitance, then setup by sizing alone with 0.15 ns of margin (with buffering allowed, the first trial's repair strung 47 ``sg13g2_buf_1`` on a side path of the region buffer, and the bus read data then missed setup by 1.96 ns on the routed wires), then hold with 0.06 ns without setup violations. The legalization moves only new, resized and moved cells, and only the nets whose pins changed or moved get an incremental global route and lose their wires before the router runs with the route stage's arguments; every other wire stays. The round ends with an extraction of the final wires, after the database is written, for its log. A second closing round follows the second round of diodes (from ``eco-10``), with one more edit: every register whose ``D`` still misses setup, where the hold slack at its ``D`` and the setup slack at its ``Q`` leave room, takes its clock from a chain of new ``sg13g2_buf_4`` on its leaf net, one for each 0.12 ns of the miss (useful skew). On ``eco-9`` sizing alone found no move for the region buffer's drop counters, whose capture clock arrives 0.52 ns before their launch clock; with 18 such buffers for 23 registers the final wires gave -0.023 ns. A first round of this kind names its cells ``close_``, the second ``close2_``. From ``eco-12`` the second and third rounds give the nets that their own route leaves over the antenna ratio a round of diodes before they write their database (``MDS_CLOSE_ANTENNAS``), since ``route-7``'s third round left two such nets. A third round with the second's settings (``close3_``) follows it in ``make eco`` from commit b533479: on ``eco-10`` the second round's own repairs had moved a path that it had not listed (``region_drops[15]``, +0.005 ns before the round and -0.022 ns after it), and a third and a fourth round on ``eco-10``'s route gave ``eco-11``, which passes the sign-off.
+The ECO stage ends with a closing round on its own routed database (``flow/eco_close.tcl``, from ``eco-9``), between the two rounds of antenna diodes, for what the detailed route leaves. It works on the extraction of the final wires, written by a process of its own: the extractor puts the wires that it reads into its own order, and the detailed router read such wires back with diagonal steps at off-track macro and port pins and stopped (DRT-1010 on 62 nets in the first trial on ``eco-8``'s database, as in the trials of kept wires on ``route-1``'s). The round's edits, on those wires: a clock pin over 0.20 ns at the slow corner gets its own ``sg13g2_buf_4`` halfway from its driver (``u_aon/u_merge.h_offset[12]``, 120 um from its leaf buffer, read 0.241 ns there and 170 ps at the typical corner); each load pin over its slew limit or within 2% of it gets a buffer beside it, and each driver over or within 2% of its slew or capacitance limit, or a load pin whose edge is mostly its driver's, an ``sg13g2_buf_8`` beside the driver for all its loads (on ``route-7`` the read multiplexer's ``sg13g2_nand3_1`` ``u_sw/_57273_`` drove 248 fF over 600 um with buffers only at its far pins, and the sign-off found 3.34 ns edges and setup -0.567 ns) (the list comes from the ranked report, since the report of violators missed L1's ``A_DOUT[19]`` 0.5 fF over its limit on ``eco-10``), since the repair sizes by its own estimate of a net, which the routed wires beside the congested list macros exceed (L1's ``A_DIN[26]`` at 0.953 ns over 550 um of wire from a buffer that the estimate found strong enough); every gate pin over the antenna ratio gets a diode by the domain rule, a switched gate on a net that the always-on side drives gets a cut (its net's switched gates behind a switched buffer just inside the fence, fed by an always-on buffer just outside it, or for a port's net a switched buffer beside the port, with diodes on both sides where the rule now allows them), and a gate whose diode the router joined only above the long wire gets a buffer halfway to its driver; and a hold delay cell on a failing setup path goes when the hold slack through it exceeds 2.5 times its earliest delay plus 0.1 ns (on ``eco-8``: three cells, among them ``hold33875`` on H5's write data). The nets that the edits change lose their extracted wires and take the placement's estimate, and the round repairs slew and capacitance, then setup by sizing alone with 0.15 ns of margin (with buffering allowed, the first trial's repair strung 47 ``sg13g2_buf_1`` on a side path of the region buffer, and the bus read data then missed setup by 1.96 ns on the routed wires), then hold with 0.06 ns without setup violations. The legalization moves only new, resized and moved cells, and only the nets whose pins changed or moved get an incremental global route and lose their wires before the router runs with the route stage's arguments; every other wire stays. The round ends with an extraction of the final wires, after the database is written, for its log. A second closing round follows the second round of diodes (from ``eco-10``), with one more edit: every register whose ``D`` still misses setup, where the hold slack at its ``D`` and the setup slack at its ``Q`` leave room, takes its clock from a chain of new ``sg13g2_buf_4`` on its leaf net, one for each 0.12 ns of the miss (useful skew). On ``eco-9`` sizing alone found no move for the region buffer's drop counters, whose capture clock arrives 0.52 ns before their launch clock; with 18 such buffers for 23 registers the final wires gave -0.023 ns. A first round of this kind names its cells ``close_``, the second ``close2_``. From ``eco-12`` the second and third rounds give the nets that their own route leaves over the antenna ratio a round of diodes before they write their database (``MDS_CLOSE_ANTENNAS``), since ``route-7``'s third round left two such nets. A third round with the second's settings (``close3_``) follows it in ``make eco`` from commit b533479: on ``eco-10`` the second round's own repairs had moved a path that it had not listed (``region_drops[15]``, +0.005 ns before the round and -0.022 ns after it), and a third and a fourth round on ``eco-10``'s route gave ``eco-11``, which passes the sign-off. A fourth round (``close4_``, ``make eco_close4``) runs when the third leaves a miss, with the second's settings and a limit margin of 10% (``CLOSE4_SETTINGS`` in ``flow/eco.mk``). On ``route-9`` the read multiplexer's ``sg13g2_nand3_1`` ``u_sw/_57672_``, which has no larger size, drove a 2.29 ns edge into a long wire, 9% under its limit. The 2% margin left it to sizing, and the sign-off found the bounded read crossing at -0.091 ns. The fourth round put an ``sg13g2_buf_8`` beside it, and on that round's final wires the crossing reads +0.02 ns. The rounds' worst setup figure also counts the flow's own unclocked limit from ``scan_en``, which no sign-off mode times, so ``scripts/close_needed.sh`` can call a round for it alone.
 
 The port registers, as the sign-off counts them (the registers on timed paths from every input but the clocks, ``test_mode`` and ``scan_en``, and to every output: 47 of the sample clock and 137 of the fabric clock in mode ``func``), are measured in the ECO against their clock's mean latency over all of its registers on the extracted wires. On ``route-4``'s layout the late ones were ungated registers below the end of the tree builder's latency chain and the registers of two clock gates of the bus slave. Each clock's late ungated port registers get a short tree of their own: a feed buffer (``sg13g2_buf_2``) beside a tap of the latency chain, a root and a leaf ``sg13g2_buf_8`` for each cluster of up to eight registers. A clock gate whose port registers are late on average gets a feed buffer of its own from an earlier tap, which moves its whole branch. The latency chain's taps lie above the root gates, so a gate below another gate takes its feed from an earlier buffer of that gate's own branch, which keeps the upper gate's enable; on ``eco-12`` a synthesis gate below the datapath's root gate took a tap of the chain, and its 13 registers lost the root gate's enable. The tap is chosen so that its extracted arrival plus the new tree's delay, measured on the global router's estimate after legalization, meets the clock's mean, and chosen again once in a second round. The incremental route holds no route for a new net until it ends, so it ends and starts again before each estimate; without that the new trees measured with no wire (0.35 against 0.67 ns on the sample clock's tree in ``eco-6``). An early port register gets a delay cell ahead of its clock pin. The target is the mean itself, with 0.25 ns allowed before a register is moved, since the sign-off allows 0.5 ns and measures on its own extraction, whose means lay 0.03 to 0.09 ns before the ECO's on ``route-4``. On ``route-2`` a ``detailed_route`` called in the repairs' session reported one violation in its last round, while the database that it wrote gave 18,415 minimum-area and 9 spacing markers in the sign-off command's routing check, and the router's own checker found 209 shorts and minimum-area markers on it in one 20 um square (runs/route-3.rst). The flow's metal fill step is not enabled, so the block is handed over without metal fill and the SoC's fill covers it.
 

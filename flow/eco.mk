@@ -47,9 +47,11 @@ CLOSE2_SETTINGS := MDS_CLOSE_SKEW=1 MDS_CLOSE_SKEW_MARGIN=0.05 MDS_CLOSE_ANTENNA
 # its setup repair had sized three cells (RSZ-0074, a resized driver's net whose global route reached 2 of its 3
 # pins)
 CLOSE_NEEDED_MARGIN := 0.05
-# A fourth round, with the second's settings, runs when the third leaves a miss, and buffers every pin within 10%
-# of its slew or capacitance limit on the round's extraction (a driver's own output gets an sg13g2_buf_8 beside
-# it): on route-9's third round the read multiplexer's sg13g2_nand3_1 u_sw/_57672_, which has no larger size,
-# drove a 2.29 ns edge into a long wire (limit 2.51 ns, so outside the 2% margin) and left the bounded read
-# crossing into access_read_data[19] at -0.127 ns on the round's final wires, where sizing found no move
+# A fourth round, with the second's settings, runs when the third leaves a miss, and buffers every pin within 10% of
+# its slew or capacitance limit on the round's extraction (a driver's own output gets an sg13g2_buf_8 beside it):
+# on route-9's third round the read multiplexer's sg13g2_nand3_1 u_sw/_57672_, which has no larger size, drove a
+# 2.29 ns edge into a long wire (limit 2.51 ns, so outside the 2% margin), and the sign-off found the bounded read
+# crossing into access_read_data[19] at -0.091 ns; after this round the same crossing read +0.02 ns on the round's
+# final wires. The rounds' worst setup figure also counts the flow's unclocked scan_en limit (constraints/mds_flow.sdc),
+# which no sign-off mode times, so close_needed.sh may run a round for that alone
 CLOSE4_SETTINGS := MDS_CLOSE_LIMIT_MARGIN=0.10

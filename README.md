@@ -8,7 +8,7 @@ The picture is the final layout of run `route-9` (the RTL of commit ddbe512 thro
 
 **Status: not signed off at the current RTL.** Five faults were mended in the RTL after `route-5` (design review rows U1 to U5): a `STOP` close within four cycles of a strobe close lost the closing wedge's histogram counts, `START` during a histogram clear or BIST let the wedge numbers slip, `TAP[8]` and `TAP[9]` of a 10-tap build took no writes, a sample-side read could end OKAY with data that a sample reset had cleared, and a reset near a histogram write edge could change the macros' controls inside their setup window (whose mend, commit ddbe512, also holds the bank clock gate open while the bank reset is asserted). Each has a test that fails on the RTL before the mend (doc/verification.rst). The snapshot's hold exception stays, since the RTL now keeps its condition for every legal input (Clocks, in the Physical implementation chapter).
 
-The run `route-9` (runs/route-9.rst) laid out the current RTL from an empty `build/` and ran the ECO scripts of commit fcc68ef on it. `make signoff` gives SIGNOFF FAIL in one check, slack: setup -0.090866 ns on 3 endpoints of the bounded read crossing into `access_read_data` at the slow corner, hold -0.030529 ns on 1 endpoint at the slow corner and -0.036472 ns on 4 input paths from `rc_data` at the fast corner. The misses stand in `signoff/pending`. Every other check of the command passes: equiv and rtl prove the layout equal to the synthesised netlist and to the RTL, and electrical, antenna, clocks, drc and lvs pass. Every own check passes with its damaged case, `four-state` and `mbist-sim` among them. The current RTL therefore has no signed-off layout. A fourth closing round, tried at commit 4ca859b and reverted in 71eb445, left both misses as they were.
+The run `route-9` (runs/route-9.rst) laid out the current RTL from an empty `build/` and ran the ECO scripts of commit fcc68ef on it. `make signoff` gives SIGNOFF FAIL in one check, slack: setup -0.090866 ns on 3 endpoints of the bounded read crossing into `access_read_data` at the slow corner, hold -0.030529 ns on 1 endpoint at the slow corner and -0.036472 ns on 4 input paths from `rc_data` at the fast corner. The misses stand in `signoff/pending`. Every other check of the command passes: equiv and rtl prove the layout equal to the synthesised netlist and to the RTL, and electrical, antenna, clocks, drc and lvs pass. Every own check passes with its damaged case, `four-state` and `mbist-sim` among them. The current RTL therefore has no signed-off layout. The flow now ends with a fourth closing round (commit 4ca859b, reverted in 71eb445 on a misread figure and restored in d88778a). On `route-9`'s layout it takes the setup crossing to +0.02 ns on its final wires and leaves the flow's hold figure at -0.031 ns. `make signoff` on that layout has no recorded result in this commit, so the `route-9` column below holds the third round's layout.
 
 The last signed-off layout is `route-5`, of the RTL of commit 65afd7b: one `make signoff` from a clean clone of commit d62bf36 gave SIGNOFF PASS (30 checks, lock among them) with every own check and damaged case passing, and `route-5d` gave the same from a clean clone of commit e26f432 (runs/route-5.rst). Its figures stand in the `route-5` column as that RTL's, not the current one's. The ECO trial `eco-12` (runs/eco-12.rst), of the RTL before ddbe512, is in runs/index.rst.
 
