@@ -271,7 +271,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The closing rounds buffered a load pin over its slew limit beside the pin, which leaves the long wire on a weak driver: on ``route-7`` an ``sg13g2_nand3_1`` of the read multiplexer drove 248 fF over 600 um, and the sign-off found 3.34 ns edges and setup -0.567 ns
      - serious
      - A driver over or near its limit, or a load pin whose edge is mostly its driver's, gets an ``sg13g2_buf_8`` beside the driver for every load (``flow/eco_close.tcl``)
-     - Sign-off ``electrical`` and ``slack`` checks, which pass on ``eco-12`` (runs/eco-12.rst). On ``route-9`` electrical passes and slack fails at -0.091 ns on the same crossing, through an ``sg13g2_nand3_1`` with a 2.29 ns edge, 9% under its limit, which the rule leaves to sizing. The fourth closing round's 10% margin puts a buffer beside it, and the crossing then reads +0.02 ns on that round's final wires (runs/route-9.rst); its sign-off has no recorded result yet
+     - Sign-off ``electrical`` and ``slack`` checks, which pass on ``eco-12`` (runs/eco-12.rst). On ``route-9`` electrical passes and slack fails at -0.091 ns on the same crossing, through an ``sg13g2_nand3_1`` with a 2.29 ns edge, 9% under its limit, which the rule leaves to sizing. The fourth closing round's 10% margin puts a buffer beside it, and the sign-off then finds setup at +0.021659 ns (runs/route-9.rst)
    * - T33
      - A scan chain that ends on a flop without a reset leaves its scan output unknown after reset (``scan_sw_out[4]`` on ``route-7``), and the ECO's port trees left tree buffers without a load, which the domain rule put on VDD_SW
      - minor

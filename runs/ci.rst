@@ -10,3 +10,5 @@ With ``route-6``: the runs on clean clones of commits 5483de7 and bd34ec7 passed
 With ``route-7``: the run on a clean clone of commit 024d30c, which adds the histogram reads during a pass and ``make test-clear-read``, passed in 1,142 s beside the grt stage and the start of the base detailed route. The run on a clean clone of commit 7768e36, ``route-7``'s record, passed in 929 s alone on the machine.
 
 With ``eco-12``: the run on a clean clone of commit f85dceb (the bank clock gate mend on the ECO scripts of ca2eea7, a commit later rebased as ddbe512) passed in 1,082 s at a lower priority beside ``eco-12``'s third closing round and ``route-8``'s ECO repair, and the run on a clean clone of commit 56f3bf6, ``eco-12``'s record, passed in 997 s beside ``route-8``'s ECO edits.
+
+With ``route-9``: the run on a clean clone of commit fcc68ef (the ECO's chain ends and gate feeds) passed in 880 s beside the base flow's clock tree and global route, the run on a clean clone of commit 68ebb66 (``route-9``'s record) passed in 1,040 s beside the sign-off of the fourth closing round's layout, and the run on a clean clone of commit 23dd095 passed in 915 s beside that sign-off.

@@ -493,11 +493,11 @@ Each row is one run of the flow on the full design. Up to the clock tree, slack 
      - 
      - no record (runs/route-9.rst names it)
    * - ``route-9``
-     - the RTL of commit ddbe512 from an empty ``build/``, the ECO of commit fcc68ef and ``make signoff`` (SIGNOFF FAIL: slack only)
-     - -0.090866 (3 endpoints, the bounded crossing into ``access_read_data[19]``)
-     - -0.185
-     - -0.036472 (fast corner, 4 input paths)
+     - the RTL of commit ddbe512 from an empty ``build/``, the ECO of commit fcc68ef with the fourth closing round of 4ca859b, and ``make signoff`` (SIGNOFF OPEN: hold only; SIGNOFF FAIL on setup and hold before the fourth round)
+     - +0.021659 (-0.090866 before the fourth round)
+     - 0.000
+     - -0.036433 (fast corner, 4 input paths)
      - 0 at the grt stage's last global route
      - 0 after the ECO's last route; the deck passes
-     - 1,205,589 (``make layout-checks``)
+     - 1,205,901 (``make layout-checks``)
      - route-9.rst

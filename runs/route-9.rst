@@ -105,7 +105,26 @@ Commit 4ca859b adds a fourth closing round (``make eco_close4``). It runs when t
 * It added 2 buffers for later capture clocks.
 * On its final wires the bounded crossing reads +0.02 ns (``access_read_data[11]``), against -0.12 ns before.
 
-The round's worst setup figure stayed at -0.127 ns and its hold figure at -0.031 ns. That setup figure is the flow's own unclocked limit from ``scan_en`` into the merge unit's ``SCE`` pins, which no sign-off mode times. Commit 71eb445 reverted the round on a misreading of that figure, and commit d88778a restores it. The flow of main therefore ends with the fourth round. ``make signoff`` on its layout, from the same clone brought to d88778a, has no result in this record.
+The round's worst setup figure stayed at -0.127 ns and its hold figure at -0.031 ns. That setup figure is the flow's own unclocked limit from ``scan_en`` into the merge unit's ``SCE`` pins, which no sign-off mode times. Commit 71eb445 reverted the round on a misreading of that figure, and commit d88778a restores it. The flow of main therefore ends with the fourth round. ``make signoff`` on its layout, from the same clone brought to d88778a, with ``SIGNOFF_ARGS=--record``, ran from 20:14 to 21:13. The verdict is SIGNOFF OPEN. 28 checks pass, equiv and rtl among them, and slack stays open under its pending row. The slack figures are:
+
+* setup at the slow corner: +0.021659 ns (``access_address[12]`` to ``access_read_data[11]``);
+* hold at the slow corner: -0.030685 ns on 1 endpoint (``tap_value[8]`` to ``accumulator[16]``);
+* hold at the fast corner: -0.036433 ns on 4 endpoints (``rc_data[13]`` to ``word_data[13]``).
+
+The other figures of the final layout:
+
+* worst slew 0.5464 ns against 0.5952 ns (H3 ``A_BIST_ADDR[8]``), and worst capacitance 52.68 fF against 64 fF (L0 ``A_DOUT[3]``);
+* port skew 0.223 ns for the fabric clock and 0.373 ns for the sample clock;
+* clock-pin slew 102.37 ps.
+
+Every own check passes with its damaged case (26 targets). Figures:
+
+* utilization 58.34%;
+* idle power 14.83%;
+* IR drop on VSS 0.84% at 1.25 times full-rate power, and 2.54% during BIST;
+* ``mbist-sim`` 7,175 cycles.
+
+The picture ``runs/route-9.png`` is of this layout. The ``--record`` figures are not committed, since the run did not pass.
 
 What was not done
 -----------------

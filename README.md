@@ -4,11 +4,11 @@ Zhytomyr-MDS is the media defect scanner of a disk-drive SoC, implemented as one
 
 ![Routed layout of route-9](runs/route-9.png)
 
-The picture is the final layout of run `route-9` (the RTL of commit ddbe512 through the ECO of commit fcc68ef, `make image STAGE=6_final VARIANT=eco`): the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros and the 84.32 um gap between the two bank columns, the datapath band between the banks, the corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge. IR maps of `route-2` are in `runs/ir_VDD.png`, `runs/ir_VDD_SW.png` and `runs/ir_VSS.png`, and `route-6`'s base detailed route, with the earlier 26.72 um gap, in `runs/route-6.png`.
+The picture is the final layout of run `route-9` (the RTL of commit ddbe512 through the ECO of commit fcc68ef and the fourth closing round, `make image STAGE=6_final VARIANT=eco`): the histogram banks H0 to H7 in the switched region on the west with their pin channels between facing macros and the 84.32 um gap between the two bank columns, the datapath band between the banks, the corridor east of the banks that holds the region buffer, and in the always-on region on the east the clamp strip at the boundary, the always-on logic and the list banks L0 and L1 standing one above the other at the east edge. IR maps of `route-2` are in `runs/ir_VDD.png`, `runs/ir_VDD_SW.png` and `runs/ir_VSS.png`, and `route-6`'s base detailed route, with the earlier 26.72 um gap, in `runs/route-6.png`.
 
 **Status: not signed off at the current RTL.** Five faults were mended in the RTL after `route-5` (design review rows U1 to U5): a `STOP` close within four cycles of a strobe close lost the closing wedge's histogram counts, `START` during a histogram clear or BIST let the wedge numbers slip, `TAP[8]` and `TAP[9]` of a 10-tap build took no writes, a sample-side read could end OKAY with data that a sample reset had cleared, and a reset near a histogram write edge could change the macros' controls inside their setup window (whose mend, commit ddbe512, also holds the bank clock gate open while the bank reset is asserted). Each has a test that fails on the RTL before the mend (doc/verification.rst). The snapshot's hold exception stays, since the RTL now keeps its condition for every legal input (Clocks, in the Physical implementation chapter).
 
-The run `route-9` (runs/route-9.rst) laid out the current RTL from an empty `build/` and ran the ECO scripts of commit fcc68ef on it. `make signoff` gives SIGNOFF FAIL in one check, slack: setup -0.090866 ns on 3 endpoints of the bounded read crossing into `access_read_data` at the slow corner, hold -0.030529 ns on 1 endpoint at the slow corner and -0.036472 ns on 4 input paths from `rc_data` at the fast corner. The misses stand in `signoff/pending`. Every other check of the command passes: equiv and rtl prove the layout equal to the synthesised netlist and to the RTL, and electrical, antenna, clocks, drc and lvs pass. Every own check passes with its damaged case, `four-state` and `mbist-sim` among them. The current RTL therefore has no signed-off layout. The flow now ends with a fourth closing round (commit 4ca859b, reverted in 71eb445 on a misread figure and restored in d88778a). On `route-9`'s layout it takes the setup crossing to +0.02 ns on its final wires and leaves the flow's hold figure at -0.031 ns. `make signoff` on that layout has no recorded result in this commit, so the `route-9` column below holds the third round's layout.
+The run `route-9` (runs/route-9.rst) laid out the current RTL from an empty `build/` and ran the ECO scripts of commit fcc68ef on it, and then the fourth closing round of commit 4ca859b (restored in d88778a). `make signoff` on that final layout gives SIGNOFF OPEN: 28 checks pass and slack stays open under its pending row. Setup passes at +0.021659 ns. Hold misses by 0.030685 ns on 1 endpoint at the slow corner and by 0.036433 ns on 4 input paths from `rc_data` at the fast corner (`signoff/pending`). equiv and rtl prove the layout equal to the synthesised netlist and to the RTL, and electrical, antenna, clocks, drc and lvs pass. Every own check passes with its damaged case, `four-state` and `mbist-sim` among them. The current RTL therefore has no signed-off layout. The same layout before the fourth round gave SIGNOFF FAIL, with setup -0.090866 ns on the bounded read crossing and the same hold misses.
 
 The last signed-off layout is `route-5`, of the RTL of commit 65afd7b: one `make signoff` from a clean clone of commit d62bf36 gave SIGNOFF PASS (30 checks, lock among them) with every own check and damaged case passing, and `route-5d` gave the same from a clean clone of commit e26f432 (runs/route-5.rst). Its figures stand in the `route-5` column as that RTL's, not the current one's. The ECO trial `eco-12` (runs/eco-12.rst), of the RTL before ddbe512, is in runs/index.rst.
 
@@ -16,14 +16,14 @@ The last signed-off layout is `route-5`, of the RTL of commit 65afd7b: one `make
 
 The sign-off command's figures are at the slow corner for setup and at every corner for hold, with extracted parasitics. Earlier runs' figures are in runs/index.rst and in each run's record.
 
-| Target | Specification | `route-5` (RTL of 65afd7b, `make signoff` from a clean clone of d62bf36) | `route-9` (RTL of ddbe512, ECO of fcc68ef, `make signoff` from a clone of fcc68ef) |
+| Target | Specification | `route-5` (RTL of 65afd7b, `make signoff` from a clean clone of d62bf36) | `route-9` (RTL of ddbe512, ECO of fcc68ef with the fourth closing round, `make signoff` from a clone of d88778a) |
 | --- | --- | --- | --- |
 | Outline | die area at most 4,840,000 um2, aspect 1.49 to 1.51, 53% utilization | die 2,693.28 x 1,795.50 um (4,835,783 um2, 1.500); switched region 1,995.8 um wide, always-on 673.4 um; 59.45% final (`make layout-checks`; cells and macros over core) | die as `route-5`; 58.34% final (`make layout-checks`) |
-| Setup, slow corner | 8.333 ns and 10.0 ns periods, 250 and 300 ps uncertainty, 5% derates | passes: +0.0725 ns in func, sw_off and mbist | fails: -0.090866 ns on 3 endpoints in func, sw_off and mbist (`access_address[12]` to `access_read_data[19]`, the bounded read crossing) |
-| Hold and removal, every corner and mode | met | passes: hold +0.0640 ns at the fast corner, removal +0.198 ns, recovery +0.806 ns | fails: hold -0.030529 ns at the slow corner (`tap_value[8]` to `accumulator[16]`) and -0.036472 ns on 4 endpoints at the fast corner (`rc_data[13]` to `word_data[13]`); removal +0.711 ns, recovery +1.054 ns |
-| Slew, capacitance and fanout | Liberty and SDC limits | passes: worst slew 0.5713 ns against 0.5952 ns (H6 `A_DIN[31]`), worst capacitance 61.72 fF against 64 fF (H4 `A_DOUT[35]`), fanout 8 at most | passes: worst slew 0.5608 ns against 0.5952 ns (H0 `A_BIST_DIN[45]`), worst capacitance 60.17 fF against 64 fF (L0 `A_DOUT[7]`), fanout 8 at most |
+| Setup, slow corner | 8.333 ns and 10.0 ns periods, 250 and 300 ps uncertainty, 5% derates | passes: +0.0725 ns in func, sw_off and mbist | passes: +0.021659 ns in func, sw_off and mbist (`access_address[12]` to `access_read_data[11]`, the bounded read crossing); -0.090866 ns before the fourth closing round |
+| Hold and removal, every corner and mode | met | passes: hold +0.0640 ns at the fast corner, removal +0.198 ns, recovery +0.806 ns | fails: hold -0.030685 ns at the slow corner (`tap_value[8]` to `accumulator[16]`) and -0.036433 ns on 4 endpoints at the fast corner (`rc_data[13]` to `word_data[13]`) |
+| Slew, capacitance and fanout | Liberty and SDC limits | passes: worst slew 0.5713 ns against 0.5952 ns (H6 `A_DIN[31]`), worst capacitance 61.72 fF against 64 fF (H4 `A_DOUT[35]`), fanout 8 at most | passes: worst slew 0.5464 ns against 0.5952 ns (H3 `A_BIST_ADDR[8]`), worst capacitance 52.68 fF against 64 fF (L0 `A_DOUT[3]`), fanout 8 at most |
 | Congestion | no overflow at the last global route | 11 router cells over capacity by one track at the base global route, beside the list macros (pending row) | passes: no overflow at the grt stage's last global route |
-| Detailed routing and DRC deck | no violation | 0 in the router after every round; the deck's main rules pass | passes: 0 violations after the ECO route's 19th round and every later round; the deck's main rules pass |
+| Detailed routing and DRC deck | no violation | 0 in the router after every round; the deck's main rules pass | passes: 0 violations after the ECO route's 19th round and every later round; the deck's drc check passes |
 | Antennas | no violation | passes | passes: 0 nets |
 | Routing and LVS (sign-off) | no open or short, every pin on its net | pass | pass |
 | IR drop | 2% at 1.25 times full-rate power on each rail | passes (`make ir-maps`): 0.21% VDD, 0.50% VDD_SW, 0.45% VSS; during BIST 0.46%, 0.46%, 2.164% (VSS) | passes (`make ir-maps`): 0.19% VDD, 0.49% VDD_SW, 0.84% VSS at 1.25 times full-rate power; 2.53% (VSS) during BIST |
@@ -32,11 +32,11 @@ The sign-off command's figures are at the slow corner for setup and at every cor
 | Memory BIST on the final netlist | under 10,000 cycles | passes, 7,175 cycles on all ten macros (`make mbist-sim`) | passes, 7,175 cycles on all ten macros (`make mbist-sim`) |
 | Isolation, four-state simulation of the final netlist | no X at outputs or always-on flops | passes: 45 outputs and 1,638 always-on state elements over 15,309 cycles with the rail off and 2,696 cycles of power-up | passes: 45 outputs and 1,639 always-on state elements over 15,309 cycles with the rail off and 2,738 cycles of power-up |
 | TopMetal2 spacing, supply domains by count | as the specification states | pass (`make layout-checks`) | pass (`make layout-checks`) |
-| Clock tree | fanout at most 8 on clock nets, clock-pin slew at most 150 ps at typical, port registers within 500 ps of the mean | passes: clock-pin slew 118.31 ps, port skew 0.412 ns (fabric) and 0.195 ns (sample) | passes: clock-pin slew 102.37 ps, port skew 0.224 ns (fabric) and 0.370 ns (sample), clock cells on their domain's supply |
+| Clock tree | fanout at most 8 on clock nets, clock-pin slew at most 150 ps at typical, port registers within 500 ps of the mean | passes: clock-pin slew 118.31 ps, port skew 0.412 ns (fabric) and 0.195 ns (sample) | passes: clock-pin slew 102.37 ps, port skew 0.223 ns (fabric) and 0.373 ns (sample), clock cells on their domain's supply |
 | Cells | at most 93,000 after synthesis | passes: 55,595 | passes: 46,004 by the sign-off's count (buffers and ties aside) |
 | Throughput, merge, BIST in the bench | 1 word per cycle, 600 and 10,000 cycles | passes (14 of 14 items) | passes: the sign-off's bench and gatesim checks |
 | Function checks | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | pass; mutants 26 of 30 and 19 of 20 | pass: bench, gatesim, coverage, mutants, and every function bench with its damaged case |
-| Other sign-off checks | all pass | SIGNOFF PASS: 30 checks (`build/signoff/route5_final`, `route5d_final`) | SIGNOFF FAIL: 26 pass, slack fails (`build/signoff/mds`) |
+| Other sign-off checks | all pass | SIGNOFF PASS: 30 checks (`build/signoff/route5_final`, `route5d_final`) | SIGNOFF OPEN: 28 pass, slack open under its pending row (`build/signoff/mds`) |
 
 ## Using the repository
 
@@ -46,7 +46,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets, and `test-access-latency`, the damaged case of the bench's wait-state check), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The run on a clean clone of commit 56f3bf6 passed in 997 s beside `route-8`'s ECO edits. Earlier CI times are in runs/ci.rst.
+It runs `signoff run signoff/mds.toml --only lock,design,bench,mutants,coverage` and the project's own function checks, each with its damaged case (`make snapshot-hold`, `gate-bench`, `taps-bench`, `bist-fault-bench`, `read-reset-bench`, `bank-reset-bench` and their `test-` targets, and `test-access-latency`, the damaged case of the bench's wait-state check), at a lower priority beside the flow through detailed placement with its constraint, macro and supply checks and the floorplan check, the damaged cases of the floorplan, TopMetal2, utilization, domain and antenna checks, and `signoff run --early` on the resized database. The run on a clean clone of commit 23dd095 passed in 915 s beside `route-9`'s final sign-off. Earlier CI times are in runs/ci.rst.
 
 | Target | What it does |
 |---|---|
